@@ -1,0 +1,42 @@
+include = "signoff/hkc.limits.toml"
+design = "design.json"
+patience = 3
+
+# The AXI clock is the core clock divided by two outside the block, with aligned rising edges.
+related_clocks = [["clk", "s_axi_aclk"]]
+
+[files]
+synth = "build/hkc/synth.v"
+def = "build/hkc/6_final.def"
+gds = "build/hkc/6_final.gds"
+
+# SRAM MODELS
+# The kit's models write by OR and the register file's has the wrong ports.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hkc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hkc_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
