@@ -61,7 +61,7 @@ Ports
      - Report accepted
    * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
      - both
-     - 105
+     - 106
      - ``s_axi_aclk``
      - AXI4-Lite slave, 12-bit address, 32-bit data
    * - ``scan_en``
@@ -234,10 +234,11 @@ misses and is forwarded.
 Write filter
 ------------
 
-The filter holds up to ``FILTER_ENTRIES`` signatures (48 in this build, a parameter from 32 to 64). A PUT hit enters
+The filter holds up to ``FILTER_ENTRIES`` signatures (a parameter from 32 to 64, read from ``PARAMS``). A PUT hit enters
 its signature at its ``e4`` edge unless the signature is already present. When all entries are used and the
 signature is new, it is not entered and ``STATUS.FILTER_OVERFLOW`` is set instead. ``FILTER_CLEAR`` empties the
-filter, clears the overflow flag and cancels the armed insertion.
+filter, clears the overflow flag and cancels the armed insertion. A PUT hit whose ``e4`` is the clear's edge is
+entered after the clear, so the filter then holds its signature alone and the overflow flag stays clear.
 
 Insertion
 ---------
@@ -249,7 +250,8 @@ ARM at ``c``
   ``armed`` is set, ``armed_put`` is cleared, and the armed signature is taken from the ``KEY`` registers. A PUT
   whose ``e2`` is ``c+1`` or later and whose signature equals the armed signature sets ``armed_put`` at its ``e2``
   edge, whether or not its key is cached, and replies with ``ARMED_MATCH``. A PUT with ``e2`` at or before ``c``
-  does not count. A write to any ``KEY`` register cancels the arm.
+  does not count. A write to any ``KEY`` register cancels the arm. ``armed_put`` is cleared only by ARM and by
+  reset, and only a PUT that finds the insertion armed sets it.
 
 COMMIT at ``c``
   If ``armed`` is 0 the commit is refused at once with result ``NOT_ARMED``. Otherwise the lookup slot ``s`` is the
@@ -260,7 +262,8 @@ COMMIT at ``c``
   ``OVERFLOW`` if the overflow flag is set. Otherwise at ``t`` the key and length are written to the chosen way, its
   valid bit is set and the victim bit points to the other way, and at ``t+1`` the value is written. The result is
   recorded in ``INSERT_STATUS`` at ``t``, and the write response is returned after it. A commit clears ``armed``
-  whatever its result.
+  at ``t`` whatever its result, so a PUT to the key that reads between ``c+1`` and ``t-1`` still sets
+  ``armed_put``.
 
 Requests whose ``e2`` is at or before ``t-1`` see the old key, valid bit, length and value of that way. Requests
 whose ``e2`` is ``t+1`` or later see the new ones. A PUT to the committed key with ``e2`` at or before ``t-1`` and at
@@ -270,9 +273,17 @@ and invalidates it.
 At edge ``t`` an install wins over a GET hit's victim update and over a PUT clear of the same way.
 
 Guarantee
-  A GET answered from the cache returns the value that the server holds for its key, provided that the CPU follows
-  the protocol (ARM, then fetch the value with a GET through the pipeline after the ARM response, then COMMIT with
-  that value) and that the path from the switch to the server keeps order. The one assumption is that order.
+  A GET answered from the cache returns the value that the server holds for its key once the server has applied
+  every PUT to that key that reached READ before the GET. This holds when the CPU follows the protocol: ARM after
+  its last ``KEY`` write, then fetch the value with a GET through the pipeline after the ARM response, then COMMIT
+  with that value. It rests on one assumption, that the path from the switch to the server keeps order. Two
+  conditions of the system are taken as given: only a PUT changes a value at the server, and every request for a
+  key passes through the pipeline whose cache may hold that key.
+
+Note that no request can be at ``e4`` on a write slot ``t``, because it would have read at ``t-2`` and left
+``t-1`` free for the slot. The install-wins rule at ``t`` and the ``e4`` half of the suppression rule therefore
+never arise from the request port. They are kept because they decide the design's behaviour if the slot rule is
+ever relaxed.
 
 Count-min sketch
 ----------------
@@ -304,7 +315,8 @@ incremented, saturating at 32767, and the word is written back with epoch ``E``.
 a write to it returns the written word.
 
 The epoch starts at 0 after reset. When ``EPOCH_PERIOD`` is written with ``P`` at edge ``c``, the epoch advances
-by one, modulo 16, at edges ``c + P``, ``c + 2P`` and so on. ``P`` = 0 stops the advance.
+by one, modulo 16, at edges ``c + P``, ``c + 2P`` and so on. ``P`` = 0 stops the advance. An advance that was
+due at ``c`` under the old period still takes place at ``c``.
 
 Reports
 -------
@@ -365,13 +377,16 @@ The SRAM contents are not cleared. The valid bits and the stale state make them 
 
 - While ``rst_n`` is low no request is taken, ``rsp_valid`` and ``rpt_valid`` are 0, requests in flight give no
   reply and queued reports are lost. The first request sampled with ``rst_n`` high is handled normally.
-- No AXI transfer is taken while either reset is low. After ``rst_n`` rises the slave takes transfers from the first
-  ``s_axi_aclk`` edge after the core has seen ``rst_n`` high at one edge.
+- No AXI transfer is taken while either reset is low. After ``rst_n`` rises the slave takes no transfer before the
+  first ``s_axi_aclk`` edge after the first ``clk`` edge at which ``rst_n`` is high. A master simply waits for the
+  ready signals.
 - An access taken at ``a`` is performed at ``c`` unless ``rst_n`` is low at ``c``. Its response is ``OKAY`` (or
   ``SLVERR`` for an unmapped address) when the core finished it before the core reset, and ``SLVERR`` otherwise. A
   COMMIT waiting for its slot when ``rst_n`` falls is abandoned and answered with ``SLVERR``.
 - When ``s_axi_aresetn`` falls, a response not yet given is dropped. A write taken before it is still performed at
-  ``c`` if ``rst_n`` is high there.
+  ``c`` if ``rst_n`` is high there, and a COMMIT in progress still completes. The core gives no acknowledge to an
+  access whose request it has seen withdrawn, and it performs no new access before a COMMIT in progress completes,
+  so a new access after the AXI reset is never answered for an old one.
 
 Register map
 ------------

@@ -186,9 +186,11 @@ paths are timed as ordinary synchronous paths and no synchronizer is used.
    * - ``core_ready``
      - 1
      - ``clk``
-     - 0 while ``rst_n`` is low and for one edge after, then 1
+     - Reset to 0 by ``rst_n`` and set to 1 at every edge at which ``rst_n`` is high
 
 The slave starts an access only when ``axi_request`` and ``core_acknowledge`` are both 0 and ``core_ready`` is 1.
 It completes an access when it sees ``core_acknowledge`` at 1, or with ``SLVERR`` when it sees ``core_ready`` at 0.
 A stale acknowledge from before an AXI reset is never taken for a new access, because a new access waits for
-``core_acknowledge`` to fall.
+``core_acknowledge`` to fall. A COMMIT keeps the core busy after ``axi_request`` may have been withdrawn by an AXI
+reset, so the core remembers a withdrawal seen while it waits for ``commit_done``, gives that access no acknowledge,
+and starts no new access until the commit is done.
