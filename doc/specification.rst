@@ -1,0 +1,618 @@
+Piton-HKC specification
+=======================
+
+Piton-HKC (``hkc``) is the hot-key cache of one switch pipeline. Every parsed GET or PUT is hashed, counted in a
+count-min sketch and looked up in a 2-way, 256-set cache. A GET that hits is answered in the switch with its 64-byte
+value, and every other request is forwarded unchanged toward the servers. Keys that miss and grow hot are reported
+to the CPU port, and the CPU installs keys and values over AXI4-Lite. A write filter keeps the CPU from installing a
+value that a PUT has made stale.
+
+The block is closed flat in ASAP7 at 1.0625 GHz with 14 SRAM macros, full scan and clock gating, on an L-shaped
+outline. It is one sign-off level, because the block is itself a partition of the chip and about 50,000 instances
+need no further hierarchy. What is seen at the ports and registers is given in Piton-HKC interface, and the modules,
+instance names and signals between them in Piton-HKC units.
+
+Data flow
+---------
+
+A request enters on the west edge, and its key feeds five CRCs. The CRC-32C gives the cache set and the 24-bit
+signature, and four CRC-16 give one 9-bit index into each sketch row. The set addresses the two key SRAMs and the
+valid, victim and length flops of both ways. Two tag compares sit right behind the key SRAMs and pick the way. For a
+GET the eight value SRAMs are read one cycle after the key SRAMs, so the compare never drives a macro pin and the
+stripe mux works from a registered way.
+
+In parallel, each of the four sketch rows reads one 64-bit word, updates one counter in it and writes the word back.
+The four updated counters are registered, and one stage later their minimum decides whether a miss is reported. The
+value and the request word then move east into the reply register on the east edge of the upper arm.
+
+The request word does not travel down the pipeline. It is written into a four-entry descriptor ring at ``e0`` and
+read back in the cycle that ends at ``e5``, so only the key, the op and a few control bits are staged. The 512-bit
+value is the widest bus in the block and runs from the value SRAMs in the north row to the short east arm.
+
+Pipeline
+--------
+
+Edges are numbered as in Piton-HKC interface (``e0`` is the sampling edge, ``ek = e0 + k``). A stage is named after
+the register that it loads at its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Edge
+     - Stage
+     - Work
+   * - ``e0``
+     - IN
+     - Port register. Spacing check against the last accepted request. Request word written into the ring.
+   * - ``e1``
+     - HASH
+     - CRC-32C (set and signature) and the four CRC-16 indexes registered.
+   * - ``e2``
+     - READ
+     - Key SRAMs and sketch read ports capture their addresses. Valid, victim and length of the set registered, with
+       any PUT clear or commit install that lands on this edge bypassed in. Stale flags of the four words registered,
+       with an advance to epoch 0 at this edge folded in. A PUT whose signature matched the armed signature in the
+       cycle before sets the armed-PUT flag.
+   * - ``e3``
+     - TAG
+     - Two 128-bit compares behind the key SRAM outputs, hit and way registered. For a GET the eight value SRAMs
+       capture the set address. Sketch read data registered through the write bypass. An advance to epoch 0 at this
+       edge sets the registered stale flags.
+   * - ``e4``
+     - VALUE
+     - 2:1 stripe mux by the registered way into the value register. Sketch words updated and written, their stale
+       flags cleared. A PUT hit clears its valid bit (unless a commit has just installed that way) and enters the
+       filter. A GET hit moves the victim bit. The four updated counters registered.
+   * - ``e5``
+     - XFER
+     - Value and descriptor into the transfer register at the east arm. Minimum of four, threshold compare,
+       reported-table lookup, queue push and the status byte.
+   * - ``e6``
+     - OUT
+     - Reply output register on the east edge.
+
+Every path is a single-cycle path. The design has no multicycle or false path inside the block.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The latency is fixed at the six cycles of Piton-HKC interface, section Reply, which is 5.65 ns at 941 ps. The
+latency target is at most 10 cycles, so up to four stages may be added if placed timing calls for them. The latency,
+the ``PARAMS`` field and the ring depth then change together. A ring read at edge ``er`` needs at least
+``ceil(r/2) + 1`` entries, which gives the four entries of the read at ``e5``, and ``hkc_ingress`` asserts that no
+unread entry is overwritten.
+
+One request is accepted every two cycles (Piton-HKC interface, section Request), so the block serves 531.25 M
+requests/s at 1.0625 GHz. The target for the sustained workload is a reply interval of at most two cycles with every
+reply at the fixed latency. The sustained workload of the testbench measures both.
+
+Units
+-----
+
+The design has eleven units, one module per file. Piton-HKC units lists them with their instance names, the SRAM
+wrappers and the signals between them. The first estimates were about 12,800 flops and 37,000 synthesized cells,
+or 47,000 to 52,000 placed. The first synthesis replaces them.
+
+The SRAMs sit behind wrappers with the project's own simulation models, written from the Liberty pin lists: a
+replacing write, separate read and write ports with the write mask on the register file, and X on the read data
+after any cycle without a read. The kit's own models write by OR and give the register file a single port, so they
+cannot run this design (review finding O4). No stage relies on read data being held.
+
+Cache and insertion
+-------------------
+
+Lookup, the write filter and the two-step insertion are specified in Piton-HKC interface, sections Cache lookup,
+Write filter and Insertion, with every same-edge outcome. The design meets them with three rules of its own:
+
+- A PUT clear or commit install that lands on a READ edge is bypassed into the READ registers when the set matches,
+  so a GET two cycles behind a PUT hit misses (review finding O1).
+- The armed-signature compare runs from the HASH register, and the armed-PUT flag is set at the READ edge, so a PUT
+  just ahead of the write slot refuses the commit (review finding O2).
+- The PUT clear at ``e4`` is suppressed when a commit installs into the same set and way at the PUT's ``e3`` or
+  ``e4`` edge, because the PUT's key is no longer in that way.
+
+The commit engine uses only edges at which no request is at READ, which is every other edge at full rate, so a
+commit never starves. It reads the key's set at the lookup slot, chooses the way one edge later and writes key,
+valid and length at the write slot, then the four stripe SRAMs of that way one edge after it. Because values are
+read one cycle after keys, a request sees either the old key and old value or both new.
+
+A PUT hit whose ``e4`` is the edge of a ``FILTER_CLEAR`` keeps its filter entry, and the clear empties the filter of
+every older one. The pipeline model below makes the same choice. The other choice would be safe as well, because the
+clear also cancels the arm and any later commit needs a new ARM.
+
+Guarantee
+~~~~~~~~~
+
+The guarantee and its one assumption are stated in Piton-HKC interface, section Insertion. It holds for these
+reasons, taking a key K:
+
+- The CPU's fetch GET enters the pipeline after the ARM response, so it is behind every PUT to K that reached READ
+  at or before the ARM edge. On an ordered path it reads a server value at least as new as theirs.
+- A PUT to K that reaches READ after the ARM edge and before the write slot sets the armed-PUT flag, and the
+  commit is refused.
+- A PUT to K that reaches READ after the write slot hits the new entry and clears it.
+- A filter clear cancels the arm, so a PUT that found the filter full and only set the overflow flag cannot be
+  followed by a commit of a value fetched before it (review finding L1).
+
+The assumption is the order on the path from the switch to the server. A PUT forwarded before the fetch must reach
+the server before the fetch does. The block cannot check this and relies on the switch and the network.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The insertion protocol is model-checked in Murphi before its RTL is written. ``make model`` runs the models outside
+CI. The message model covers ARM, fetch, COMMIT and filter clear between the CPU, the block and the server, and
+treats a message that a state does not expect as an error. The pipeline model has one rule per clock edge, one cache
+set with more keys than ways, a filter smaller than the number of keys and a few server versions, with only the
+stalls and bypasses given here. The models check that a GET hit never returns a value older than the server's,
+that a PUT clears only the entry of its own key, that replies keep their order and that no state deadlocks. Each
+bypass and refusal rule can be switched off in
+the model to show its counterexample, and each counterexample becomes a testbench sequence. The results and what
+the models leave out will be recorded in runs/ when they have run.
+
+Sketch and reports
+------------------
+
+The word layout, the clear-before-increment rule, the epoch timer and the report rules are given in Piton-HKC
+interface, sections Count-min sketch and Reports.
+
+Each row has one ``fakeregfile_128x64`` with separate read and write ports. The update runs in one cycle from the
+read-data register to the write port: epoch and flag check, clear, counter select, saturating increment and merge.
+When two requests are two cycles apart, the write of the first lands on the edge at which the second captures its
+read address. The register file returns X for that read, so the read-data register takes the written word instead
+when the word addresses match. Requests are never closer, so this is the only hazard on a row.
+
+Stale flags
+~~~~~~~~~~~
+
+A 4-bit epoch alone would take a word left alone for 16 epochs as current (review finding L3). We keep one stale
+flag per word, 4 x 128 flops. ``rst_n`` and every advance to epoch 0 set all flags, a write clears its word's flag,
+and a set wins over a clear on the same edge. The flags also make the random SRAM contents after power-up harmless,
+so no clearing sweep is needed.
+
+Two cases need care, both from the rule that a word is cleared when an advance to epoch 0 lies between its last
+write and the request's ``e3`` edge:
+
+- A request carries its word's flag from ``e2``. An advance to 0 at its ``e2`` or ``e3`` edge sets the carried flag
+  too, or a request in flight at the rollover from 15 to 0 would add to a count 16 epochs old.
+- When the word comes through the write bypass, its flag is 0, since the write just cleared it, unless an advance to
+  0 happened at that same edge. Without this rule the second of two requests on one word would clear the first
+  one's count.
+
+Report decision
+~~~~~~~~~~~~~~~
+
+``e4`` registers the four updated counters, and ``e5`` takes their minimum, compares it with the threshold and
+looks the signature up in the reported-signature table (review finding B1). The table-full exception of Piton-HKC
+interface, section Reports, asks whether the key's own update crossed the threshold. Every counter moves by one, so
+below a threshold of 32767 it did exactly when the estimate equals the threshold. At 32767 the estimate also equals
+the threshold for a key whose four counters were all saturated before, and that key did not cross. ``e4`` therefore
+keeps one bit per row that marks a counter saturated before its increment.
+
+The report queue feeds the report output register. ``rpt_data`` comes from that register and ``rpt_ready`` goes
+only to register enables, so the report port has no combinational path through the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Loads
+   * - ``clk``
+     - chip clock
+     - every register outside the AXI slave, the 14 SRAMs
+   * - ``s_axi_aclk``
+     - chip divider, ``clk`` divided by two
+     - the AXI4-Lite slave (``u_axi``)
+
+``clk`` has the period of Piton-HKC interface, section Ports, and ``s_axi_aclk`` twice that, 1882 ps. The divider
+lies outside the block, and ``s_axi_aclk`` enters on its own port. Every rising edge of ``s_axi_aclk`` falls on a
+rising edge of ``clk``, and only rising edges are used. The SDC
+declares both clocks with aligned waveforms and times the paths between them, the AXI handshake of Piton-HKC units,
+as ordinary synchronous paths. No synchronizer is used.
+
+The chip keeps the offset between the two clocks at the block's ports within the limit of Piton-HKC integration
+notes, section Clocks. The SDC adds that offset to the setup and hold uncertainty of every path between the two
+clocks, while paths within one clock keep the uncertainties under Timing budgets.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` has one tree from a root at the centroid of its sinks. Its trunk and branches run on M6 and M7 down to the
+leaf buffers, and the SRAM clock pins are leaves of the same tree as the registers. ``s_axi_aclk`` has a small tree
+next to the AXI slave. The two trees are balanced to each other at the crossings. The skew limits are given under
+Timing budgets, and the project's skew script measures them on the final layout at SS and FF.
+
+Clock gating
+~~~~~~~~~~~~
+
+Register banks with a shared enable are gated by ``hkc_clock_gate``: ring entries, queue entries, filter and
+reported-table entries, and the insertion and configuration registers. Single registers and pipeline registers are
+not gated. A gate's enable is its bank's enable or the reset of its domain, so a synchronous reset reaches every
+gated register (review finding L2). The gate's test enable is ``scan_en``.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clocks. Their minimum lengths and what each clears are given
+in Piton-HKC interface, section Resets. Control state and valid bits are reset, data registers and SRAMs are not.
+Each clock gate opens during its domain's reset, so one edge of reset clears every register of the domain,
+pipeline included.
+
+Lengths
+~~~~~~~
+
+The core reset is longer than the pipeline needs because of the AXI slave. The slave samples the core's
+``core_ready`` flag only on ``s_axi_aclk`` edges, and the first of those inside the reset can still see the flag
+from before the reset. Two ``s_axi_aclk`` edges must therefore fall inside the reset, so that the slave sees the
+flag low at least once while the core is held and ends an access in flight with ``SLVERR``. The divider's phase
+against the start of the reset is free, and four ``clk`` edges are the shortest reset that always holds two
+``s_axi_aclk`` edges.
+
+The AXI reset clears the slave and drops ``axi_request`` at its first edge. The core sees the request low at the
+next ``clk`` edge and drops ``core_acknowledge``, so at the second ``s_axi_aclk`` edge of the reset the handshake is
+idle and no acknowledge from before the reset is left standing.
+
+One domain alone
+~~~~~~~~~~~~~~~~
+
+A core reset alone flushes the pipeline, loses the queued reports and abandons a COMMIT that waits for its slot. The
+slave answers an access cut by it with ``SLVERR`` and takes no transfer until the core is ready again.
+
+An AXI reset alone drops the response not yet given, while a write already taken is still performed by the core. A
+COMMIT that waits for its slot runs to its result, but once the core has seen ``axi_request`` low it gives that
+access no acknowledge, so that a new access after the reset never takes it as its own.
+
+Reset tests
+~~~~~~~~~~~
+
+The testbench applies each reset at its minimum length, alone and together, from a random start state, in
+mid-traffic and started in each ``clk`` cycle of an AXI transfer, and makes a request and an AXI access in the first
+cycle after each reset ends. The planned sequences are ``reset: core_mid_traffic``, ``reset: axi_mid_access``,
+``reset: both_random_start``, ``reset: transfer_cycle_sweep`` and ``reset: first_cycle_after``. A separate
+four-state simulation holds ``rst_n`` low from time 0 for its minimum length and checks that no control output is
+unknown afterwards.
+
+Scan
+----
+
+Every flop is a scan flop. There are 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``s_axi_aclk``, with the
+ports of Piton-HKC interface, section Ports. No chain crosses a clock domain. The flops are swapped for scan flops
+after the floorplan, and the chains are stitched by location after the first global placement, with the 15 core
+chains balanced in length. The chain lengths are recorded from the stitched netlist in Piton-HKC integration notes.
+
+``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode, where both clocks run at the shift rate
+of Piton-HKC interface, section Scan shift, on aligned edges. It drives the scan enable of every flop and the test
+enable of every clock gate through its own buffer tree. Capture cycles run with ``scan_en`` at 0 and are timed in
+the functional mode.
+
+In shift every flop moves along its chain and every clock gate is open (Piton-HKC interface, section Scan shift).
+The SRAMs are outside the chains and their inputs come from scan flops, so they may be written with arbitrary data.
+Nothing in the block depends on their contents after reset. The outputs of the block toggle during shift. The SRAMs
+have no built-in self-test in this block.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L, a rectangle of width W = 1.3 H less its lower-right corner, 0.4 W wide and 0.45 H tall, which
+holds the pipeline's DMA block. The die is that L as a polygon, so that the report and AXI pins lie on the notch's
+edges (review finding B4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - L area
+     - W H (1 - 0.4 x 0.45) = 0.82 W H = 1.066 H\ :sup:`2`
+     -
+   * - ``fakeram_256x128``
+     - 10 x 16.72 x 84 um
+     - 14,044.8 um\ :sup:`2`
+   * - ``fakeregfile_128x64``
+     - 4 x 8.36 x 33.6 um
+     - 1,123.6 um\ :sup:`2`
+   * - Macros
+     -
+     - 15,168 um\ :sup:`2`
+   * - Standard cells, first estimate
+     -
+     - about 7,000 um\ :sup:`2`
+   * - L area at 52% utilization
+     - (15,168 + 7,000) / 0.52
+     - about 42,600 um\ :sup:`2`
+   * - H
+     - sqrt(42,600 / 1.066)
+     - about 200 um
+   * - W
+     - 1.3 H
+     - about 260 um
+   * - Notch
+     - 0.4 W x 0.45 H
+     - about 104 x 90 um
+
+Utilization counts standard cells, taps and macros over the L-shaped core, and the project's own script measures
+it. Padding sites are not counted. The same cells and macros over the whole 260 x 200 um rectangle would read 42.6%.
+
+The outline is fixed from the first synthesis at RTL freeze. The estimate above is then replaced with the measured
+cell area, H and W are recomputed from the same equation and rounded to the row and site grid.
+
+Macros
+~~~~~~
+
+Every signal pin of both SRAMs is on the west edge, on M4. Unrotated macros would each need their own channel, and
+the north row would take 267 um of the 260 um width (review finding B3). We therefore pair them, mirroring one of
+each pair so that the two face one shared channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+     - Channel
+   * - ``u_key_ram0``, ``u_key_ram1`` (K0, K1)
+     - north row, west end, next to the hash logic
+     - K0 MY, K1 R0
+     - tag compare
+   * - ``u_value_ram_w0_s<s>``, ``u_value_ram_w1_s<s>`` (V0s, V1s)
+     - north row, stripes 0 to 3 toward the east
+     - way 0 MY, way 1 R0
+     - stripe mux and value register of stripe s
+   * - ``u_row_ram0`` to ``u_row_ram3`` (S0 to S3)
+     - lower-left part, south edge
+     - S0 and S2 MY, S1 and S3 R0
+     - sketch update of each pair
+
+The ten cache SRAMs stand in one row flush with the north edge, none rotated. They take 167 um of macros and five
+channels of about 10 um, which leaves about 43 um of the row for the request logic at the west end and the output
+registers at the east end. The four sketch SRAMs take 33.4 um and two channels. The hash, ring, filter, insertion
+and register logic fill the band below the north row, and the report logic sits next to the report pins. Halos and
+the final channel widths are set from the pin density and the first congestion map.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge
+     - Length at H = 200 um
+     - Layers
+   * - ``req_valid``, ``req_data``
+     - 193
+     - west
+     - 200 um
+     - M4, M6
+   * - ``rsp_valid``, ``rsp_data``
+     - 721
+     - east edge of the upper arm
+     - 110 um
+     - M4, M6
+   * - ``rpt_valid``, ``rpt_ready``, ``rpt_data``
+     - 162
+     - notch, vertical inner edge
+     - 90 um
+     - M4, M6
+   * - ``s_axi_*``
+     - 106
+     - notch, horizontal inner edge
+     - 104 um
+     - M5, M7
+   * - clocks, resets, ``scan_*``
+     - 37
+     - south edge of the lower-left part
+     - 156 um
+     - M5, M7
+
+Pins on a vertical edge use the horizontal layers and pins on a horizontal edge the vertical ones. The two clock pins
+are on M7, so that the tree rule holds from the port on. No pin lies on a reserved M7 track. The reply edge is the
+densest, at one pin per 0.15 um over two layers.
+
+Layers
+~~~~~~
+
+Signals and clocks route on M1 to M7, and every fourth M7 track is reserved for chip-level routing. Power uses M8 and
+M9. The block's supply pins are on M9.
+
+Power grid
+----------
+
+The cell rails are on M1 and M2. Straps run on M8 (horizontal) and M9 (vertical), with via stacks from the straps
+down to the rails and to the SRAMs' M4 supply pins. A VDD and a VSS M9 strap cross every macro, the 8.36 um register
+files included. Via stacks keep their M7 landing shapes off the reserved tracks. The strap widths and pitches are set
+by the power grid script and recorded with its first IR-drop run.
+
+The static IR drop is at most 2% per rail, measured from the block's M9 pins at the power corner of sign-off, which
+is the typical one (14 mV at 0.70 V). The SRAMs are assumed to draw 4 mW for each ``fakeram_256x128`` and 2.5 mW for
+each ``fakeregfile_128x64``, 50 mW in all. The standard-cell power comes from the activity of the sustained
+workload. The 2% is the block's own share, and the chip adds its own drop above the M9 pins.
+
+Manufacturability rules
+-----------------------
+
+The product's three yield and chip-routing rules are applied by script from the installed kit, and each is measured
+on the final routed database with zero violations required. Each rule's script is first shown to fail on a bad
+input kept in tests/cases/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Rule
+     - How the flow meets it
+     - How the routed database is checked
+   * - Clock wiring from the root down to the leaf-buffer level runs on M6 and M7 only.
+     - The tree nets above the leaf level get the layer range M6 to M7 in global and detailed routing.
+     - A tree net is every clock net that does not end only on register, SRAM and clock-gate clock pins. Every wire
+       segment of a tree net is on M6 or M7. The via stack down to a cell pin and the pin's own shapes are not
+       wires. Leaf nets route freely.
+   * - Every cell with five or more signal pins, scan flops included, gets one site of padding on each side.
+     - Cell padding of one site left and right on every such master, set before global placement and kept through
+       legalization and every repair.
+     - Signal pins are every pin but supply and ground, so a scan flop (D, SI, SE, CLK, QN) has five. The site next
+       to each side of such an instance holds no cell other than a filler. A row end or a macro blockage counts as
+       free.
+   * - Every fourth M7 track over the whole block is reserved for chip-level routing.
+     - The router is kept off the reserved tracks, and pins, straps and via stacks are placed off them.
+     - M7 tracks are numbered from the first track of the block's grid, and tracks 0, 4, 8 and so on are reserved.
+       No M7 shape of any net (wire, via landing shape, pin or strap) overlaps a reserved track's centre line
+       widened to the M7 minimum width.
+
+Threshold voltage
+-----------------
+
+LVT and RVT cells are used freely. SLVT cells are at most 32% of the standard-cell instances of the routed netlist,
+counted without fillers, taps and decaps. A script of the project measures the share on the final netlist.
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% derate early and late on cells and nets. The
+SRAM macros have a typical view only, so the SDC derates them by 10% at every corner, and every figure that rests on
+that view is an estimate (marked \*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Setup uncertainty, within one clock
+     - 28 ps
+   * - Hold uncertainty, within one clock
+     - 8 ps
+   * - Setup and hold uncertainty between ``clk`` and ``s_axi_aclk``
+     - 48 ps and 28 ps, the above plus the port offset
+   * - Skew in the ``clk`` domain
+     - at most 80 ps
+   * - Registers on port paths
+     - within 30 ps of their clock's mean arrival, at SS and FF
+
+Register stages
+~~~~~~~~~~~~~~~
+
+A register-to-register stage has 941 ps less 28 ps of setup uncertainty, 80 ps of skew and the capture setup. We
+take 25 ps for a flop's setup and 50 ps\* for the SRAM input pins, and 240 ps\* for the SRAM read (218 ps typical plus
+the 10% derate). The available time is after the derate, and the column before it divides by 1.05. The estimates are
+the first ones, derated, and the placed figures will be recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Available
+     - Before derate
+     - Estimate
+     - Margin
+   * - HASH: CRC-32C over 128 bits, at most 72 terms in 7 XOR levels
+     - 808 ps
+     - 770 ps
+     - 450 ps
+     - 358 ps
+   * - TAG: key SRAM read and 128-bit compare, placed in the key channel
+     - 808 ps
+     - 770 ps
+     - 560 ps\*
+     - 248 ps\*
+   * - VALUE: sketch read-data register through the update to the write pins
+     - 783 ps\*
+     - 746 ps\*
+     - 475 ps
+     - 308 ps\*
+   * - XFER: four updated counters to the report decision
+     - 808 ps
+     - 770 ps
+     - 350 ps
+     - 458 ps
+
+Long paths are cut in the RTL before the first full layout.
+
+Ports
+~~~~~
+
+Port delays count from the mean arrival of their clock at the registers. These are the specification's port limits,
+with every minimum delay at 0. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``req_valid``, ``req_data``, ``rst_n``
+     - ``clk``
+     - 376 ps
+     -
+   * - ``rsp_valid``, ``rsp_data``
+     - ``clk``
+     -
+     - 424 ps
+   * - ``rpt_ready`` in, ``rpt_valid`` and ``rpt_data`` out
+     - ``clk``
+     - 330 ps
+     - 330 ps
+   * - ``s_axi_*``, ``s_axi_aresetn``
+     - ``s_axi_aclk``
+     - 941 ps
+     - 941 ps
+   * - ``scan_in``, ``scan_out`` in the functional mode
+     - own chain's clock
+     - half a period
+     - half a period
+   * - every port in the shift mode
+     - own clock
+     - 4.0 ns
+     - 4.0 ns
+
+The core reset takes the request's budget because it comes from the chip's reset register in the ``clk`` domain.
+Every port is registered inside the block. For the AXI ports this is forced, since their input and output budgets
+add up to a full ``s_axi_aclk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Window
+     - Available for the path
+   * - Request port to IN register
+     - 941 - 376 - 28 = 537 ps
+     - 482 ps after setup and the 30 ps window
+   * - OUT register to reply port
+     - 941 - 424 - 28 = 489 ps
+     - 459 ps after the 30 ps window
+   * - ``rpt_ready`` to its registers
+     - 941 - 330 - 28 = 583 ps
+     - 528 ps
+   * - Report output register to ``rpt_*``
+     - 583 ps
+     - 553 ps
+   * - AXI inputs to the slave
+     - 1882 - 941 - 28 = 913 ps
+     - 858 ps
+   * - Slave to AXI outputs
+     - 913 ps
+     - 883 ps
+   * - Between ``clk`` and ``s_axi_aclk``, either way
+     - 941 - 48 = 893 ps
+     - 868 ps after setup, less the skew between the two trees
+
+The request and reply paths are a buffer and a flop, so the IN and OUT registers sit at their edges.
+
+Filter size
+-----------
+
+``FILTER_ENTRIES`` moves the size of the block more than any other parameter. Its planned value and its range are
+given in Piton-HKC interface, section Write filter. The final value is set from the first synthesis, as the value in
+that range whose placed instance count comes nearest 50,000, and the outline is then frozen with it. The placed
+instance count at the chosen value is recorded in the README once it has been measured.
