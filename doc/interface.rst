@@ -377,10 +377,14 @@ The SRAM contents are not cleared. The valid bits and the stale state make them 
 
 - While ``rst_n`` is low no request is taken, ``rsp_valid`` and ``rpt_valid`` are 0, requests in flight give no
   reply and queued reports are lost. The first request sampled with ``rst_n`` high is handled normally.
-- No AXI transfer is taken while either reset is low. After ``rst_n`` rises the slave takes no transfer before the
-  first ``s_axi_aclk`` edge after the first ``clk`` edge at which ``rst_n`` is high. A master simply waits for the
-  ready signals.
-- An access taken at ``a`` is performed at ``c`` unless ``rst_n`` is low at ``c``. Its response is ``OKAY`` (or
+- The slave raises no ready signal while ``s_axi_aresetn`` is low or while it sees the core in reset. It sees the
+  core's state one ``clk`` edge late, and its ready signals are registered on ``s_axi_aclk``, so a transfer can
+  still be taken at the ``s_axi_aclk`` edge that follows the fall of ``rst_n``. Such a transfer never reaches the
+  core: it is answered ``SLVERR`` and never performed. After ``rst_n`` rises the slave takes no transfer before
+  the first ``s_axi_aclk`` edge after the first ``clk`` edge at which ``rst_n`` is high. A master simply waits for
+  the ready signals.
+- An access taken at ``a`` is performed at ``c`` when ``rst_n`` was high at edge ``a - 1`` and is high at ``c``.
+  Otherwise it is answered ``SLVERR`` and never performed. The response of a performed access is ``OKAY`` (or
   ``SLVERR`` for an unmapped address) when the core finished it before the core reset, and ``SLVERR`` otherwise. A
   COMMIT waiting for its slot when ``rst_n`` falls is abandoned and answered with ``SLVERR``.
 - When ``s_axi_aresetn`` falls, a response not yet given is dropped. A write taken before it is still performed at
