@@ -38,8 +38,9 @@ module hkc_filter #(
   wire        full = {25'd0, filter_count} == FILTER_ENTRIES;
   wire        new_sig = tag_put_hit & ~put_present;
 
-  // A clear at the same edge wins over a PUT that would enter.
-  wire        enter = new_sig & ~full & ~cmd_filter_clear;
+  // A PUT that enters on the edge of a clear is entered after it, as the only entry.
+  wire        enter = tag_put_hit & (cmd_filter_clear | (~put_present & ~full));
+  wire [6:0]  free_index = cmd_filter_clear ? 7'd0 : filter_count;
 
   // Entries fill in order and are only emptied all at once, so the count is the next free index.
   generate
@@ -48,7 +49,7 @@ module hkc_filter #(
 
       assign put_match[entry] = entry_valid[entry] & (entry_sig[24*entry +: 24] == tag_sig);
       assign armed_match[entry] = entry_valid[entry] & (entry_sig[24*entry +: 24] == armed_sig);
-      assign entry_write[entry] = enter & (filter_count == entry);
+      assign entry_write[entry] = enter & (free_index == entry);
 
       hkc_clock_gate u_gate (
         .clk         (clk),
@@ -74,8 +75,10 @@ module hkc_filter #(
   );
 
   always @(posedge valid_clk) begin
-    if (!rst_n || cmd_filter_clear)
+    if (!rst_n)
       entry_valid <= {FILTER_ENTRIES{1'b0}};
+    else if (cmd_filter_clear)
+      entry_valid <= entry_write;
     else
       entry_valid <= entry_valid | entry_write;
   end
@@ -93,8 +96,11 @@ module hkc_filter #(
 
   // COUNT AND OVERFLOW
   always @(posedge clk) begin
-    if (!rst_n || cmd_filter_clear) begin
+    if (!rst_n) begin
       filter_count <= 7'd0;
+      filter_overflow <= 1'b0;
+    end else if (cmd_filter_clear) begin
+      filter_count <= {6'd0, enter};
       filter_overflow <= 1'b0;
     end else begin
       if (enter)
