@@ -16,6 +16,14 @@ module hkc_filter #(
   output reg  [6:0]  filter_count
 );
 
+  // LOCAL RESET
+  // rst_n is registered in each unit so that its fan-out to every register gets a whole cycle.
+  reg         reset_n;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   genvar entry;
 
   // SIGNATURE PIPELINE
@@ -53,7 +61,7 @@ module hkc_filter #(
 
       hkc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (entry_write[entry] | ~rst_n),
+        .enable      (entry_write[entry] | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
@@ -69,13 +77,13 @@ module hkc_filter #(
 
   hkc_clock_gate u_valid_gate (
     .clk         (clk),
-    .enable      (enter | cmd_filter_clear | ~rst_n),
+    .enable      (enter | cmd_filter_clear | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (valid_clk)
   );
 
   always @(posedge valid_clk) begin
-    if (!rst_n)
+    if (!reset_n)
       entry_valid <= {FILTER_ENTRIES{1'b0}};
     else if (cmd_filter_clear)
       entry_valid <= entry_write;
@@ -88,7 +96,7 @@ module hkc_filter #(
   // is never seen, because t comes at least six edges after the ARM, and an entry made after the ARM
   // with the armed signature comes from a PUT that has already set the armed-PUT flag.
   always @(posedge clk) begin
-    if (!rst_n || cmd_filter_clear)
+    if (!reset_n || cmd_filter_clear)
       armed_present <= 1'b0;
     else
       armed_present <= |armed_match;
@@ -96,7 +104,7 @@ module hkc_filter #(
 
   // COUNT AND OVERFLOW
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       filter_count <= 7'd0;
       filter_overflow <= 1'b0;
     end else if (cmd_filter_clear) begin

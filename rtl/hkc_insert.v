@@ -39,6 +39,14 @@ module hkc_insert (
   output wire         commit_done
 );
 
+  // LOCAL RESET
+  // rst_n is registered in each unit so that its fan-out to every register gets a whole cycle.
+  reg         reset_n;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam [1:0] OP_PUT = 2'd2;
 
   localparam [2:0] IDLE = 3'd0;
@@ -93,7 +101,7 @@ module hkc_insert (
   assign commit_done = not_armed | write_slot;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       state <= IDLE;
     else begin
       case (state)
@@ -124,7 +132,7 @@ module hkc_insert (
 
   hkc_clock_gate u_arm_gate (
     .clk         (clk),
-    .enable      (cmd_arm | ~rst_n),
+    .enable      (cmd_arm | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (arm_clk)
   );
@@ -137,7 +145,7 @@ module hkc_insert (
   wire        put_match = hash_valid & (hash_op == OP_PUT) & ins_armed & (hash_sig == armed_sig);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ins_armed <= 1'b0;
       ins_armed_put <= 1'b0;
     end else begin
@@ -158,7 +166,7 @@ module hkc_insert (
   reg         tag_armed_match;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_armed_match <= 1'b0;
       tag_armed_match <= 1'b0;
       cache_armed_match <= 1'b0;
@@ -182,7 +190,7 @@ module hkc_insert (
   end
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       ins_result <= 3'd0;
     else if (not_armed)
       ins_result <= RESULT_NOT_ARMED;
@@ -194,13 +202,13 @@ module hkc_insert (
 
   hkc_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (commit_install | ~rst_n),
+    .enable      (commit_install | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
   always @(posedge result_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ins_result_way <= 1'b0;
       ins_result_set <= 8'd0;
     end else begin
@@ -212,7 +220,7 @@ module hkc_insert (
   // COMMAND CHECK
   // Register accesses are serialized and a COMMIT is answered after its slot, so no command meets a busy engine.
   always @(posedge clk) begin
-    if (rst_n)
+    if (reset_n)
       assert (state == IDLE || !(cmd_arm || cmd_commit || cmd_filter_clear || key_write));
   end
 

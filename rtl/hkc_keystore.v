@@ -36,6 +36,14 @@ module hkc_keystore (
   output reg  [5:0]   cache_len_m1
 );
 
+  // LOCAL RESET
+  // rst_n is registered in each unit so that its fan-out to every register gets a whole cycle.
+  reg         reset_n;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam [1:0] OP_GET = 2'd1;
   localparam [1:0] OP_PUT = 2'd2;
 
@@ -127,7 +135,7 @@ module hkc_keystore (
 
   // READ
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       read_request <= 1'b0;
     else
       read_request <= hash_valid;
@@ -158,7 +166,7 @@ module hkc_keystore (
   wire [5:0]    hit_length = match0 ? read_length[5:0] : read_length[11:6];
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       tag_request <= 1'b0;
       tag_get_hit <= 1'b0;
       tag_hit_put <= 1'b0;
@@ -181,7 +189,7 @@ module hkc_keystore (
 
   // VALUE
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cache_valid <= 1'b0;
       cache_get_hit <= 1'b0;
       cache_put_hit <= 1'b0;
@@ -210,7 +218,7 @@ module hkc_keystore (
       wire [1:0] clear_ways = {2{put_clear & update_here}} & {tag_way, ~tag_way};
 
       always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
           valid_bits[2*set_index +: 2] <= 2'b00;
         else
           valid_bits[2*set_index +: 2] <= (valid_bits[2*set_index +: 2] & ~clear_ways) | install_ways;
@@ -234,7 +242,7 @@ module hkc_keystore (
 
   // SLOT CHECK
   always @(posedge clk) begin
-    if (rst_n)
+    if (reset_n)
       assert (!(hash_valid && (commit_lookup || commit_install)));
   end
 

@@ -51,6 +51,14 @@ module hkc_regs #(
   output wire         key_write
 );
 
+  // LOCAL RESET
+  // rst_n is registered in each unit so that its fan-out to every register gets a whole cycle.
+  reg         reset_n;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam [1:0] OP_GET = 2'd1;
   localparam [1:0] OP_PUT = 2'd2;
 
@@ -118,7 +126,7 @@ module hkc_regs #(
   assign epoch_period_write = write && any_strobe && word == EPOCH_PERIOD;
 
   // HANDSHAKE
-  // The acknowledge is not cleared by rst_n, because an access that the core finished before a core reset
+  // The acknowledge is not cleared by reset_n, because an access that the core finished before a core reset
   // still answers OKAY. It falls once the slave drops its request, and the AXI reset clears that request.
   // A commit answers only a request that is still there, since an AXI reset may drop it while the commit waits.
   wire commit_started = perform & cmd_commit & ~commit_done;
@@ -151,7 +159,7 @@ module hkc_regs #(
   wire spacing_flag = spacing_error | spacing_drop;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       spacing_error <= 1'b0;
     else
       spacing_error <= spacing_flag & ~status_clear;
@@ -163,13 +171,13 @@ module hkc_regs #(
 
   hkc_clock_gate u_threshold_gate (
     .clk         (clk),
-    .enable      (threshold_write | ~rst_n),
+    .enable      (threshold_write | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (threshold_clk)
   );
 
   always @(posedge threshold_clk) begin
-    if (!rst_n)
+    if (!reset_n)
       threshold <= 15'd0;
     else begin
       if (axi_wstrb[0])
@@ -183,13 +191,13 @@ module hkc_regs #(
 
   hkc_clock_gate u_epoch_period_gate (
     .clk         (clk),
-    .enable      (epoch_period_write | ~rst_n),
+    .enable      (epoch_period_write | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (epoch_period_clk)
   );
 
   always @(posedge epoch_period_clk) begin
-    if (!rst_n)
+    if (!reset_n)
       epoch_period <= 32'd0;
     else
       epoch_period <= merge(epoch_period, axi_wdata, axi_wstrb);
@@ -200,13 +208,13 @@ module hkc_regs #(
 
   hkc_clock_gate u_length_gate (
     .clk         (clk),
-    .enable      (length_write | ~rst_n),
+    .enable      (length_write | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (length_clk)
   );
 
   always @(posedge length_clk) begin
-    if (!rst_n)
+    if (!reset_n)
       ins_length_m1 <= 6'd63;
     else
       ins_length_m1 <= axi_wdata[5:0];
@@ -222,13 +230,13 @@ module hkc_regs #(
 
       hkc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (enable | ~rst_n),
+        .enable      (enable | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
       always @(posedge gated_clk) begin
-        if (!rst_n)
+        if (!reset_n)
           data <= 32'd0;
         else
           data <= merge(data, axi_wdata, axi_wstrb);
@@ -244,13 +252,13 @@ module hkc_regs #(
 
       hkc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (enable | ~rst_n),
+        .enable      (enable | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
       always @(posedge gated_clk) begin
-        if (!rst_n)
+        if (!reset_n)
           data <= 32'd0;
         else
           data <= merge(data, axi_wdata, axi_wstrb);
@@ -265,7 +273,7 @@ module hkc_regs #(
   reg commit_recorded;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       commit_recorded <= 1'b0;
     else
       commit_recorded <= commit_done;
@@ -296,7 +304,7 @@ module hkc_regs #(
       reg [47:0] count;
 
       always @(posedge clk) begin
-        if (!rst_n || statistics_clear)
+        if (!reset_n || statistics_clear)
           count <= 48'd0;
         else if (write_low)
           count[31:0] <= merge(count[31:0], axi_wdata, axi_wstrb);
@@ -328,7 +336,7 @@ module hkc_regs #(
   end
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       snapshot <= 16'd0;
     else if (read && mapped_statistic && !word[0])
       snapshot <= selected_counter[47:32];

@@ -21,6 +21,14 @@ module hkc_report (
   output reg          report_dropped
 );
 
+  // LOCAL RESET
+  // rst_n is registered in each unit so that its fan-out to every register gets a whole cycle.
+  reg         reset_n;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // SIGNATURE AND SET
   reg        key_valid;        // after e2
   reg [23:0] read_signature;
@@ -29,7 +37,7 @@ module hkc_report (
   reg [7:0]  report_set;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       key_valid <= 1'b0;
     else
       key_valid <= hash_valid;
@@ -106,7 +114,7 @@ module hkc_report (
   assign reported_insert = push && reported_free;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       report_reported <= 1'b0;
       report_dropped <= 1'b0;
     end else begin
@@ -119,7 +127,7 @@ module hkc_report (
   reg [4:0] report_sequence;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       report_sequence <= 5'd0;
     else if (candidate)
       report_sequence <= report_sequence + 5'd1;
@@ -128,7 +136,7 @@ module hkc_report (
   // REPORTED TABLE
   // An epoch advance empties the table on the edge of an insertion, so that entry is written but never valid.
   always @(posedge clk) begin
-    if (!rst_n || epoch_advance)
+    if (!reset_n || epoch_advance)
       reported_count <= 6'd0;
     else if (reported_insert)
       reported_count <= reported_count + 6'd1;
@@ -142,7 +150,7 @@ module hkc_report (
 
       hkc_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      ((reported_insert && reported_count[4:0] == i) || !rst_n),
+        .enable      ((reported_insert && reported_count[4:0] == i) || !reset_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );
@@ -168,7 +176,7 @@ module hkc_report (
   assign pop = output_free && (queue_count != 4'd0);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       queue_write_pointer <= 3'd0;
       queue_read_pointer <= 3'd0;
       queue_count <= 4'd0;
@@ -188,7 +196,7 @@ module hkc_report (
 
       hkc_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      ((push && queue_write_pointer == i) || !rst_n),
+        .enable      ((push && queue_write_pointer == i) || !reset_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );
@@ -203,6 +211,7 @@ module hkc_report (
 
   // OUTPUT REGISTER
   // Kept on the ungated clock because it launches the report port.
+  // The port's valid bit takes rst_n directly, so that it is low from the first edge of a reset.
   always @(posedge clk) begin
     if (!rst_n)
       rpt_valid <= 1'b0;

@@ -14,6 +14,14 @@ module hkc_sketch (
   output reg  [3:0]  update_epoch
 );
 
+  // LOCAL RESET
+  // rst_n is registered in each unit so that its fan-out to every register gets a whole cycle.
+  reg         reset_n;
+
+  always @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // EPOCH TIMER
   reg  [31:0] epoch_timer;
   wire [31:0] epoch_timer_next;
@@ -26,7 +34,7 @@ module hkc_sketch (
   // A period write restarts the count from its own edge. An advance that falls due on that edge under the
   // old period still takes place.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       epoch_timer <= 32'd0;
       epoch <= 4'd0;
     end else begin
@@ -47,7 +55,7 @@ module hkc_sketch (
   assign counted = hash_valid && (hash_op == 2'd1 || hash_op == 2'd2);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_valid <= 1'b0;
       update_valid <= 1'b0;
     end else begin
@@ -109,7 +117,7 @@ module hkc_sketch (
 
       // STALE FLAGS
       always @(posedge clk) begin
-        if (!rst_n || epoch_wrap)
+        if (!reset_n || epoch_wrap)
           stale_flags <= {128{1'b1}};
         else if (update_valid)
           stale_flags[word_address] <= 1'b0;
