@@ -101,9 +101,10 @@ module hkc_regs #(
   // ACCESS
   // An access is performed at the first edge that sees it; a COMMIT holds the handshake until its result.
   reg commit_waiting;
+  reg read_waiting;   // read sampled at c, answered at c + 1
 
   wire [9:0] word = axi_address[11:2];
-  wire perform = rst_n & axi_request & ~core_acknowledge & ~commit_waiting;
+  wire perform = rst_n & axi_request & ~core_acknowledge & ~commit_waiting & ~read_waiting;
   wire write = perform & axi_write;
   wire read = perform & ~axi_write;
   wire any_strobe = |axi_wstrb;
@@ -131,7 +132,7 @@ module hkc_regs #(
   // A commit answers only a request that is still there, since an AXI reset may drop it while the commit waits.
   wire commit_started = perform & cmd_commit & ~commit_done;
   wire commit_answered = rst_n & commit_waiting & commit_done & axi_request;
-  wire finish = (perform & ~commit_started) | commit_answered;
+  wire finish = (write & ~commit_started) | read_waiting | commit_answered;
 
   always @(posedge clk) begin
     if (finish)
@@ -147,6 +148,13 @@ module hkc_regs #(
       commit_waiting <= 1'b1;
     else if (commit_done)
       commit_waiting <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      read_waiting <= 1'b0;
+    else
+      read_waiting <= read;
   end
 
   always @(posedge clk) begin
@@ -343,38 +351,63 @@ module hkc_regs #(
   end
 
   // READ MUX
-  reg [31:0] read_data;
+  // The read is taken in two steps: each group of registers is sampled at c into its own word, and the
+  // group is picked at c + 1. One mux over every register did not fit in the cycle from the AXI address.
+  reg [31:0] misc_data;
 
   always @(*) begin
-    read_data = 32'd0;
-    if (mapped_value) begin
-      read_data = ins_value[32 * word[3:0] +: 32];
-    end else if (mapped_statistic) begin
-      read_data = word[0] ? {16'd0, snapshot} : selected_counter[31:0];
-    end else begin
-      case (word)
-        ID:            read_data = ID_VALUE;
-        PARAMS:        read_data = PARAMS_VALUE;
-        STATUS:        read_data = {17'd0, filter_count, 6'd0, filter_overflow, spacing_flag};
-        THRESHOLD:     read_data = {17'd0, threshold};
-        EPOCH_PERIOD:  read_data = epoch_period;
-        EPOCH:         read_data = {28'd0, epoch};
-        KEY0:          read_data = ins_key[31:0];
-        KEY0 + 10'd1:  read_data = ins_key[63:32];
-        KEY0 + 10'd2:  read_data = ins_key[95:64];
-        KEY0 + 10'd3:  read_data = ins_key[127:96];
-        LENGTH:        read_data = {26'd0, ins_length_m1};
-        INSERT_STATUS: read_data = {8'd0, ins_result_set, 7'd0, ins_result_way, 1'b0, ins_result, 2'd0, ins_armed_put, ins_armed};
-        default:       read_data = 32'd0;
-      endcase
+    case (word)
+      ID:            misc_data = ID_VALUE;
+      PARAMS:        misc_data = PARAMS_VALUE;
+      STATUS:        misc_data = {17'd0, filter_count, 6'd0, filter_overflow, spacing_flag};
+      THRESHOLD:     misc_data = {17'd0, threshold};
+      EPOCH_PERIOD:  misc_data = epoch_period;
+      EPOCH:         misc_data = {28'd0, epoch};
+      KEY0:          misc_data = ins_key[31:0];
+      KEY0 + 10'd1:  misc_data = ins_key[63:32];
+      KEY0 + 10'd2:  misc_data = ins_key[95:64];
+      KEY0 + 10'd3:  misc_data = ins_key[127:96];
+      LENGTH:        misc_data = {26'd0, ins_length_m1};
+      INSERT_STATUS: misc_data = {8'd0, ins_result_set, 7'd0, ins_result_way, 1'b0, ins_result, 2'd0, ins_armed_put, ins_armed};
+      default:       misc_data = 32'd0;
+    endcase
+  end
+
+  reg [31:0] sampled_value;
+  reg [31:0] sampled_counter;
+  reg [31:0] sampled_misc;
+  reg        sampled_is_value;
+  reg        sampled_is_low;
+  reg        sampled_is_high;
+  reg        sampled_error;
+
+  always @(posedge clk) begin
+    if (read) begin
+      sampled_value <= ins_value[32 * word[3:0] +: 32];
+      sampled_counter <= selected_counter[31:0];
+      sampled_misc <= misc_data;
+      sampled_is_value <= mapped_value;
+      sampled_is_low <= mapped_statistic & ~word[0];
+      sampled_is_high <= mapped_statistic & word[0];
+      sampled_error <= ~mapped;
     end
   end
 
   // READ RESPONSE
   always @(posedge clk) begin
-    if (perform) begin
-      core_rdata <= read_data;
+    if (write) begin
+      core_rdata <= 32'd0;
       core_error <= ~mapped;
+    end else if (read_waiting) begin
+      if (sampled_is_value)
+        core_rdata <= sampled_value;
+      else if (sampled_is_low)
+        core_rdata <= sampled_counter;
+      else if (sampled_is_high)
+        core_rdata <= {16'd0, snapshot};
+      else
+        core_rdata <= sampled_misc;
+      core_error <= sampled_error;
     end
   end
 

@@ -172,6 +172,10 @@ module hkc_report (
   wire          pop;
 
   assign push_data = {xfer_key, estimate, update_epoch, report_set, report_sequence};
+
+  // The free entry at the write pointer is loaded for every miss, pushed or not, to keep the threshold
+  // decision off the clock gates' enables. The pointer moves only on a push.
+  wire          entry_load = cache_valid && cache_miss && !queue_full;
   assign output_free = !rpt_valid || rpt_ready;
   assign pop = output_free && (queue_count != 4'd0);
 
@@ -196,7 +200,7 @@ module hkc_report (
 
       hkc_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      ((push && queue_write_pointer == i) || !reset_n),
+        .enable      ((entry_load && queue_write_pointer == i) || !reset_n),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );
