@@ -1,0 +1,86 @@
+# Tool names, their options and the recipes that call them. The root Makefile includes this file and
+# uses only the variables and recipes below.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+THREADS ?= 8
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Versions go into every stage's input hash, so a new tool redoes the stages that it runs.
+TOOL_VERSIONS := $(shell { $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version; } 2>&1 | tr '\n' ' ')
+
+# SYNTHESIS
+# Slow-corner views, LVT first (it sets the units), then RVT, then the SRAMs.
+SYNTH_VT := LVT RVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VT), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+	$(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SYNTH_SCRIPT := tools/synth.tcl
+
+# $(1): netlist, $(2): RTL files, $(3): SDC, $(4): output folder
+define run_synthesis
+	mkdir -p $(4)
+	SYNTH_TOP=hkc SYNTH_OUT=$(4) SYNTH_NETLIST=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	SYNTH_THREADS=$(THREADS) $(GATESYN) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 \
+		|| { tail -20 $(4)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|^cells|^registers|^worst|SDC-00' $(4)/synth.log || true
+endef
+
+# LAYOUT
+# $(1): stage script under flow/, $(2): log file; the environment carries the stage's settings.
+define run_layout
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_FUNC) \
+	DIE_HEIGHT=$(DIE_HEIGHT) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	$(LAYPNR) -exit flow/$(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# A layout run that read a constraint matching nothing, or left the supply open, fails here.
+define check_layout_log
+	tools/check_log.sh $(1)
+endef
+
+# Pictures come from OpenROAD's own viewer, which reads the DEF.
+define save_picture
+	rm -f $(2)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) PICTURE=$(abspath $(2)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD) -no_init -exit tools/save_picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	test -s $(2) || { tail -5 $(2).log; echo "no picture written" >&2; exit 1; }
+endef
+
+# CHECKS
+# $(1): placed DEF, $(2): report; the command's status is the check's.
+run_floorplan_check = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -python -exit -no_init checks/floorplan_check.py $(1) > $(2) 2>&1
+
+define run_early
+	$(SIGNOFF) run signoff/hkc.toml --early $(1)
+endef
+
+# EQUIVALENCE
+# $(1): netlist, $(2): RTL files, $(3): the synthesis stages, which guide the search.
+# The proof runs in a real folder with its inputs one folder below. Scan outputs leave both designs and
+# scan_en is held low; with two clocks the pulse rule is off, so glitches and crossings go unchecked.
+EQCHECK_WALL_S ?= 1800
+define run_eqcheck
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top hkc $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(2) > $(EQ_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/strip_scan_out.py $(1) $(EQ_DIR)/in/net.v
+	cp -r $(3) $(EQ_DIR)/in/stages
+	tools/eqcheck_job.sh $(EQ_DIR) "$(SYNTH_LIBS)" $(EQCHECK_WALL_S) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status
+endef
