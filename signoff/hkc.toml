@@ -10,6 +10,20 @@ synth = "build/hkc/synth.v"
 def = "build/hkc/6_final.def"
 gds = "build/hkc/6_final.gds"
 
+# PORTS
+# Budgets for the ports that the specification leaves to the block: the core reset gets the request's,
+# and the idle scan ports half a core period in functional mode.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
 # SRAM MODELS
 # The kit's models write by OR and the register file's has the wrong ports.
 [[macro]]

@@ -1,0 +1,87 @@
+BUILD_DIR := build/hkc
+include tools/tools.mk
+
+SDC_FUNC := constraints/hkc_func.sdc
+SDC_SHIFT := constraints/hkc_shift.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Cells that neither synthesis nor repair may use: the weakest and most pin-dense sizes, the flop
+# without a scan twin, and the scan flops and clock gates, which only the scan swap and the RTL place.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DHL* DLL*
+export DONT_USE_CELLS
+
+# Height of the die in um; the width follows at 1.3 times the height.
+DIE_HEIGHT := 211
+
+.PHONY: all synth floorplan place cts route final gds model bench ci-flow early equivalence clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, never for a date alone. Each stamp holds the
+# hashes of a stage's input files and settings, and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(TOOL_VERSIONS)'; echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+FLOW_COMMON := flow/setup.tcl $(SDC_FUNC) Makefile tools/tools.mk
+
+$(BUILD_DIR)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT),$(DONT_USE_CELLS) $(SYNTH_LIBS))
+
+$(BUILD_DIR)/floorplan.stamp: FORCE $(BUILD_DIR)/synth.v
+	$(call stamp,$(BUILD_DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl,$(DIE_HEIGHT))
+
+$(BUILD_DIR)/place.stamp: FORCE $(BUILD_DIR)/2_floorplan.odb
+	$(call stamp,$(BUILD_DIR)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,)
+
+# STAGES
+synth: $(BUILD_DIR)/synth.v
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
+	$(call run_synthesis,$@,$(RTL_FILES),$(SDC_FUNC),$(BUILD_DIR)/synth)
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
+	$(call run_layout,floorplan.tcl,$(BUILD_DIR)/2_floorplan.log)
+	$(call check_layout_log,$(BUILD_DIR)/2_floorplan.log)
+
+place: $(BUILD_DIR)/3_place.odb
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
+	$(call run_layout,place.tcl,$(BUILD_DIR)/3_place.log)
+	$(call check_layout_log,$(BUILD_DIR)/3_place.log)
+	@if [ -s $(BUILD_DIR)/reports/3_place_unconstrained.rpt ]; then \
+		cat $(BUILD_DIR)/reports/3_place_unconstrained.rpt; echo "unconstrained endpoints after placement" >&2; exit 1; fi
+	$(call save_picture,$(BUILD_DIR)/3_place.def,$(BUILD_DIR)/place.png)
+
+cts route final gds:
+	@echo "$@: this stage is not in the flow yet" >&2; exit 1
+
+# CHECKS
+# CI runs synthesis through placement and the floorplan and scan check. The check must also fail on a
+# copy of the placed DEF with K0 turned, its halo gone and a request pin on the wrong edge.
+ci-flow: place
+	mkdir -p $(BUILD_DIR)/reports
+	$(call run_floorplan_check,$(BUILD_DIR)/3_place.def,$(BUILD_DIR)/reports/floorplan_check.txt) \
+		|| { cat $(BUILD_DIR)/reports/floorplan_check.txt; exit 1; }
+	sed -n '/^outline/,$$p' $(BUILD_DIR)/reports/floorplan_check.txt
+	python3 tests/cases/floorplan_check/bad_macro.py $(BUILD_DIR)/3_place.def $(BUILD_DIR)/bad_macro.def
+	if $(call run_floorplan_check,$(BUILD_DIR)/bad_macro.def,$(BUILD_DIR)/reports/floorplan_check_bad.txt); then \
+		echo "the floorplan check passed a DEF with a turned macro" >&2; exit 1; fi
+	grep FAIL $(BUILD_DIR)/reports/floorplan_check_bad.txt
+
+early: $(BUILD_DIR)/3_place.odb
+	$(call run_early,$(BUILD_DIR)/3_place.def)
+
+EQ_DIR := $(abspath $(BUILD_DIR))/equivalence
+equivalence: $(BUILD_DIR)/3_place.odb
+	$(call run_eqcheck,$(BUILD_DIR)/3_place.v,$(RTL_FILES),$(BUILD_DIR)/synth/stages)
+
+model:
+	$(MAKE) -C model
+
+bench:
+	@echo "bench: no testbench target yet" >&2; exit 1
+
+clean:
+	rm -rf $(BUILD_DIR)

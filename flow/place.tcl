@@ -1,0 +1,63 @@
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/2_floorplan.odb
+read_constraints
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { expr {round($value * $::dbu)} }
+
+# Signals stay on M2 to M7 (M1 carries the cell pins). The clock tree sets its own layers.
+set_routing_layers -signal M2-M7
+
+# PADDING
+# Every cell with five or more signal pins, scan flops included, keeps one free site on each side.
+# The masters are counted from the libraries, so cells that repair adds later are covered too.
+set padded_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] ne "CORE"} continue
+        set signal_pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+        }
+        if {$signal_pins >= 5} { lappend padded_masters [$master getName] }
+    }
+}
+set_placement_padding -masters $padded_masters -left 1 -right 1
+puts "padding: [llength $padded_masters] masters with five or more signal pins"
+
+# GLOBAL PLACEMENT
+# A first placement gives the flops their places for stitching; the second places the chains.
+set placement_density 0.62
+global_placement -density $placement_density -skip_io
+source [file dirname [info script]]/scan_stitch.tcl
+global_placement -timing_driven -density $placement_density -incremental
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+write_verilog -remove_cells {TAPCELL*} $build_dir/3_place.v
+
+# REPORTS
+set report_dir $build_dir/reports
+file mkdir $report_dir
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins} -digits 1 > $report_dir/3_place_setup.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+check_setup -verbose > $report_dir/3_place_check_setup.rpt
+check_setup -unconstrained_endpoints -verbose > $report_dir/3_place_unconstrained.rpt

@@ -1,0 +1,112 @@
+# Sourced by floorplan.tcl once the macros, rows and taps are in place.
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRAPS
+# M9 straps are centred between two reserved M7 tracks and repeat on a multiple of four M7 pitches, so
+# that the via stacks under them land their M7 pads on free tracks only. VDD and VSS straps stand
+# 3.33 um apart, which puts both nets over every macro, the 8.36 um register files included.
+set m7_pitch 0.064
+set reserved_pitch [expr {4 * $m7_pitch}]
+set m9_width 1.2
+set m9_spacing [expr {13 * $reserved_pitch}]
+set m9_centre [expr {[lindex $reserved_m7 0] + $reserved_pitch / 2}]
+while {$m9_centre - $m9_width / 2 < $core_margin} {
+    set m9_centre [expr {$m9_centre + $reserved_pitch}]
+}
+
+# M8 runs parallel to the rails, so an M8 strap over a rail would cut that rail off from M9. Each M8
+# strap is thin and runs along the middle of a row, clear of the stack pads on the rails either side.
+set m8_width 0.064
+set m8_pitch [expr {8 * $row_height}]
+set m8_offset [expr {$row_height / 2}]
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core_grid -layer M9 -width $m9_width -pitch [expr {2 * $m9_spacing}] \
+    -offset [expr {$m9_centre - $core_margin}] -extend_to_boundary
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+# VIA STACKS
+# The stacks from M9 to the rails and to the SRAMs' M4 supply pins are made in a second pass over the
+# finished straps. In one pass, the grid builder takes the bands between M8 straps for unconnected
+# channels and stops. Two columns of cuts keep each stack's M7 pad within the three free tracks. The cut
+# pitch is the one that V8 needs, which also keeps V6 cuts at the deck's spacing.
+set stack_columns 2
+set stack_cut_pitch 0.114
+pdngen -reset
+define_pdn_grid -existing -name stacks
+add_pdn_connect -grid stacks -layers {M2 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid stacks -layers {M4 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch
+pdngen
+
+# RESERVED TRACKS UNDER THE GRID
+# A stack where a strap covers only the end of a rail or of an SRAM supply pin is centred on that
+# overlap instead of the strap, and its M7 pad can reach a reserved track. Such stacks are removed
+# whole, with the small metal patches between their cuts. Each rail and pin keeps its other stacks,
+# which check_power_grid confirms.
+set m7_half_width [expr {[$m7 getWidth] / 2}]
+set first_reserved [um [lindex $reserved_m7 0]]
+set reserved_step [um $reserved_pitch]
+proc on_reserved_track {x_min x_max} {
+    set k [expr {($x_max + $::m7_half_width - $::first_reserved - 1) / $::reserved_step}]
+    set centre [expr {$::first_reserved + $k * $::reserved_step}]
+    expr {$centre + $::m7_half_width > $x_min && $centre - $::m7_half_width < $x_max}
+}
+
+set removed_stacks 0
+set stack_reach [um 0.3]
+foreach net_name {VDD VSS} {
+    set vias {}
+    set bad {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                if {[$box getDX] < $stack_reach && [$box getDY] < $stack_reach} { lappend vias $box }
+                continue
+            }
+            lappend vias $box
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} { set via [$box getTechVia] }
+            lassign [$box getViaXY] x y
+            foreach shape [$via getBoxes] {
+                set layer [$shape getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ne "M7"} continue
+                if {[on_reserved_track [expr {$x + [$shape xMin]}] [expr {$x + [$shape xMax]}]]} {
+                    dict lappend bad [expr {$y / $stack_reach}] [list $x $y]
+                }
+            }
+        }
+    }
+    foreach box $vias {
+        if {[$box isVia]} {
+            lassign [$box getViaXY] x y
+        } else {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set row [expr {$y / $stack_reach}]
+        foreach key [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            if {![dict exists $bad $key]} continue
+            foreach spot [dict get $bad $key] {
+                lassign $spot bad_x bad_y
+                if {abs($x - $bad_x) <= $stack_reach && abs($y - $bad_y) <= $stack_reach} {
+                    set doomed 1
+                }
+            }
+        }
+        if {[info exists doomed]} {
+            odb::dbSBox_destroy $box
+            incr removed_stacks
+            unset doomed
+        }
+    }
+}
+puts "vias removed from stacks under reserved M7 tracks: $removed_stacks"

@@ -1,0 +1,60 @@
+# Sourced first by every stage. The settings in env come from make.
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# Setup is repaired at the slow corner and hold at the fast one. The SRAMs have one typical view,
+# which serves both corners with the derates of the constraints.
+set vt_flavors {L R}
+set corner_tags {slow SS fast FF}
+
+# The timer keeps one library per name, so each corner reads its own renamed copy of a typical-only
+# SRAM view, made in the build folder.
+proc sram_view {name corner} {
+    set copy $::build_dir/views/${name}_$corner.lib
+    if {![file exists $copy]} {
+        file mkdir [file dirname $copy]
+        set source [open $::lib_dir/$name.lib]
+        set text [read $source]
+        close $source
+        regsub {library\s*\(\s*\w+\s*\)} $text "library (${name}_$corner)" text
+        set target [open $copy w]
+        puts -nonewline $target $text
+        close $target
+    }
+    return $copy
+}
+
+define_corners {*}[dict keys $corner_tags]
+dict for {corner tag} $corner_tags {
+    foreach vt $vt_flavors {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+    }
+    foreach sram {fakeram_256x128 fakeregfile_128x64} {
+        read_liberty -corner $corner [sram_view $sram $corner]
+    }
+}
+
+proc read_physical_libraries {} {
+    global platform_dir vt_flavors
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $vt_flavors {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform_dir/lef/fakeram_256x128.lef
+    read_lef $platform_dir/lef/fakeregfile_128x64.lef
+}
+
+set dont_use_cells $::env(DONT_USE_CELLS)
+
+proc read_constraints {} {
+    global build_dir
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
