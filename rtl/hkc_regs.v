@@ -104,7 +104,9 @@ module hkc_regs #(
   reg read_waiting;   // read sampled at c, answered at c + 1
 
   wire [9:0] word = axi_address[11:2];
-  wire perform = rst_n & axi_request & ~core_acknowledge & ~commit_waiting & ~read_waiting;
+  // The access is taken from the registered reset, so the reset port reaches only the acknowledge. An access
+  // at the first edge of a core reset still writes, the reset clears it at the next edge, and it gets SLVERR.
+  wire perform = reset_n & axi_request & ~core_acknowledge & ~commit_waiting & ~read_waiting;
   wire write = perform & axi_write;
   wire read = perform & ~axi_write;
   wire any_strobe = |axi_wstrb;
@@ -132,7 +134,7 @@ module hkc_regs #(
   // A commit answers only a request that is still there, since an AXI reset may drop it while the commit waits.
   wire commit_started = perform & cmd_commit & ~commit_done;
   wire commit_answered = rst_n & commit_waiting & commit_done & axi_request;
-  wire finish = (write & ~commit_started) | read_waiting | commit_answered;
+  wire finish = (rst_n & write & ~commit_started) | read_waiting | commit_answered;
 
   always @(posedge clk) begin
     if (finish)
