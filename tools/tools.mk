@@ -61,6 +61,17 @@ define save_picture
 	test -s $(2) || { tail -5 $(2).log; echo "no picture written" >&2; exit 1; }
 endef
 
+# GDS
+# KLayout streams the DEF and merges the cells' layouts. $(1): DEF, $(2): GDS, $(3): log
+KLAYOUT ?= klayout
+define run_gds_merge
+	rm -f $(2)
+	$(KLAYOUT) -b -r flow/gds_merge.py -rd def_file=$(1) -rd gds_file=$(2) -rd platform_dir=$(PLATFORM_DIR) \
+		> $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	test -s $(2) || { tail -5 $(3); echo "no GDS written" >&2; exit 1; }
+	tail -1 $(3)
+endef
+
 # CHECKS
 # $(1): placed DEF, $(2): report; the command's status is the check's.
 run_floorplan_check = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -python -exit -no_init checks/floorplan_check.py $(1) > $(2) 2>&1
@@ -74,7 +85,7 @@ endef
 # The proof runs in a real folder with its inputs one folder below. Scan outputs leave both designs and
 # scan_en is held low; with two clocks the pulse rule is off, so glitches and crossings go unchecked.
 EQCHECK_WALL_S ?= 1800
-define run_eqcheck
+define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top hkc $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
 		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(2) > $(EQ_DIR)/ref.log 2>&1 \
