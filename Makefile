@@ -13,7 +13,7 @@ export DONT_USE_CELLS
 # Height of the die in um; the width follows at 1.3 times the height.
 DIE_HEIGHT := 211
 
-.PHONY: all synth floorplan place cts route final gds model bench ci-flow early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff model bench ci-flow early equivalence clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -36,6 +36,15 @@ $(BUILD_DIR)/floorplan.stamp: FORCE $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/place.stamp: FORCE $(BUILD_DIR)/2_floorplan.odb
 	$(call stamp,$(BUILD_DIR)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,)
 
+$(BUILD_DIR)/cts.stamp: FORCE $(BUILD_DIR)/3_place.odb
+	$(call stamp,$(BUILD_DIR)/3_place.def $(FLOW_COMMON) flow/cts.tcl,)
+
+$(BUILD_DIR)/route.stamp: FORCE $(BUILD_DIR)/4_cts.odb
+	$(call stamp,$(BUILD_DIR)/4_cts.def $(FLOW_COMMON) flow/route.tcl,)
+
+$(BUILD_DIR)/final.stamp: FORCE $(BUILD_DIR)/5_2_route.odb
+	$(call stamp,$(BUILD_DIR)/5_2_route.def $(FLOW_COMMON) flow/final.tcl,)
+
 # STAGES
 synth: $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
@@ -54,8 +63,25 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 		cat $(BUILD_DIR)/reports/3_place_unconstrained.rpt; echo "unconstrained endpoints after placement" >&2; exit 1; fi
 	$(call save_picture,$(BUILD_DIR)/3_place.def,$(BUILD_DIR)/place.png)
 
-cts route final gds:
-	@echo "$@: this stage is not in the flow yet" >&2; exit 1
+cts: $(BUILD_DIR)/4_cts.odb
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
+	$(call run_layout,cts.tcl,$(BUILD_DIR)/4_cts.log)
+	$(call check_layout_log,$(BUILD_DIR)/4_cts.log)
+
+route: $(BUILD_DIR)/5_2_route.odb
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/route.stamp
+	$(call run_layout,route.tcl,$(BUILD_DIR)/5_route.log)
+	$(call check_layout_log,$(BUILD_DIR)/5_route.log)
+
+final: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
+	$(call run_layout,final.tcl,$(BUILD_DIR)/6_final.log)
+	$(call check_layout_log,$(BUILD_DIR)/6_final.log)
+	$(call save_picture,$(BUILD_DIR)/6_final.def,$(BUILD_DIR)/final.png)
+
+gds: $(BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds_merge.py
+	$(call run_gds_merge,$(BUILD_DIR)/6_final.def,$@,$(BUILD_DIR)/6_final_gds.log)
 
 # CHECKS
 # CI runs synthesis through placement and the floorplan and scan check. The check must also fail on a
@@ -75,7 +101,7 @@ early: $(BUILD_DIR)/3_place.odb
 
 EQ_DIR := $(abspath $(BUILD_DIR))/equivalence
 equivalence: $(BUILD_DIR)/3_place.odb
-	$(call run_eqcheck,$(BUILD_DIR)/3_place.v,$(RTL_FILES),$(BUILD_DIR)/synth/stages)
+	$(call run_equivalence,$(BUILD_DIR)/3_place.v,$(RTL_FILES),$(BUILD_DIR)/synth/stages)
 
 model:
 	$(MAKE) -C model

@@ -125,15 +125,27 @@ def check_macros(block, found, width, height, notch, dbu):
 
 
 def check_keepouts(block, found, dbu):
-    partial = [b for b in block.getBlockages() if b.getMaxDensity() > 0]
+    """Each channel between a pair of facing macros is open for its logic: no placement blockage reaches
+    into it, since the legalizer takes even a partial one as full."""
     channels = 0
+    open_channels = 0
     for inst, orient, _ in found.values():
         if orient != "MY":
             continue
         box = inst.getBBox()
-        channels += any(b.getBBox().xMin() >= box.xMax() and b.getBBox().xMin() - box.xMax() < 3 * dbu
-                        and b.getBBox().yMin() < box.yMax() and b.getBBox().yMax() > box.yMin() for b in partial)
-    check(channels == 7, f"{channels} of 7 macro channels have a partial blockage")
+        partner = [other.getBBox() for other, other_orient, _ in found.values()
+                   if other_orient == "R0" and 0 < other.getBBox().xMin() - box.xMax() < 15 * dbu
+                   and other.getBBox().yMin() < box.yMax() and other.getBBox().yMax() > box.yMin()]
+        if not partner:
+            continue
+        channels += 1
+        x0, x1 = box.xMax(), partner[0].xMin()
+        blocked = [b for b in block.getBlockages()
+                   if b.getBBox().xMin() < x1 and b.getBBox().xMax() > x0
+                   and b.getBBox().yMin() < box.yMax() and b.getBBox().yMax() > box.yMin()]
+        open_channels += not blocked
+    check(channels == 7, f"{channels} of 7 macro pairs face a channel")
+    check(open_channels == channels, f"{channels - open_channels} of {channels} macro channels carry a placement blockage")
 
 
 def footprints(box):
@@ -179,6 +191,9 @@ def pin_boxes(bterm):
 
 def check_pins(block, width, height, notch):
     nx, ny = notch
+    m7 = block.getTech().findLayer("M7")
+    half = m7.getWidth() // 2
+    reserved = block.findTrackGrid(m7).getGridX()[::RESERVED_TRACK_STEP]
 
     def on_edge(box, side):
         if side == "west":
@@ -222,6 +237,11 @@ def check_pins(block, width, height, notch):
         for box in boxes:
             check(box.getTechLayer().getRoutingLevel() <= SIGNAL_TOP_LAYER,
                   f"port {name} is on {box.getTechLayer().getName()}, above M7")
+            if name in CLOCK_CHAINS:
+                check(box.getTechLayer().getName() == "M7", f"clock pin {name} is on {box.getTechLayer().getName()}, not M7")
+            if box.getTechLayer().getName() == "M7":
+                check(not any(box.xMin() < x + half and box.xMax() > x - half for x in reserved),
+                      f"pin {name} lies on a reserved M7 track")
             if not on_edge(box, side):
                 wrong.append(f"{name} ({side})")
     check(not wrong, f"{len(wrong)} pins off their edge: {', '.join(wrong[:8])}")

@@ -125,18 +125,10 @@ foreach inst $placed_macros {
 }
 
 # CHANNELS
-# The channels between facing pin edges carry up to 270 macro pins a side on M4. A partial blockage keeps
-# the tag compare and stripe muxes from packing the mouths that those pins route through. It stops short
-# of the row ends, where the end caps stand.
-set channel_density 50
-set channel_inset [expr {$macro_halo + 0.54}]
-foreach {left right} $placed_macros {
-    set left_box [$left getBBox]
-    set right_box [$right getBBox]
-    create_blockage -max_density $channel_density -region [list \
-        [expr {[$left_box xMax] / double($dbu) + $channel_inset}] [expr {[$left_box yMin] / double($dbu)}] \
-        [expr {[$right_box xMin] / double($dbu) - $channel_inset}] [expr {[$right_box yMax] / double($dbu)}]]
-}
+# The channels between facing pin edges are left open for the tag compare and the stripe muxes, which the
+# plan puts there. A partial blockage was tried over them: the legalizer takes it as a full one, so the
+# cells that global placement had spread into the channels were thrown up to 95 um away. The halo alone
+# keeps the pin edges clear.
 
 # ROWS AND TAPS
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -152,6 +144,10 @@ proc spread_pins {ports layer edge from to inward} {
     set usable [lmap track $tracks {
         expr {$track >= [um $from] && $track <= [um $to] ? $track : [continue]}
     }]
+    if {$layer eq "M7"} {
+        set reserved [lmap x $::reserved_m7 { um $x }]
+        set usable [lmap track $usable { expr {$track in $reserved ? [continue] : $track} }]
+    }
     set count [llength $ports]
     if {$count > [llength $usable]} {
         error "$count pins do not fit on $layer between $from and $to"
@@ -195,16 +191,19 @@ spread_pins [port_names {rpt_valid rpt_ready rpt_data[*]}] M4 east 2 [expr {$not
 set control_ports [lsearch -all -inline -not -regexp [port_names {s_axi_*}] {^s_axi_(aclk|aresetn)$}]
 spread_pins $control_ports M5 south [expr {$notch_x + 2}] [expr {$die_width - 2}] $notch_y
 
-# Clocks, resets and scan on the south edge of the lower-left part. Scan inputs, scan_en, clk and rst_n
-# stand west of the sketch rows, with clk in the middle. Scan outputs stand east of them in chain order,
-# since chains are numbered from west to east. The AXI clock and reset sit near the notch, beside the
-# AXI slave.
+# Clocks, resets and scan on the south edge of the lower-left part. Scan inputs, scan_en and clk stand
+# west of the sketch rows. Scan outputs stand east of them in chain order, since chains are numbered from
+# west to east. The AXI clock and both resets sit near the notch, beside the AXI slave and the register
+# file, whose handshake reads rst_n within the cycle. The clock pins are on M7 so that the tree rule
+# holds from the port on.
 set sketch_west [expr {[[[lindex $placed_macros end-3] getBBox] xMin] / double($dbu)}]
 set sketch_east [expr {[[[lindex $placed_macros end] getBBox] xMax] / double($dbu)}]
-set west_ports [concat [port_names {scan_in[*]}] scan_en clk rst_n]
-spread_pins $west_ports M5 south 2 [expr {$sketch_west - 2}] 0
-spread_pins [port_names {scan_out[*]}] M5 south [expr {$sketch_east + 2}] [expr {0.9 * $notch_x - 2}] 0
-spread_pins [port_names {s_axi_aclk s_axi_aresetn}] M5 south [expr {0.9 * $notch_x}] [expr {$notch_x - 2}] 0
+set west_ports [concat [port_names {scan_in[*]}] scan_en]
+spread_pins $west_ports M5 south 2 [expr {$sketch_west - 4}] 0
+spread_pins clk M7 south [expr {$sketch_west - 4}] [expr {$sketch_west - 2}] 0
+spread_pins [port_names {scan_out[*]}] M5 south [expr {$sketch_east + 2}] [expr {0.85 * $notch_x - 2}] 0
+spread_pins {rst_n s_axi_aresetn} M5 south [expr {0.85 * $notch_x}] [expr {$notch_x - 6}] 0
+spread_pins s_axi_aclk M7 south [expr {$notch_x - 6}] [expr {$notch_x - 2}] 0
 
 # POWER GRID
 source [file dirname [info script]]/power_grid.tcl

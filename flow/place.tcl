@@ -10,22 +10,7 @@ proc um {value} { expr {round($value * $::dbu)} }
 # Signals stay on M2 to M7 (M1 carries the cell pins). The clock tree sets its own layers.
 set_routing_layers -signal M2-M7
 
-# PADDING
-# Every cell with five or more signal pins, scan flops included, keeps one free site on each side.
-# The masters are counted from the libraries, so cells that repair adds later are covered too.
-set padded_masters {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] ne "CORE"} continue
-        set signal_pins 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
-        }
-        if {$signal_pins >= 5} { lappend padded_masters [$master getName] }
-    }
-}
-set_placement_padding -masters $padded_masters -left 1 -right 1
-puts "padding: [llength $padded_masters] masters with five or more signal pins"
+pad_wide_cells
 
 # GLOBAL PLACEMENT
 # A first placement gives the flops their places for stitching; the second places the chains.

@@ -58,3 +58,23 @@ proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
+
+# PADDING
+# Every cell with five or more signal pins, scan flops included, keeps one free site on each side. The
+# masters are counted from the libraries, so cells that repair adds later are covered too. The legalizer
+# keeps the setting only for the session, so every stage that places cells calls this.
+proc pad_wide_cells {} {
+    set padded_masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] ne "CORE"} continue
+            set signal_pins 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+            }
+            if {$signal_pins >= 5} { lappend padded_masters [$master getName] }
+        }
+    }
+    set_placement_padding -masters $padded_masters -left 1 -right 1
+    puts "padding: [llength $padded_masters] masters with five or more signal pins"
+}

@@ -1,0 +1,40 @@
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# FILL
+# Every gap in the rows gets a filler. Decaps are left out because, placed after routing, they can
+# break the spacing to wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/6_final.v
+
+# PARASITICS AND REPORTS
+# The kit has one set of extraction rules, which serves both corners.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 > $report_dir/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins} -digits 1 > $report_dir/6_final_hold.rpt
+report_failing_paths -format tsv -file $report_dir/6_final_failing.tsv
+report_clock_skew -digits 1 > $report_dir/6_final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
