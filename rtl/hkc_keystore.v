@@ -181,7 +181,7 @@ module hkc_keystore (
 
   always @(posedge clk) begin
     tag_op <= read_op;
-    tag_way <= match1 & ~match0;
+    tag_way <= (read_get | read_put) & match1 & ~match0;
     tag_set <= read_set;
     tag_length <= {6{read_get & hit}} & hit_length;
     tag_installed <= {2{commit_install & (commit_set == read_set)}} & {commit_way, ~commit_way};
