@@ -13,7 +13,7 @@ export DONT_USE_CELLS
 # Height of the die in um; the width follows at 1.3 times the height.
 DIE_HEIGHT := 211
 
-.PHONY: all synth floorplan place cts route final gds views signoff model bench ci-flow early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -25,7 +25,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-FLOW_COMMON := flow/setup.tcl $(SDC_FUNC) Makefile tools/tools.mk
+FLOW_COMMON := flow/setup.tcl $(SDC_FUNC) Makefile tools/tools.mk tools/layout_hooks.tcl
 
 $(BUILD_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT),$(DONT_USE_CELLS) $(SYNTH_LIBS))
@@ -83,6 +83,39 @@ gds: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds_merge.py
 	$(call run_gds_merge,$(BUILD_DIR)/6_final.def,$@,$(BUILD_DIR)/6_final_gds.log)
 
+# VIEWS
+# Hand-off views of the final layout. Each timing view is written in a session of its own corner, from
+# the functional constraints without their driving cells. The kit has one set of extraction rules, so
+# every corner's SPEF holds the same parasitics.
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_SDC := $(VIEW_DIR)/hkc_func_views.sdc
+
+views: $(VIEW_DIR)/views.stamp
+$(VIEW_DIR)/views.stamp: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/views.tcl $(SDC_SHIFT)
+	mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_SDC)
+	$(call run_layout,views.tcl,$(VIEW_DIR)/liberty_slow.log,VIEW=liberty VIEW_CORNER=slow VIEW_SDC=$(VIEW_SDC))
+	$(call run_layout,views.tcl,$(VIEW_DIR)/liberty_typical.log,VIEW=liberty VIEW_CORNER=typical VIEW_SDC=$(VIEW_SDC))
+	$(call run_layout,views.tcl,$(VIEW_DIR)/liberty_fast.log,VIEW=liberty VIEW_CORNER=fast VIEW_SDC=$(VIEW_SDC))
+	$(call run_layout,views.tcl,$(VIEW_DIR)/abstract.log,VIEW=abstract VIEW_CORNER=slow VIEW_MODE=func)
+	$(call run_layout,views.tcl,$(VIEW_DIR)/sdc_shift.log,VIEW=sdc VIEW_CORNER=slow VIEW_MODE=shift SDC_FILE=$(SDC_SHIFT))
+	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/hkc.gds
+	cp $(BUILD_DIR)/6_final.v $(VIEW_DIR)/hkc.v
+	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD_DIR)/6_final.spef $(VIEW_DIR)/hkc_$(corner).spef;)
+	cd $(VIEW_DIR) && ls -l hkc.gds hkc.v hkc.lef hkc_func.sdc hkc_shift.sdc \
+		$(foreach corner,$(VIEW_CORNERS),hkc_$(corner).lib hkc_$(corner).spef) > views.stamp
+	cat $@
+
+# SIGN-OFF
+# Every stage is built again from nothing before the sign-off command and the project's own checks run.
+SIGNOFF_OUT := build/signoff/hkc
+signoff:
+	rm -rf $(BUILD_DIR)
+	$(MAKE) gds views
+	$(call run_signoff,$(SIGNOFF_OUT))
+	$(call run_own_checks,$(BUILD_DIR))
+
 # CHECKS
 # CI runs synthesis through placement and the floorplan and scan check. The check must also fail on a
 # copy of the placed DEF with K0 turned, its halo gone and a request pin on the wrong edge.
@@ -106,8 +139,25 @@ equivalence: $(BUILD_DIR)/3_place.odb
 model:
 	$(MAKE) -C model
 
+# TESTBENCH
+# Every run of design.json in Verilator, as sign-off runs them, then in the four-state simulator.
 bench:
-	@echo "bench: no testbench target yet" >&2; exit 1
+	python3 tb/run_bench.py
+
+bench-four-state:
+	sh tools/run_four_state.sh
+
+# CONTINUOUS INTEGRATION
+# The function checks of sign-off, the flow through placement with its floorplan and scan check, the
+# equivalence proof of the placed netlist, and the early constraint check on the placed DEF.
+ci:
+	$(SIGNOFF) lock
+	python3 tb/run_bench.py
+	sh tools/run_four_state.sh
+	$(SIGNOFF) run signoff/hkc.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+	$(MAKE) ci-flow
+	$(MAKE) equivalence
+	$(MAKE) early
 
 clean:
 	rm -rf $(BUILD_DIR)
