@@ -1,0 +1,140 @@
+Piton-HKC checks
+================
+
+The sign-off command measures timing, the layout, the power grid and the testbench. The three manufacturability
+rules and the targets that it does not measure are checked by the project's own scripts in ``checks/``. Each script
+prints one line, ``CHECK name PASS figure`` or ``CHECK name FAIL figure``, and exits non-zero when it fails. A
+missing file, a line it cannot parse, an empty result or a tool that stops is a failure too, never a pass.
+
+``checks/run_all`` runs every check on the flow's build folder and prints their lines, and ``make signoff`` calls
+it. The layout checks read the DEF in OpenROAD's Python with the kit's technology, cell (LVT, RVT and SLVT) and
+SRAM LEFs. The timing checks read the same DEF in OpenROAD with the corner's Liberty files, the mode's SDC and the
+SPEF. The two simulations run in the project's simulator through the command that tools/ gives (``SIMULATE``).
+
+Manufacturability rules
+-----------------------
+
+Clock layers (``rule_clock_layers.py``)
+    Reads the routed DEF. The clock nets are found by tracing from the ``clk`` and ``s_axi_aclk`` ports through
+    buffers, inverters and clock gates. A leaf net ends only on register, SRAM and clock-gate clock pins (a dummy
+    load of the tree builder, a buffer with nothing on its output, counts as a leaf). Every other clock net is a
+    tree net, the port nets included. Every wire segment of a tree net must be on M6 or M7. Vias and the router's
+    patches are not wires. The wiring of a tree net below M6 is grouped into connected stubs, and each stub must
+    touch a pin of the net (a port or an instance pin) and hold at most 0.5 um of wire, about ten M4 or M5
+    tracks. A stub that touches no pin,
+    a longer stub and a tree net without wiring are violations, reported with net, layer and place.
+
+Padding (``rule_padding.py``)
+    Reads the placed and the routed DEF. A cell needs padding when its LEF macro has five or more pins that are not
+    power or ground, which takes in every scan flop (D, SI, SE, CLK, QN). The site next to each side, in the cell's
+    row, must hold no cell other than a filler. Fillers are the kit's macros of class CORE SPACER (the FILLER and
+    DECAP cells). A tap cell is a cell, so a tap beside a padded cell is a violation. A row end, a gap between
+    cut rows and a macro's edge count as free. Violations are reported with cell, side and neighbour.
+
+Reserved M7 tracks (``rule_m7_tracks.py``)
+    Reads the routed DEF. The DEF must have exactly one vertical track statement on M7
+    (``TRACKS X 16 DO 4284 STEP 64 LAYER M7`` in the current floorplan). Tracks are numbered from the first one of
+    that statement, and tracks 0, 4, 8 and so on are reserved, 1,071 of them at a pitch of 0.256 um. This is the
+    numbering that the floorplan script uses for its obstructions and the power grid. A reserved track is its centre
+    line widened to the M7 minimum width (0.032 um). No M7 shape may overlap it: signal and clock wires, the router's
+    patches, the M7 boxes of vias (the top of a via6 and the bottom of a via7), special wires and via stacks,
+    ports, fill, and cell or macro shapes on M7. Shapes are taken at their drawn extent (width and end extensions,
+    via enclosures). A shape that only touches the band's edge does not overlap it.
+
+Targets
+-------
+
+Skew (``skew.py``)
+    Reads the routed DEF, its SPEF and the functional SDC in one OpenROAD session for each of SS and FF, with the
+    clocks propagated and the SDC's derates. Without a SPEF the placement estimate is used, and the result line
+    says so. The clock arrival is the late arrival of the rising edge at each register clock pin, SRAM clock pins
+    included. The skew of ``clk`` (latest less earliest) must be at most 80 ps. A register is on a port path when
+    its D is reached from ``req_*``, ``rpt_ready`` or an ``s_axi_*`` input (``s_axi_aresetn`` included), or when it
+    drives ``rsp_*``, ``rpt_*`` or an ``s_axi_*`` output. Each such register must lie within 30 ps of the mean
+    arrival over all registers of its own clock.
+
+SLVT share (``vt_ratio.py``)
+    Reads the routed netlist (or a DEF). SLVT cells (master name ending in ``_SL``) must be at most 32% of the
+    standard-cell instances. Taps (CORE WELLTAP), fillers and decaps (CORE SPACER) and macros are not counted. A
+    cell that is not in the kit's LEFs is a failure.
+
+Utilization (``utilization.py``)
+    Reads the routed DEF. The DEF holds the die as the L polygon but no core outline. The core is the L inset by
+    the core margin, which is read as the offset of the first row from the die's corner (1.08 um, as the floorplan
+    script sets it), and every row must lie inside it. Standard cells, taps and macros over that core must come to
+    52% within 2 points, the band that the floorplan check holds the placed design to, because the clock tree and
+    timing repair add cells after the outline is fixed. Fillers and decaps are not counted.
+
+Clock-path slew (``clock_slew.py``)
+    Reads the SDCs in constraints/. Only a ``set_max_transition`` with ``-clock_path`` gives it a limit, and when
+    no SDC has one it passes with the line ``no clock-path slew limit in the SDC``. With a limit it reads the routed
+    DEF and SPEF at SS and FF in both modes, traces each limited clock from its source port through buffers,
+    inverters, clock gates and muxes, and compares the slew at every pin of the tree (cell inputs and outputs,
+    register and SRAM clock pins) with the limit of its clock.
+
+Scan shift (``scan_shift.py``)
+    Reads the stitched netlist. Each chain is traced from ``scan_out[i]`` back to ``scan_in[i]`` through scan
+    flops, buffers and inverters, and the inversions on it are counted. Every scan flop must lie on exactly one
+    chain, chains 0 to 14 must be clocked from ``clk`` and chain 15 from ``s_axi_aclk``. The netlist is then cut to
+    the fan-in of every scan input, scan enable and clock pin, which keeps the scan enable tree, the clock trees
+    and the clock gates. The D pins and clock-gate enables are left open, so they read X. The cut netlist runs with
+    the project's own functional models (``checks/models/scan_cells.v``) and ``scan_shift_tb.sv``, which hold
+    ``scan_en`` at 1, clock both domains at 100 MHz and shift a pseudo-random stream into every chain for the
+    longest chain's length plus 256 cycles. The last 256 bits out of each chain must equal the bits sent, inverted
+    where the chain inverts. The line gives the 16 chain lengths.
+
+Four-state reset (``xprop.py``)
+    Reads the RTL of the design file with the project's SRAM and clock-gate models and ``xprop_tb.sv``. The bench
+    starts every register unknown, holds ``rst_n`` low for 4 ``clk`` edges and ``s_axi_aresetn`` for 2
+    ``s_axi_aclk`` edges from time 0, and then runs 400 ``clk`` cycles with requests, reports and AXI accesses.
+    ``rsp_valid``, ``rpt_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
+    ``s_axi_rvalid`` must be known in every cycle after reset, and ``s_axi_bresp`` and ``s_axi_rresp`` whenever
+    their valid is high. The same bench then runs twice from a random two-state start of ``hkc``, and must count
+    the same replies, reports and AXI responses as the four-state run, because nothing that reset leaves alone may
+    change what is seen at the ports.
+
+Failing inputs
+--------------
+
+Each check was run on a bad input that ``tests/cases/checks_bad_inputs/run`` makes from the flow's outputs and
+checks in turn. A check passes this test only when it reports a failure, not when it cannot run. The bad inputs
+stay in the build folder. The results below are from one consistent set of outputs (placed and routed DEF, routed
+netlist and SPEF of the same flow run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result seen
+   * - Clock layers
+     - ``clock_on_m3.py``: a 5 um M3 wire added to the ``clk`` port net in the upper arm, away from its pins
+     - FAIL, 1 violation on 1 of 205 tree nets
+   * - Padding
+     - ``abut_cell.py``: an inverter moved against the right side of a scan flop in the placed DEF
+     - FAIL, 1 violation, that flop's right side
+   * - Reserved M7 tracks
+     - ``m7_track_wires.py``: M7 wires on reserved track 100, 1 nm into the band of track 200, and touching the
+       band of track 300
+     - FAIL, 2 wires reported, the touching one not
+   * - Skew
+     - ``clock_bypass.py``: the clock pin of a reply output register moved from its leaf net onto the ``clk``
+       port net, with the routed SPEF
+     - FAIL, skew 303.6 ps at SS and 191.3 ps at FF, port window 277.8 ps and 170.2 ps
+   * - SLVT share
+     - ``swap_masters.py``: every RVT cell of the routed netlist made SLVT
+     - FAIL, 88.5%
+   * - Utilization
+     - ``swap_masters.py``: every INVx1 of the placed DEF made INVx11
+     - FAIL, 54.75%
+   * - Clock-path slew
+     - ``clock_slew_limit.py``: both SDCs with a 5 ps clock-path limit
+     - FAIL, 14,555 tree pins over the limit at SS in both modes
+   * - Scan shift
+     - ``scan_netlists.py``: in the routed netlist, one flop's scan input taken from its own D net, and in a
+       second copy one flop's scan enable tied low
+     - FAIL on both, the first chain reaches a flop a second time, and in the second chain 10 gives 256 unknown
+       bits
+   * - Four-state reset
+     - ``unreset_rtl.py``: the report queue's count left out of the core reset
+     - FAIL, ``rpt_valid`` unknown in 399 of 400 cycles, and the random-start runs count 51 reports against 46
