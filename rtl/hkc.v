@@ -1,6 +1,6 @@
 // Hot-key request cache for one switch pipeline.
 module hkc #(
-  parameter FILTER_ENTRIES = 48
+  parameter FILTER_ENTRIES = 32
 ) (
   input  wire         clk,
   input  wire         rst_n,
