@@ -35,7 +35,7 @@
     "seconds": 40,
     "plusargs": ["+test=registers", "+test=cache", "+test=sketch", "+test=reports", "+test=resets",
                  "+test=random +seed=1", "+test=random +seed=2", "+test=workload", "+test=protocol",
-                 "+test=contract"]
+                 "+test=contract", "+test=sets"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/hkc_ref.sv",
