@@ -248,6 +248,8 @@ package hkc_ref_pkg;
 
     // EXPECTED OUTPUTS AFTER THE LAST EDGE
     longint now;
+    bit rst_n_now;
+    bit rst_n_before;
     bit rsp_valid;
     bit [719:0] rsp_data;
     longint rsp_n;
@@ -682,8 +684,16 @@ package hkc_ref_pkg;
       acc.wdata = wdata;
       acc.strb = strb;
       acc.accepted = a;
-      pending.push_back(acc);
       accesses[acc.id] = acc;
+      // A transfer taken when the slave has seen the core in reset (rst_n low at a - 1) never reaches the
+      // core and is answered SLVERR at once.
+      if (!rst_n_before) begin
+        acc.done = 1;
+        acc.done_edge = a;
+        acc.resp = RESP_SLVERR;
+        return acc;
+      end
+      pending.push_back(acc);
       return acc;
     endfunction
 
@@ -710,6 +720,8 @@ package hkc_ref_pkg;
       bit e2_busy;
 
       now = x;
+      rst_n_before = rst_n_now;
+      rst_n_now = rst_n;
       transferred = 0;
       rsp_valid = 0;
 

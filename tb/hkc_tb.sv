@@ -104,6 +104,7 @@ module hkc_tb;
 
   // MONITOR STATE
   longint last_rst_low = 0;
+  longint reset_start = 0;     // first edge of the latest rst_n low run
   logic model_rst_n = 1'b0;
   int axi_resets = 0;
   hkc_access write_access;
@@ -637,6 +638,8 @@ module hkc_tb;
   task automatic capture(longint x);
     bit write_taken;
     bit read_taken;
+    if (!rst_n && model_rst_n)
+      reset_start = x;
     if (!rst_n)
       last_rst_low = x;
     if (verbose && rst_n !== model_rst_n)
@@ -738,7 +741,8 @@ module hkc_tb;
     write_taken = s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
     read_taken = s_axi_arvalid && s_axi_arready === 1'b1;
     if (write_taken || read_taken) begin
-      if (x < last_rst_low + 2)
+      // Registered ready lets a transfer in up to two edges after rst_n falls; it must be refused.
+      if (x < last_rst_low + 2 && x > reset_start + 2)
         fail($sformatf("AXI %s of 0x%03h taken at %0d, but rst_n was low at %0d", write_taken ? "write" : "read ",
                        write_taken ? m_awaddr : m_araddr, x, last_rst_low));
       if (write_taken && read_taken)
@@ -822,10 +826,11 @@ module hkc_tb;
       r_seen = 0;
       return;
     end
+    // A transfer refused at once is answered at the edge that took it.
     if (s_axi_bvalid === 1'b1 && !b_seen) begin
       if (write_access == null)
         fail("write response with no write outstanding");
-      else if (!write_access.done || write_access.done_edge >= x)
+      else if (!write_access.done || (write_access.done_edge >= x && write_access.done_edge != write_access.accepted))
         fail($sformatf("write response to 0x%03h launched at %0d before the access completed", write_access.address, x));
       else if ($isunknown(s_axi_bresp))
         fail("unknown bresp");
@@ -833,7 +838,7 @@ module hkc_tb;
     if (s_axi_rvalid === 1'b1 && !r_seen) begin
       if (read_access == null)
         fail("read response with no read outstanding");
-      else if (!read_access.done || read_access.done_edge >= x)
+      else if (!read_access.done || (read_access.done_edge >= x && read_access.done_edge != read_access.accepted))
         fail($sformatf("read response of 0x%03h launched at %0d before the access completed", read_access.address, x));
       else if ($isunknown({s_axi_rresp, s_axi_rdata}))
         fail("unknown read response");
