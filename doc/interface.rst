@@ -379,8 +379,9 @@ The SRAM contents are not cleared. The valid bits and the stale state make them 
   reply and queued reports are lost. The first request sampled with ``rst_n`` high is handled normally.
 - The slave raises no ready signal while ``s_axi_aresetn`` is low or while it sees the core in reset. It sees the
   core's state one ``clk`` edge late, and its ready signals are registered on ``s_axi_aclk``, so a transfer can
-  still be taken at the ``s_axi_aclk`` edge that follows the fall of ``rst_n``. Such a transfer never reaches the
-  core: it is answered ``SLVERR`` and never performed. After ``rst_n`` rises the slave takes no transfer before
+  still be taken at an ``s_axi_aclk`` edge up to two ``clk`` edges after the first edge at which ``rst_n`` is low.
+  Such a transfer is answered ``SLVERR`` and never performed. When ``rst_n`` was already low at the edge before
+  the transfer, the ``SLVERR`` response starts at the edge that took it. After ``rst_n`` rises the slave takes no transfer before
   the first ``s_axi_aclk`` edge after the first ``clk`` edge at which ``rst_n`` is high. A master simply waits for
   the ready signals.
 - An access taken at ``a`` is performed at ``c`` when ``rst_n`` was high at edge ``a - 1`` and is high at ``c``.
