@@ -24,6 +24,12 @@ modes = ["func"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words at aligned addresses, and the interface ignores address bits 1:0"
+
 # SRAM MODELS
 # The kit's models write by OR and the register file's has the wrong ports.
 [[macro]]
