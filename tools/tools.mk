@@ -41,10 +41,12 @@ define run_synthesis
 endef
 
 # LAYOUT
-# $(1): stage script under flow/, $(2): log file; the environment carries the stage's settings.
+# $(1): stage script under flow/, $(2): log file, $(3): further settings; the environment carries the
+# stage's settings. The hooks give the flow the layout tool's own commands under names of the project's.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 define run_layout
 	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_FUNC) \
-	DIE_HEIGHT=$(DIE_HEIGHT) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	DIE_HEIGHT=$(DIE_HEIGHT) DONT_USE_CELLS="$(DONT_USE_CELLS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) \
 	$(LAYPNR) -exit flow/$(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
@@ -78,6 +80,19 @@ run_floorplan_check = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -python -exit -no
 
 define run_early
 	$(SIGNOFF) run signoff/hkc.toml --early $(1)
+endef
+
+# $(1): output folder. The whole run takes about 20 minutes and up to 36 GB.
+define run_signoff
+	$(SIGNOFF) run signoff/hkc.toml --out $(1) -j $(THREADS)
+endef
+
+# The project's own checks, where they exist; the simulator takes a file list and a top module.
+# $(1): the layout's build folder
+define run_own_checks
+	if [ -e checks/run_all ]; then \
+		LAYOUT=$(1) THREADS=$(THREADS) OPENROAD=$(OPENROAD) SIMULATE=$(abspath tools/simulate.sh) checks/run_all; \
+	fi
 endef
 
 # EQUIVALENCE

@@ -1,0 +1,18 @@
+# LAYOUT TOOL HOOKS
+# The flow calls these procs where it needs a command of the layout tool's own, so that flow/ keeps to
+# OpenROAD's commands.
+
+# Estimates that follow the kit's extraction rules, as the tool offers, instead of set_wire_rc alone.
+proc estimate_like_extraction {rules_file} {
+    set_extraction_rules_file $rules_file
+}
+
+# A layer range of its own for each given net, which the routers and repairs keep.
+proc hold_nets_to_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
+# Where the time of each failing register's worst path goes, as a table.
+proc report_failing_registers {file} {
+    report_failing_paths -format tsv -file $file
+}
