@@ -109,12 +109,15 @@ $(VIEW_DIR)/views.stamp: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/
 
 # SIGN-OFF
 # Every stage is built again from nothing before the sign-off command and the project's own checks run.
+# Both run whatever the other gives, and the target fails if either fails.
 SIGNOFF_OUT := build/signoff/hkc
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) gds views
-	$(call run_signoff,$(SIGNOFF_OUT))
-	$(call run_own_checks,$(BUILD_DIR))
+	status=0; \
+	$(call run_signoff,$(SIGNOFF_OUT)) || status=1; \
+	$(call run_own_checks,$(BUILD_DIR)) || status=1; \
+	exit $$status
 
 # CHECKS
 # CI runs synthesis through placement and the floorplan and scan check. The check must also fail on a

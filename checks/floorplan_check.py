@@ -73,8 +73,9 @@ def check_utilization(block, points, dbu):
     # Inset of a rectilinear L by the core margin: five convex corners and one reflex corner.
     core_area = polygon_area(points) - perimeter * margin + 4 * margin * margin
     cell_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts()
-                    if i.getMaster().getType() in ("CORE", "CORE_WELLTAP", "BLOCK") or i.getMaster().isBlock()
-                    or i.getMaster().isCore())
+                    if i.getMaster().getType() != "CORE_SPACER"
+                    and (i.getMaster().getType() in ("CORE", "CORE_WELLTAP", "BLOCK") or i.getMaster().isBlock()
+                         or i.getMaster().isCore()))
     utilization = 100.0 * cell_area / core_area
     print(f"utilization over the L: {utilization:.1f}% (cells, taps and macros {cell_area / dbu**2:.0f} um2, "
           f"core {core_area / dbu**2:.0f} um2)")
@@ -338,18 +339,23 @@ def check_scan(block):
 def check_routing_layers(block):
     """No signal wire above M7, once the design is routed."""
     import odb
-    shape = odb.dbShape()
     high = set()
     for net in block.getNets():
         wire = net.getWire()
         if net.getSigType() in ("POWER", "GROUND") or wire is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getType() == "ROUTING" and layer.getRoutingLevel() > SIGNAL_TOP_LAYER:
-                high.add(net.getName())
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                layers = [shape.getTechLayer()] if not shape.isVia() else \
+                    [box.getTechLayer() for box in (shape.getTechVia() or shape.getVia()).getBoxes()]
+                if any(layer is not None and layer.getType() == "ROUTING"
+                       and layer.getRoutingLevel() > SIGNAL_TOP_LAYER for layer in layers):
+                    high.add(net.getName())
     check(not high, f"{len(high)} signal nets are routed above M7, first {sorted(high)[:3]}")
 
 

@@ -37,16 +37,38 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set max_skew 40
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $max_skew
 
-# The SRAMs hang on the register tree: each gets a leaf buffer of its own beside its clock pin, fed from
-# the net that feeds the nearest leaf buffer of registers, so that it sees the registers' latency.
-set leaves {}
-foreach net [$block getNets] {
-    set registers 0
-    set driver ""
+# The SRAMs hang on the register tree. Each gets a buffer of its own beside its clock pin, fed from the
+# net two levels above the nearest leaf of registers: with its own buffer's delay it is then clocked a
+# little ahead of the registers, which spares hold buffers at its inputs and gives its read path time.
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+proc driver_of {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[regexp {^SDF} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Only the free tree of clk is searched: a leaf behind a clock gate would clock the SRAM with the gate.
+set free_tree {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $free_tree [$net getName]]} continue
+    dict set free_tree [$net getName] $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+}
+
+set leaves {}
+foreach net [dict values $free_tree] {
+    set registers 0
+    set driver [driver_of $net]
+    foreach iterm [$net getITerms] {
+        if {[regexp {^SDF} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
             incr registers
         }
     }
@@ -72,13 +94,17 @@ dict for {name pins} $sram_clocks {
         }
     }
     set feed [[$nearest findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] "${name}_clock_buffer"]
+    set above [driver_of $feed]
+    if {$above ne "" && [$above findITerm A] ne "NULL"} {
+        set feed [[$above findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "${name}_clock_buffer"]
     set macro_box [$macro getBBox]
     set halo [expr {round(1.2 * $dbu)}]
     if {[$macro getOrient] eq "MY"} {
         set x [expr {[$macro_box xMax] + $halo}]
     } else {
-        set x [expr {[$macro_box xMin] - $halo - [[$nearest getMaster] getWidth]}]
+        set x [expr {[$macro_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
     }
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
@@ -95,9 +121,7 @@ global_connect
 
 # TIMING REPAIR
 # Port delays count from the tree's mean arrival, so the constraints are read again over the built tree.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
+read_constraints_over {estimate_parasitics -placement}
 report_clock_skew -digits 1
 
 repair_timing -setup

@@ -16,6 +16,19 @@ check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# NOTCH KEEP-OUTS
+# The keep-outs that held wires 0.1 um off the notch's edges (the only obstructions with a width of
+# their own for spacing) are taken out once routing is done. Every reader of the DEF draws the notch's
+# obstruction again from the die polygon and checks the wires against it, while the keep-outs would be
+# read as wide metal 0.1 um inside the die.
+set keep_outs 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {![$obstruction hasEffectiveWidth]} continue
+    odb::dbObstruction_destroy $obstruction
+    incr keep_outs
+}
+puts "notch keep-outs taken out: $keep_outs"
+
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
@@ -23,14 +36,13 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/6_final.v
 
 # PARASITICS AND REPORTS
 # The kit has one set of extraction rules, which serves both corners.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+read_constraints_over [list read_spef $build_dir/6_final.spef]
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 > $report_dir/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins} -digits 1 > $report_dir/6_final_hold.rpt
-report_failing_paths -format tsv -file $report_dir/6_final_failing.tsv
+report_failing_registers $report_dir/6_final_failing.tsv
 report_clock_skew -digits 1 > $report_dir/6_final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
 report_clock_skew -digits 1

@@ -84,15 +84,29 @@ set regfile_pairs {
     {u_sketch{S}u_row_ram2{S}u_macro  u_sketch{S}u_row_ram3{S}u_macro}
 }
 
+# The pins are 24 nm deep and the supply stripes start 24 nm behind them on M4. Where an M5 track
+# crosses a pin, the router drops its via onto the pin and the via's M4 comes too near the stripe. Each
+# pin edge is therefore set 12 nm short of an M5 track, so that the via lands just outside the macro.
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_origin [expr {[lindex $m5_tracks 0] / double($dbu)}]
+set m5_pitch [expr {([lindex $m5_tracks 1] - [lindex $m5_tracks 0]) / double($dbu)}]
+set pin_edge_inset 0.012
+proc pin_edge_on_track {edge outward} {
+    set track [expr {$::m5_origin + round(($edge + $outward * $::pin_edge_inset - $::m5_origin) / $::m5_pitch) * $::m5_pitch}]
+    expr {$track - $outward * $::pin_edge_inset}
+}
+
 set placed_macros {}
 proc place_pair {master pair width height x y} {
     lassign [string map [list \{S\} $::separator] $pair] left right
     set left_inst [find_macro $master $left]
     set right_inst [find_macro $master $right]
-    place_macro -macro_name [$left_inst getName] -location [list $x $y] -orientation MY
-    place_macro -macro_name [$right_inst getName] -location [list [expr {$x + $width + $::macro_channel}] $y] -orientation R0
+    set left_x [expr {[pin_edge_on_track [expr {$x + $width}] 1] - $width}]
+    set right_x [pin_edge_on_track [expr {$left_x + $width + $::macro_channel}] -1]
+    place_macro -macro_name [$left_inst getName] -location [list $left_x $y] -orientation MY
+    place_macro -macro_name [$right_inst getName] -location [list $right_x $y] -orientation R0
     lappend ::placed_macros $left_inst $right_inst
-    return [expr {$x + 2 * $width + $::macro_channel}]
+    return [expr {$right_x + $width}]
 }
 
 # The cache SRAMs stand in one row flush with the north edge, key pair first, stripes running east
@@ -204,6 +218,75 @@ spread_pins clk M7 south [expr {$sketch_west - 4}] [expr {$sketch_west - 2}] 0
 spread_pins [port_names {scan_out[*]}] M5 south [expr {$sketch_east + 2}] [expr {0.85 * $notch_x - 2}] 0
 spread_pins {rst_n s_axi_aresetn} M5 south [expr {0.85 * $notch_x}] [expr {$notch_x - 6}] 0
 spread_pins s_axi_aclk M7 south [expr {$notch_x - 6}] [expr {$notch_x - 2}] 0
+
+# NOTCH
+# The database covers the notch with an obstruction on every layer. The router counts a pin that abuts
+# it as a short and an end-of-line fault, and it keeps wires only the minimum spacing from it, while the
+# sign-off checker asks the spacing of wide metal (72 nm) from the notch's edge. On the routing layers
+# the obstruction is therefore drawn again 0.1 um into the die along both inner edges, with the
+# minimum width for its spacing, and with a window in front of each pin on the pin layers (M4 on the
+# vertical edge, M5 on the horizontal one) that reaches 0.1 um past the pin on every side. The pins
+# stay on the die's edge, abutting no obstruction.
+set notch_margin [um 0.1]
+proc notch_pin_spans {layer_name along} {
+    set spans {}
+    foreach bterm [$::block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $layer_name} continue
+                if {$along eq "y" && [$box xMax] == $::notch_left} {
+                    lappend spans [list [expr {[$box yMin] - $::notch_margin}] [expr {[$box yMax] + $::notch_margin}]]
+                } elseif {$along eq "x" && [$box yMin] == $::notch_top} {
+                    lappend spans [list [expr {[$box xMin] - $::notch_margin}] [expr {[$box xMax] + $::notch_margin}]]
+                }
+            }
+        }
+    }
+    lsort -integer -index 0 $spans
+}
+
+# Pieces of a strip from low to high, between the windows.
+proc strip_between {low high spans} {
+    set pieces {}
+    set from $low
+    foreach span $spans {
+        lassign $span start stop
+        if {$start > $from} { lappend pieces [list $from $start] }
+        set from [expr {max($from, $stop)}]
+    }
+    if {$from < $high} { lappend pieces [list $from $high] }
+    return $pieces
+}
+
+set notch_boxes 0
+foreach obstruction [$block getObstructions] {
+    if {![$obstruction isSystemReserved]} continue
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7} continue
+    set notch_left [$box xMin]
+    set notch_top [$box yMax]
+    set x_max [$box xMax]
+    set y_min [$box yMin]
+    set m $notch_margin
+    set rects [list [list [expr {$notch_left + $m}] $y_min $x_max [expr {$notch_top - $m}]]]
+    set spans [expr {[$layer getName] eq "M4" ? [notch_pin_spans M4 y] : {}}]
+    foreach piece [strip_between $y_min [expr {$notch_top + $m}] $spans] {
+        lappend rects [list [expr {$notch_left - $m}] [lindex $piece 0] [expr {$notch_left + $m}] [lindex $piece 1]]
+    }
+    set spans [expr {[$layer getName] eq "M5" ? [notch_pin_spans M5 x] : {}}]
+    foreach piece [strip_between [expr {$notch_left - $m}] $x_max $spans] {
+        lappend rects [list [lindex $piece 0] [expr {$notch_top - $m}] [lindex $piece 1] [expr {$notch_top + $m}]]
+    }
+    $obstruction setIsSystemReserved 0
+    odb::dbObstruction_destroy $obstruction
+    foreach rect $rects {
+        set keep_out [odb::dbObstruction_create $block $layer {*}$rect]
+        $keep_out setEffectiveWidth [$layer getWidth]
+        incr notch_boxes
+    }
+}
+puts "notch obstructions on the routing layers: $notch_boxes boxes"
 
 # POWER GRID
 source [file dirname [info script]]/power_grid.tcl

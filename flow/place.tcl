@@ -20,6 +20,8 @@ source [file dirname [info script]]/scan_stitch.tcl
 global_placement -timing_driven -density $placement_density -incremental
 
 # REPAIR
+# Every port that switches gets a buffer of its own, so that the chip sees one cell at each pin.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

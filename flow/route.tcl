@@ -1,8 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_db $build_dir/4_cts.odb
-set ::clock_tree_built 1
-read_constraints
+read_constraints_over {estimate_parasitics -placement}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -47,7 +46,7 @@ proc clock_tree_nets {} {
 }
 
 set tree_nets [clock_tree_nets]
-set_net_routing -layers M6-M7 [get_nets $tree_nets]
+hold_nets_to_layers [get_nets $tree_nets] M6-M7
 puts "clock nets above the leaf level held to M6 and M7: [llength $tree_nets]"
 
 # GLOBAL ROUTE
@@ -55,7 +54,7 @@ puts "clock nets above the leaf level held to M6 and M7: [llength $tree_nets]"
 # of a signal or clock net reaches them.
 global_route -congestion_report_file $report_dir/5_global_route_congestion.rpt -verbose
 
-estimate_parasitics -global_routing
+read_constraints_over {estimate_parasitics -global_routing}
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

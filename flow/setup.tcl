@@ -10,10 +10,16 @@ set_thread_count $::env(THREADS)
 set vt_flavors {L R}
 set corner_tags {slow SS fast FF}
 
+# A session that writes a timing view reads its own corner alone, since with several loaded a view can
+# take another corner's clock-to-output.
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner_tags [list $::env(VIEW_CORNER) [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]]
+}
+
 # The timer keeps one library per name, so each corner reads its own renamed copy of a typical-only
 # SRAM view, made in the build folder.
 proc sram_view {name corner} {
-    set copy $::build_dir/views/${name}_$corner.lib
+    set copy $::build_dir/libs/${name}_$corner.lib
     if {![file exists $copy]} {
         file mkdir [file dirname $copy]
         set source [open $::lib_dir/$name.lib]
@@ -52,11 +58,25 @@ proc read_physical_libraries {} {
 }
 
 set dont_use_cells $::env(DONT_USE_CELLS)
+source $::env(LAYOUT_HOOKS)
 
+# CONSTRAINTS
+# Estimates follow the kit's extraction rules, so that the tree, the port budgets and hold repair see
+# about the latencies that extraction will give.
 proc read_constraints {} {
-    global build_dir
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_like_extraction $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+# Port delays count from the register nearest the clock's mean arrival, which is picked as the
+# constraints are read. Behind the tree they are read again over the given parasitics, so that the pick
+# sees the wires, and the parasitics are then made again because the constraints' loads drop them.
+proc read_constraints_over {parasitics} {
+    set ::clock_tree_built 1
+    {*}$parasitics
+    read_constraints
+    {*}$parasitics
 }
 
 # PADDING

@@ -7,18 +7,34 @@ from placement estimates, global routes or the flow's own extraction as the stag
 them is a sign-off figure. Figures that rest on the SRAMs' typical-only view are estimates. Area counts
 standard cells, taps and macros, without fillers; utilization is over the L-shaped core (46,375 um2).
 
-===========================  ============  =========  ==========  ========  ========  =========  =============
-Run                          Stage         WNS (ps)   TNS (ps)    Hold      Overflow  DRC        Area (um2)
-===========================  ============  =========  ==========  ========  ========  =========  =============
-``2026-12-25-place-head``    placement     -333.9     -40,838     n/a       n/a       n/a        24,042 (51.8%)
-``2026-12-25-open-channels`` placement     -11.5      -31.3       n/a       n/a       n/a        23,916 (51.6%)
-``2026-12-25-first-route``   clock tree    -64.3      -23,993     +10.0     n/a       n/a        24,387 (52.6%)
-``2026-12-25-first-route``   global route  -22.3      -431.3      +7.8      3 tracks  n/a        n/a
-``2026-12-25-first-route``   final         +3.8       0.0         -3.4      n/a       957        24,584 (53.0%)
-===========================  ============  =========  ==========  ========  ========  =========  =============
+==============================  ============  ========  ========  =====  ========  ===  ==============
+Run                             Stage         WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)
+==============================  ============  ========  ========  =====  ========  ===  ==============
+``2026-12-25-place-head``       placement     -333.9    -40,838   n/a    n/a       n/a  24,042 (51.8%)
+``2026-12-25-open-channels``    placement     -11.5     -31.3     n/a    n/a       n/a  23,916 (51.6%)
+``2026-12-25-first-route``      clock tree    -64.3     -23,993   +10.0  n/a       n/a  24,387 (52.6%)
+``2026-12-25-first-route``      global route  -22.3     -431.3    +7.8   3 tracks  n/a  n/a
+``2026-12-25-first-route``      final         +3.8      0.0       -3.4   n/a       957  24,584 (53.0%)
+``2026-12-25-head-route``       global route  +26.4     0.0       +5.0   0         957  n/a
+``2026-12-25-head-route``       final         +31.3     0.0       -0.7   0         0    24,518 (52.9%)
+``2026-12-25-clock-estimates``  final         +29.8     0.0       +8.5   0         0    24,303 (52.4%)
+``2026-12-25-clock-estimates``  final         +41.8     0.0       +10.9  0         0    24,405 (52.6%)
+``2026-12-25-notch-keepouts``   final         +41.3     0.0       +10.2  0         0    24,080 (51.9%)
+``2026-12-25-signoff-1``        sign-off      +45.3     0.0       +8.5   0         0    24,080 (51.9%)
+==============================  ============  ========  ========  =====  ========  ===  ==============
+
+From the head route on, overflow is the total of the global router's final congestion report (the
+rows before give the last count that it printed before its last extra pass), and DRC is the router's
+own count after detailed routing. The head route's global-route row is the run before its fixes,
+whose detailed route left the 957 violations; its final row is the run with both fixes. The sign-off
+row gives the sign-off command's own slacks on the rebuilt layout.
 
 Records:
 
 - ``2026-12-25-place-head.rst``: placement of the current RTL with the first floorplan
 - ``2026-12-25-open-channels.rst``: macro channels opened, reset pin moved
 - ``2026-12-25-first-route.rst``: first clock tree, routing and GDS
+- ``2026-12-25-head-route.rst``: notch pins and register file pins, first clean route
+- ``2026-12-25-clock-estimates.rst``: estimates that follow extraction, SRAM clocks, port buffers
+- ``2026-12-25-notch-keepouts.rst``: wires held off the notch's edge for the sign-off checker
+- ``2026-12-25-signoff-1.rst``: first full sign-off of a rebuilt layout
