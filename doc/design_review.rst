@@ -6,119 +6,143 @@ requirements and the plan. They worked concrete cases through it: ordinary opera
 and mode changes, and the area, pin, timing, clock and power budgets. Every finding below came with a failing case,
 and the plan was changed for each. Piton-HKC specification and Piton-HKC interface state the result.
 
-Test names are the directed sequences of the top-level testbench, written as group and sequence. None has run yet,
-so every row is planned. A testbench sequence is recorded by the bench run in CI, a model by ``make model`` and a
-layout check by its run record in runs/.
+A test is named by its testbench run and the message that the directed case prints (``cache: put then get`` is a
+case of the cache run), by a model of Protocol models, or by a run record in runs/ under its title.
+
+What was run
+------------
+
+- The testbench, all eleven runs (registers, cache, sketch, reports, resets, random with seeds 1 and 2, workload,
+  protocol, contract and sets), passes on the RTL of commit e99cab6 in Verilator and in the four-state simulator.
+- Sign-off's function checks (lock, design, bench, coverage and mutants) on that RTL passed. The bench passed 15 of
+  15 items, coverage reached 100% of 539 lines and of 253 branches, and the mutants check caught 29 of 30 mutants
+  and 20 of 20 control mutants.
+- The one surviving mutant holds ``commit_waiting`` at 0 in the access qualifier ``perform`` (``rtl/hkc_regs.v``
+  line 109). We take it as unreachable. A COMMIT taken at ``a`` is performed at ``c = a + 1`` and has its write slot
+  at ``t <= c + 5 = a + 6``. After an AXI reset that withdraws it, the slave takes a new access at ``a + 8`` at the
+  earliest, so no access waits at the qualifier while a commit is pending.
+- The first full sign-off (record First full sign-off) passed slack in both modes at every corner, the clock check,
+  the layout checks, DRC and LVS. It failed static IR drop on VDD, the resets run on RTL and netlists, which
+  commit e99cab6 addressed in the testbench, and the two unread AXI address bits, which commit c17b4dc lists as
+  allowed. Coverage and mutants could not run there.
+- The four-state reset check of the project's own checks passes on the current RTL.
 
 Plan review
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 7 25 28 8
+   :widths: 5 24 7 22 26 16
 
    * - Finding
      - Failing case
      - Severity
      - Fix
-     - Test or run, and its record
+     - Test or run
      - Status
    * - O1
      - A GET sent two cycles after a PUT hit to its key reads the valid bit on the edge where the PUT clears it, so it
        still hits and returns the value that the PUT replaced.
      - high
      - A clear that lands on a READ edge is bypassed into the READ registers.
-     - ``coherence: put_get_spacing`` (spacings 2, 3 and 4, the GET forwarded every time), bench
-     - planned
+     - cache run, ``cache: put then get`` (spacings 2, 3 and 4). protocol run, ``protocol: read bypass``.
+     - Passes. A copy of the RTL without the bypass fails both runs.
    * - O2
      - A PUT to the armed key that reaches READ one or two edges before the write slot misses, and would enter the
        filter only after the commit was decided, so the value fetched before it is installed.
      - high
      - The armed-signature compare runs from HASH and sets a sticky armed-PUT flag at READ. The commit is refused on
        that flag or a filter match in the cycle before the write slot.
-     - ``insertion: armed_put_sweep`` (the PUT's READ edge from t-4 to t+2), bench. Pipeline model, runs/ (model
-       record).
-     - planned
+     - cache run, ``cache: put around the commit slot`` (the PUT's READ edge from ``t-10`` to ``t+4``). protocol
+       run, ``protocol: armed PUT that misses``, ``protocol: decision edge`` and ``protocol: arm held to the write
+       slot``. Pipeline model.
+     - Passes. The model found no error, and its rule switches give the counterexamples.
    * - O3
      - With a report on equality, a key pushed past the threshold by a colliding key is never reported in that epoch,
        and at a threshold of 32767 a saturated key is reported on every request.
      - high
      - A miss is reported when all four updated counters are at least the threshold and its signature is not in the
        per-epoch reported table. A threshold of 0 disables reports.
-     - ``report: shared_index_keys``, ``report: saturation_once_per_epoch``, ``report: threshold_lowered``, bench
-     - planned
+     - sketch run, ``sketch: shared counters``, ``sketch: threshold lowered``, ``sketch: saturation`` and
+       ``sketch: one report per epoch``.
+     - Passes
    * - O4
      - The kit's SRAM models write by OR, so a commit over a victim stores the OR of two keys, and the register-file
        model has one port where its Liberty view has two.
      - high
      - The project's own models, written from the Liberty pin lists, with a replacing write, separate ports and mask,
        and X after a cycle without a read.
-     - ``memory: replace_write``, ``memory: regfile_same_edge``, ``memory: pin_binding``, bench
-     - planned
+     - Every run uses these models. cache run, ``cache: commit over a victim``. sets run (installs into both ways of
+       every set). sketch run, ``sketch: each counter as the minimum`` (words read back from the macro). Sign-off's
+       macros check compares each model with the LEF.
+     - Passes. The macros check found no difference.
    * - O5
      - If the latency grows to 10 cycles at full rate, a ring slot is rewritten before it is read, and a reply
        carries another request's descriptor.
      - medium
      - The ring depth follows from the latency, with an assertion that no unread entry is overwritten.
-     - ``workload: sustained_distinct_keys`` at the final latency, every descriptor checked, bench
-     - planned
+     - workload run (5,000 requests, one every two cycles, every reply word checked). The latency stayed at 6.
+     - Passes, reply interval 2.000 cycles and latency 6.
    * - O6
      - A 64-byte value stored as its length in six bits replies with a length of 0.
      - low
      - The length flops hold the length minus one.
-     - ``insertion: length_1_and_64``, bench
-     - planned
+     - cache run, ``cache: lengths`` (1 and 64). sets run (complementary lengths in both ways).
+     - Passes
    * - L1
      - The CPU arms K and fetches v1, other keys fill the filter, a PUT of v2 to K only sets the overflow flag, and
        after a filter clear the commit of v1 is accepted while the server holds v2.
      - high
      - The filter clear cancels the armed insertion, and a commit needs an ARM after the last clear.
-     - ``insertion: clear_after_overflow``, bench. Message model, runs/ (model record).
-     - planned
+     - cache run, ``cache: filter overflow and clear``. protocol run, ``protocol: clear cancels the arm``. Message
+       model.
+     - Passes. A copy of the RTL in which the clear keeps the arm fails registers, cache and protocol.
    * - L2
      - A bank whose clock gate follows only its write enable gets no edge while ``rst_n`` is low, so its thresholds,
        ARM state and filter valid bits keep their power-up values and ``rpt_valid`` is unknown after reset.
      - high
      - Each gate's enable is the bank enable or the reset of its domain.
-     - Four-state reset simulation, ``make signoff``
-     - planned
+     - The four-state reset check (Piton-HKC checks, section Targets). The eleven runs in the four-state simulator.
+     - Passes, no unknown control output in 400 cycles from a four-state start
    * - L3
      - A sketch word left for 16 epochs is taken as current and incremented from its old count, and a reset sweep
        counter has no known value in a four-state run.
      - medium
      - One stale flag per word, set by reset and at every advance to epoch 0, cleared by a write, with the set
        winning. No sweep.
-     - ``sketch: idle_16_epochs``, bench. Four-state reset simulation, ``make signoff``.
-     - planned
+     - sketch run, ``sketch: idle epochs`` (16 and 16.5 idle epochs). The four-state reset check.
+     - Passes
    * - B1
      - The counter update and the minimum of four in one stage came to about 815 ps derated in LVT, which does not
        fit once setup and skew are taken.
      - medium
      - ``e4`` registers the four updated counters, and the minimum, threshold compare and table lookup move to
        ``e5``. Stage budgets subtract setup and skew.
-     - Sign-off setup at SS in the functional mode on the report path, runs/ (sign-off record). Placed timing in CI,
-       runs/ (placement record).
-     - planned
+     - First full sign-off, setup and hold in both modes at SS, TT and FF.
+     - Passes, setup +45.3 ps at SS and hold +8.5 ps. The worst setup path is not on the report path.
    * - B2
      - With most flops early in the tree and the output registers at the skew limit, the output registers sit about
        57 ps from their clock's mean arrival, outside the window that sign-off allows for port registers.
      - medium
      - Registers on port paths lie within 30 ps of their clock's mean arrival at SS and FF.
-     - Sign-off clock check and the project's skew script, runs/ (clock tree record)
-     - planned
+     - First full sign-off, clocks check. The skew script on the layout of record Clock tree on extraction-like
+       estimates.
+     - Passes. Sign-off's port window was 37.5 ps at SS against its 47 ps. The skew script gave 47.3 ps of skew and
+       a 21.4 ps port window at SS.
    * - B3
      - Unrotated SRAMs each need their own pin channel, and the north row needs 267 um of the 260 um width.
      - medium
      - K0, the way-0 value SRAMs, S0 and S2 are mirrored (MY) and the rest stay R0, so each pair faces one channel.
-     - CI floorplan check of orientation and pin side, then pin access after placement, runs/ (floorplan record)
-     - planned
+     - The CI floorplan check of orientation and pin side. Record Route of the registered-request RTL (pin access
+       at the register files). First full sign-off, macros and routing checks.
+     - Passes, no router violation
    * - B4
      - On a rectangular die the utilization reads 42.6% instead of 52%, and the report and AXI pins are not on the
        die boundary.
      - medium
      - The die is the L polygon, and utilization over the L is measured by the project's own script.
-     - Floorplan run, CI utilization check over the L and a boundary check on every pin, runs/ (floorplan record)
-     - planned
+     - First full sign-off (placement and routing checks). The utilization check over the L.
+     - Passes, 51.9% over the L core
 
 The review also recomputed these and found them close: the outline, the pin counts on every edge, the port budgets,
 the hash stage, the transfer of the value into the east arm, routing across the value row under the reserved M7
@@ -132,61 +156,99 @@ plan, and each fix is now part of Piton-HKC specification, Piton-HKC interface o
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 7 7 24 22 8
+   :widths: 5 24 7 22 26 16
 
    * - Case
      - Failing case
-     - Held
      - Severity
      - Fix
-     - Test or run, and its record
+     - Test or run
      - Status
    * - 1
      - The plan allowed no offset between ``clk`` and ``s_axi_aclk`` at the ports, so a short path across the AXI
        handshake could pass sign-off and fail hold on silicon once the chip's divider delays one clock.
-     - yes
      - high
-     - The chip keeps the offset at the ports to at most 20 ps in either direction, and the SDC adds it to the
-       uncertainty of the paths between the clocks (48 ps setup, 28 ps hold).
-     - Sign-off setup and hold between the clocks at SS and FF, runs/ (sign-off record)
-     - planned
+     - The chip keeps the offset at the ports to at most 20 ps in either direction (Piton-HKC integration notes,
+       section Clocks). The functional SDC adds it to the paths between the two clocks, 48 ps for setup and 28 ps
+       for hold.
+     - First full sign-off, setup and hold between the clocks at SS, TT and FF.
+     - Passes
    * - 2
      - A request whose READ edge falls just before the rollover from epoch 15 to 0 carries a clear stale flag and a
        matching epoch, and adds to a count 16 epochs old.
-     - yes
      - medium
      - An advance to epoch 0 at the request's ``e2`` or ``e3`` edge also sets its registered flag.
-     - ``sketch: rollover_in_flight``, bench
-     - planned
+     - sketch run, ``sketch: advance to epoch 0 against the pipeline``
+     - Not covered. A copy of ``hkc_sketch.v`` without the fix passes all eleven runs, because the words in that
+       case were last written in another epoch and are cleared by the epoch compare anyway.
    * - 3
      - A PUT hit on a key that a commit evicts at the PUT's ``e3`` or ``e4`` edge clears the valid bit of the entry
        that the commit has just installed.
-     - yes
      - medium
      - The PUT's clear is suppressed when a commit installs into the same set and way at its ``e3`` or ``e4`` edge.
-     - ``coherence: put_commit_same_way``, bench. Pipeline model, runs/ (model record).
-     - planned
+     - cache run, ``cache: put to the evicted key``. protocol run, ``protocol: commit over a PUT hit``. Pipeline
+       model.
+     - Passes. A copy of the RTL with the rule reversed fails eight of the eleven runs. The ``e4`` half cannot be
+       reached from the ports (Protocol models, section Findings).
    * - 4
      - Once the reported table is full, no further key is reported for the rest of the epoch, however hot it grows.
-     - yes
      - medium
      - A key whose own update crosses the threshold is reported even with the table full.
-     - ``report: full_table_crossing``, bench
-     - planned
+     - reports run, ``reports: table full`` and ``reports: one counter at the threshold with the table full``
+     - Passes
    * - 5
      - The second of two requests on one sketch word two cycles apart takes the word through the write bypass but the
        stale flag from before the write, and clears the first request's count.
-     - yes
      - medium
      - The bypassed word's flag is 0, unless an advance to epoch 0 happened at that edge.
-     - ``sketch: same_word_spacing_2``, with and without an advance at the write edge, bench
-     - planned
+     - sketch run, ``sketch: advance to epoch 0 against the pipeline`` (two requests on one word two cycles apart,
+       with the advance at each edge from the first one's ``e0`` to ``e6``), and ``sketch: shared counters``
+     - Passes. A copy of ``hkc_sketch.v`` that keeps the old flag for a bypassed word fails the sketch, reports,
+       resets and random 2 runs.
    * - 6
      - A 48-bit statistics counter read as two words while it counts can carry between the reads and come back wrong
        by 2\ :sup:`32`.
-     - yes
      - low
      - Reading the low word latches the high word, and the counters are writable so that a test can start one near
        a carry.
-     - ``registers: counter_carry_read``, bench
-     - planned
+     - registers run, ``registers: counters``
+     - Passes
+
+Later findings
+--------------
+
+The benches and the layout found these while the RTL was written and after it. Each was fixed in the commit named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 28 22
+
+   * - Finding
+     - Fix
+     - Test or run
+     - Status
+   * - The AXI slave handed a transfer taken just after ``rst_n`` fell to the core, which performed the write while
+       the slave answered ``SLVERR``.
+     - The slave refuses such a transfer at once (commit 637d277). The testbench expects the refusal (commit
+       e99cab6).
+     - resets run, ``resets: reset swept over an access`` and ``resets: first cycle after a reset``
+     - Passes. In the first full sign-off the bench still failed this run on its own expectation.
+   * - The four-state run showed the reply's ``WAY`` status bit unknown for requests of the other op class.
+     - The way is taken only for a GET or PUT (commit 02f0179).
+     - The eleven runs in the four-state simulator
+     - Passes
+   * - The filter let a ``FILTER_CLEAR`` win over a PUT hit's entry on the same edge, against the contract.
+     - The entry is made after the clear (commit 91497b6).
+     - contract run, ``contract: filter clear against a PUT entry``
+     - Passes. A copy of the RTL in which the clear wins fails the contract run.
+   * - ``rst_n`` reached about 13,000 flops within the cycle of its input delay (-215 ps at placement), and then
+       the register decode and the ring's clock gates (-64 ps after the clock tree).
+     - Each unit registers ``rst_n`` (commit 0e7b792). The access qualifier and the ring's gates take the registered
+       reset, and the ring is written from the port register (commit ded096a).
+     - resets run. First full sign-off, slack.
+     - Passes
+   * - The AXI address drove one mux over every register into ``core_rdata`` (-171.5 ps at placement), and the
+       report decision reached the queue entries' gate enables.
+     - Register reads take two steps, and the free queue entry is loaded on every miss (commit 0c4f4d3).
+     - registers run. First full sign-off, slack.
+     - Passes

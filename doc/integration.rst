@@ -22,7 +22,24 @@ uncertainty of those paths, so a larger offset on silicon could break hold on a 
 block's sign-off passed.
 
 Inside the block each clock has its own tree, and the two are balanced to each other at the crossings. The block's
-clock insertion delay is part of its Liberty timing arcs, which the chip uses to balance its own branches.
+clock insertion delay is part of its Liberty timing arcs, which the chip uses to balance its own branches. In the
+first full sign-off run the mean arrivals at the registers were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``s_axi_aclk``
+   * - SS
+     - 266.8 ps
+     - 267.1 ps
+   * - TT
+     - 197.6 ps
+     - 196.8 ps
+   * - FF
+     - 159.3 ps
+     - 157.0 ps
 
 Resets
 ------
@@ -65,7 +82,10 @@ AXI4-Lite at reset
 The slave has no ``prot`` signal and handles one access at a time. Its behaviour around both resets is given in
 Piton-HKC interface, section Resets. In short:
 
-- No transfer is taken while either reset is low, and none until the core has left its reset.
+- No transfer is taken while the AXI reset is low. A transfer can still be taken up to two ``clk`` edges into a
+  core reset, because the slave's ready signals are registered. It is answered ``SLVERR`` at once and never
+  performed. After the core reset no transfer is taken before the first ``s_axi_aclk`` edge that follows the first
+  ``clk`` edge with ``rst_n`` high.
 - An access cut by the core reset is answered with ``SLVERR``, and so is a COMMIT that waits for its slot when the
   core reset falls.
 - The AXI reset drops any response not yet given. A write taken before it is still performed by the core.
@@ -74,8 +94,30 @@ Scan
 ----
 
 The block has 16 scan chains: chains 0 to 14 are clocked by ``clk`` and chain 15 by ``s_axi_aclk``, with
-``scan_in[i]`` and ``scan_out[i]`` for chain ``i``. No chain crosses a clock domain. The length of each chain will be
-listed here from the stitched netlist.
+``scan_in[i]`` and ``scan_out[i]`` for chain ``i``. No chain crosses a clock domain. Every scan flop has only an
+inverted output, so a chain inverts at every stage, and whether a whole chain inverts depends on its length and
+buffers. The lengths below are from the stitched netlist of the first full sign-off run, where the project's scan
+shift check shifted 256 bits through every chain at 100 MHz and got them back as sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - Scan out against scan in
+   * - 0
+     - ``clk``
+     - 844
+     - same
+   * - 1 to 14
+     - ``clk``
+     - 845
+     - inverted
+   * - 15
+     - ``s_axi_aclk``
+     - 89
+     - inverted
 
 ``scan_en`` must be held at 0 in functional operation. While it is 1 the block shifts at the rate of Piton-HKC
 interface, section Scan shift, with both clocks on aligned edges. Capture cycles run with ``scan_en`` at 0. The
@@ -86,31 +128,36 @@ applied after a scan test before traffic.
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database into the build folder. None of them is kept in the
+``make views`` writes the views of the final routed database into ``build/hkc/views/``. None of them is kept in the
 repository.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - The routed block merged with the kit's cell and SRAM layouts
-   * - LEF
-     - The abstract. Its size is the bounding rectangle, and the L is given as its overlap outline, so the notch stays
-       free for the DMA block. Obstructions cover the L on M1 to M9, except the block's pins and the reserved M7
-       tracks, which are left open for chip routing. Supply pins are on M9.
-   * - Liberty
-     - One timing model for each sign-off corner (SS and FF), with the port timing and the clock insertion delay
-   * - Netlist
-     - The routed gate-level Verilog, scan chains included
-   * - SPEF
-     - The parasitics extracted from the final layout
-   * - SDC
-     - The block's constraints for the functional and the shift mode
+   * - ``hkc.gds``
+     - The routed block merged with the kit's cell layouts. The kit has no layout for its SRAMs, so the 14 macros
+       stay as their LEF abstracts and the chip must merge their layouts.
+   * - ``hkc.lef``
+     - The abstract, ``CLASS BLOCK`` with the bounding box as its size (274.158 x 210.87 um) and every signal and
+       supply pin. Obstructions cover the two arms of the L on every routing and cut layer, so the notch stays free
+       for the DMA block. On M7 they leave every reserved track open across the block. Supply pins are on M9.
+   * - ``hkc_slow.lib``, ``hkc_typical.lib``, ``hkc_fast.lib``
+     - One timing model for each corner (SS, TT and FF), written from the functional constraints without their
+       driving cells, with the port timing and the clock insertion delay. The arcs through an SRAM rest on its
+       typical-only view and are estimates.
+   * - ``hkc.v``
+     - The routed gate-level netlist, scan chains included, without taps and fillers
+   * - ``hkc_slow.spef``, ``hkc_typical.spef``, ``hkc_fast.spef``
+     - The parasitics of the final layout. The kit has one set of extraction rules, so the three files are the same.
+   * - ``hkc_func.sdc``, ``hkc_shift.sdc``
+     - The constraints of each mode as the layout was timed, with the reference registers of the port budgets
+       resolved
 
-The rule scripts of the three manufacturability rules go with the views, so that the chip can run them again on the
-block inside the chip's database.
+The folder also holds the timing report of each Liberty corner (``hkc_<corner>.timing.rpt``) and the logs. The rule
+scripts of the three manufacturability rules go with the views, so that the chip can run them again on the block
+inside the chip's database.
 
 Power and IR drop
 -----------------
@@ -119,6 +166,10 @@ The block's supply pins are on M9, and the chip's grid connects to them from abo
 block is held to the specification's limit of 2% per rail, measured from those M9 pins (Piton-HKC specification,
 section Power grid). The drops of the block and of the chip add, so the chip's own drop down to the block's M9 pins
 is a separate share, and budgeting it is for the integrator.
+
+Sign-off's power check of the first full run gave 125.8 mW at TT on the workload run, 103.6 mW of it in the SRAMs.
+Both figures rest on the SRAMs' typical-only views and are estimates. The static drop of that run is given in
+Piton-HKC specification, section Power grid.
 
 Port budgets
 ------------

@@ -25,8 +25,9 @@ In parallel, each of the four sketch rows reads one 64-bit word, updates one cou
 The four updated counters are registered, and one stage later their minimum decides whether a miss is reported. The
 value and the request word then move east into the reply register on the east edge of the upper arm.
 
-The request word does not travel down the pipeline. It is written into a four-entry descriptor ring at ``e0`` and
-read back in the cycle that ends at ``e5``, so only the key, the op and a few control bits are staged. The 512-bit
+The request word does not travel down the pipeline. The whole word is taken into the port register at ``e0`` and
+written from there into a four-entry descriptor ring at ``e1``, so the request port reaches no clock-gate enable. It
+is read back in the cycle that ends at ``e5``, and only the key, the op and a few control bits are staged. The 512-bit
 value is the widest bus in the block and runs from the value SRAMs in the north row to the short east arm.
 
 Pipeline
@@ -44,10 +45,11 @@ the register that it loads at its edge.
      - Work
    * - ``e0``
      - IN
-     - Port register. Spacing check against the last accepted request. Request word written into the ring.
+     - Port register, which takes the whole request word. Spacing check against the last accepted request.
    * - ``e1``
      - HASH
-     - CRC-32C (set and signature) and the four CRC-16 indexes registered.
+     - CRC-32C (set and signature) and the four CRC-16 indexes registered. Request word written into the ring from
+       the port register.
    * - ``e2``
      - READ
      - Key SRAMs and sketch read ports capture their addresses. Valid, victim and length of the set registered, with
@@ -79,20 +81,21 @@ Latency and throughput
 
 The latency is fixed at the six cycles of Piton-HKC interface, section Reply, which is 5.65 ns at 941 ps. The
 latency target is at most 10 cycles, so up to four stages may be added if placed timing calls for them. The latency,
-the ``PARAMS`` field and the ring depth then change together. A ring read at edge ``er`` needs at least
-``ceil(r/2) + 1`` entries, which gives the four entries of the read at ``e5``, and ``hkc_ingress`` asserts that no
-unread entry is overwritten.
+the ``PARAMS`` field and the ring depth then change together. The four entries hold every request between its
+write at ``e1`` and its read at ``e5`` at full rate, and ``hkc_ingress`` asserts that no unread entry is
+overwritten.
 
 One request is accepted every two cycles (Piton-HKC interface, section Request), so the block serves 531.25 M
 requests/s at 1.0625 GHz. The target for the sustained workload is a reply interval of at most two cycles with every
-reply at the fixed latency. The sustained workload of the testbench measures both.
+reply at the fixed latency. The workload run of the testbench measures both, and gave a reply interval of 2.000
+cycles with every reply at latency 6.
 
 Units
 -----
 
 The design has eleven units, one module per file. Piton-HKC units lists them with their instance names, the SRAM
-wrappers and the signals between them. The first estimates were about 12,800 flops and 37,000 synthesized cells,
-or 47,000 to 52,000 placed. The first synthesis replaces them.
+wrappers and the signals between them. At 32 filter entries the sign-off size check of the first full run counts
+44,999 synthesized cells (buffers and ties aside) and 12,763 registers.
 
 The SRAMs sit behind wrappers with the project's own simulation models, written from the Liberty pin lists: a
 replacing write, separate read and write ports with the write mask on the register file, and X on the read data
@@ -149,7 +152,8 @@ stalls and bypasses given here. The models check that a GET hit never returns a 
 that a PUT clears only the entry of its own key, that replies keep their order and that no state deadlocks. Each
 bypass and refusal rule can be switched off in
 the model to show its counterexample, and each counterexample becomes a testbench sequence. The results and what
-the models leave out will be recorded in runs/ when they have run.
+the models leave out are in Protocol models. Both models ran without error, and each rule switch gave its
+counterexample.
 
 Sketch and reports
 ------------------
@@ -190,8 +194,21 @@ below a threshold of 32767 it did exactly when the estimate equals the threshold
 the threshold for a key whose four counters were all saturated before, and that key did not cross. ``e4`` therefore
 keeps one bit per row that marks a counter saturated before its increment.
 
+The push decision does not reach the queue entries' clock gates. The free entry is loaded for every miss while the
+queue has room, pushed or not, and only the write pointer waits for the decision.
+
 The report queue feeds the report output register. ``rpt_data`` comes from that register and ``rpt_ready`` goes
 only to register enables, so the report port has no combinational path through the block.
+
+Register file
+-------------
+
+The register map, statistics and insertion registers are in ``hkc_regs`` on ``clk``. An access that the slave
+hands over is performed at ``c`` (Piton-HKC interface, section Register access timing). A read takes two steps,
+because one mux from the AXI address over every register into ``core_rdata`` did not fit in a cycle at placement.
+At ``c`` each register group is sampled into its own register (value words, statistics counter words and the other
+registers), and at ``c + 1`` the group is picked and the answer is given. A read therefore returns the values held
+at ``c``. No access is performed at ``c + 1``.
 
 Clocks
 ------
@@ -240,8 +257,17 @@ Resets
 
 Both resets are active low and synchronous to their own clocks. Their minimum lengths and what each clears are given
 in Piton-HKC interface, section Resets. Control state and valid bits are reset, data registers and SRAMs are not.
-Each clock gate opens during its domain's reset, so one edge of reset clears every register of the domain,
-pipeline included.
+Each clock gate opens during its domain's reset.
+
+``rst_n`` is registered once in each unit, and the unit's registers take that copy, so the reset's fan-out of about
+13,000 flops gets a whole cycle instead of the cycle left after its input delay. Only the bits that face a port take
+``rst_n`` directly: the request accept, ``rsp_valid``, ``rpt_valid``, the core's ready flag and the acknowledge of
+the AXI handshake. Nothing is therefore seen at the ports before the reset acts, and every other register is
+cleared one edge later, well within the reset's minimum length.
+
+The access qualifier of the register file also takes the registered copy. An access performed at the first edge of
+a core reset still writes, the registered reset clears that register at the next edge, and the access is answered
+``SLVERR``, so it is seen as never performed.
 
 Lengths
 ~~~~~~~
@@ -270,12 +296,11 @@ access no acknowledge, so that a new access after the reset never takes it as it
 Reset tests
 ~~~~~~~~~~~
 
-The testbench applies each reset at its minimum length, alone and together, from a random start state, in
-mid-traffic and started in each ``clk`` cycle of an AXI transfer, and makes a request and an AXI access in the first
-cycle after each reset ends. The planned sequences are ``reset: core_mid_traffic``, ``reset: axi_mid_access``,
-``reset: both_random_start``, ``reset: transfer_cycle_sweep`` and ``reset: first_cycle_after``. A separate
-four-state simulation holds ``rst_n`` low from time 0 for its minimum length and checks that no control output is
-unknown afterwards.
+The testbench's resets run applies each reset at its minimum length, alone in mid-traffic, started in every cycle
+of a write and a read, over a waiting COMMIT and both together from a busy state, and makes a request and an AXI
+access in the first cycle after each reset ends. The four-state reset check holds both resets low from time 0 for
+their minimum lengths and finds no control output unknown afterwards, and two runs from a random start count the
+same replies, reports and AXI responses.
 
 Scan
 ----
@@ -303,54 +328,42 @@ Outline
 
 The outline is an L, a rectangle of width W = 1.3 H less its lower-right corner, 0.4 W wide and 0.45 H tall, which
 holds the pipeline's DMA block. The die is that L as a polygon, so that the report and AXI pins lie on the notch's
-edges (review finding B4).
+edges (review finding B4). Utilization counts standard cells, taps and macros over the L-shaped core, which stands
+1.08 um inside the die, and the project's own script measures it. Fillers and padding sites are not counted.
+
+The outline was fixed from the first synthesis of the full RTL, whose placement gave about 24,000 um\ :sup:`2` of
+cells, taps and macros. At 52% that needs an L core of about 46,150 um\ :sup:`2`. The L's area is
+W H (1 - 0.4 x 0.45) = 1.066 H\ :sup:`2`, so with the core margin H comes to about 211 um, and H and W are then
+rounded to the row (0.27 um) and site (0.054 um) grid.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Derivation
      - Value
-   * - L area
-     - W H (1 - 0.4 x 0.45) = 0.82 W H = 1.066 H\ :sup:`2`
-     -
-   * - ``fakeram_256x128``
-     - 10 x 16.72 x 84 um
-     - 14,044.8 um\ :sup:`2`
-   * - ``fakeregfile_128x64``
-     - 4 x 8.36 x 33.6 um
-     - 1,123.6 um\ :sup:`2`
+   * - Die bounding box
+     - 274.16 x 210.87 um (57,812 um\ :sup:`2`)
+   * - Notch, lower right
+     - 109.67 x 94.77 um, from x = 164.48 um and below y = 94.77 um
+   * - L die area
+     - 47,418 um\ :sup:`2`
+   * - L core area
+     - 46,375 um\ :sup:`2`
    * - Macros
-     -
-     - 15,168 um\ :sup:`2`
-   * - Standard cells, first estimate
-     -
-     - about 7,000 um\ :sup:`2`
-   * - L area at 52% utilization
-     - (15,168 + 7,000) / 0.52
-     - about 42,600 um\ :sup:`2`
-   * - H
-     - sqrt(42,600 / 1.066)
-     - about 200 um
-   * - W
-     - 1.3 H
-     - about 260 um
-   * - Notch
-     - 0.4 W x 0.45 H
-     - about 104 x 90 um
+     - 10 x 16.72 x 84 um and 4 x 8.36 x 33.6 um, 15,168 um\ :sup:`2`
+   * - Cells, taps and macros in the first full sign-off run
+     - 24,080 um\ :sup:`2`, 51.9% of the L core
 
-Utilization counts standard cells, taps and macros over the L-shaped core, and the project's own script measures
-it. Padding sites are not counted. The same cells and macros over the whole 260 x 200 um rectangle would read 42.6%.
-
-The outline is fixed from the first synthesis at RTL freeze. The estimate above is then replaced with the measured
-cell area, H and W are recomputed from the same equation and rounded to the row and site grid.
+The outline was set at 48 filter entries and kept when the filter went to 32 (section Filter size). RTL freeze is
+declared at commit f077ea6. From then on the outline is fixed, and an RTL change needs a reason from a report, a
+review or a failing test.
 
 Macros
 ~~~~~~
 
 Every signal pin of both SRAMs is on the west edge, on M4. Unrotated macros would each need their own channel, and
-the north row would take 267 um of the 260 um width (review finding B3). We therefore pair them, mirroring one of
-each pair so that the two face one shared channel.
+the north row would not fit the width (review finding B3). We therefore pair them, mirroring one of each pair so
+that the two face one shared channel of 10 um.
 
 .. list-table::
    :header-rows: 1
@@ -372,11 +385,14 @@ each pair so that the two face one shared channel.
      - S0 and S2 MY, S1 and S3 R0
      - sketch update of each pair
 
-The ten cache SRAMs stand in one row flush with the north edge, none rotated. They take 167 um of macros and five
-channels of about 10 um, which leaves about 43 um of the row for the request logic at the west end and the output
-registers at the east end. The four sketch SRAMs take 33.4 um and two channels. The hash, ring, filter, insertion
-and register logic fill the band below the north row, and the report logic sits next to the report pins. Halos and
-the final channel widths are set from the pin density and the first congestion map.
+The ten cache SRAMs stand in one row along the north edge, none rotated, from x = 21.1 um to 246.9 um. The row holds
+167.2 um of macros, five channels and four back-to-back gaps of 2.16 um, and leaves 21.1 um at the west end for the
+request logic and 27.3 um at the east end for the output registers. The four sketch SRAMs stand on the south edge
+from x = 54.4 um to 110.0 um. The hash, ring, filter, insertion and register logic fill the band below the north
+row, and the report logic sits next to the report pins. Every macro has a 1.08 um halo, and the channels carry no
+placement blockage, so that the tag compare, the stripe muxes and the sketch update can sit in them (record Open
+macro channels). Each macro's pin edge stands 12 nm short of an M5 track, so that the router's via to a pin lands
+outside the macro (record Route of the registered-request RTL).
 
 Pins
 ~~~~
@@ -387,37 +403,43 @@ Pins
    * - Group
      - Pins
      - Edge
-     - Length at H = 200 um
+     - Edge length
      - Layers
    * - ``req_valid``, ``req_data``
      - 193
      - west
-     - 200 um
-     - M4, M6
+     - 210.87 um
+     - M4
    * - ``rsp_valid``, ``rsp_data``
      - 721
      - east edge of the upper arm
-     - 110 um
+     - 116.10 um
      - M4, M6
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data``
      - 162
      - notch, vertical inner edge
-     - 90 um
-     - M4, M6
+     - 94.77 um
+     - M4
    * - ``s_axi_*``
      - 106
      - notch, horizontal inner edge
-     - 104 um
-     - M5, M7
-   * - clocks, resets, ``scan_*``
-     - 37
+     - 109.67 um
+     - M5
+   * - ``scan_*``, ``rst_n``, ``s_axi_aresetn``
+     - 35
      - south edge of the lower-left part
-     - 156 um
-     - M5, M7
+     - 164.48 um
+     - M5
+   * - ``clk``, ``s_axi_aclk``
+     - 2
+     - south edge of the lower-left part
+     -
+     - M7
 
 Pins on a vertical edge use the horizontal layers and pins on a horizontal edge the vertical ones. The two clock pins
 are on M7, so that the tree rule holds from the port on. No pin lies on a reserved M7 track. The reply edge is the
-densest, at one pin per 0.15 um over two layers.
+densest, at one pin per 0.16 um over two layers. The notch's obstruction is held 0.1 um off the pins during routing
+(record Wires near the notch).
 
 Layers
 ~~~~~~
@@ -430,13 +452,37 @@ Power grid
 
 The cell rails are on M1 and M2. Straps run on M8 (horizontal) and M9 (vertical), with via stacks from the straps
 down to the rails and to the SRAMs' M4 supply pins. A VDD and a VSS M9 strap cross every macro, the 8.36 um register
-files included. Via stacks keep their M7 landing shapes off the reserved tracks. The strap widths and pitches are set
-by the power grid script and recorded with its first IR-drop run.
+files included. Via stacks keep their M7 landing shapes off the reserved tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+   * - M1, M2 rails
+     - 0.018 um
+     - every row
+   * - M8, along the middle of a row
+     - 0.064 um
+     - 2.16 um (8 rows)
+   * - M9, VDD and VSS
+     - 1.2 um
+     - 6.656 um per pair, the two 3.328 um apart (13 reserved M7 pitches)
+
+The M9 straps are centred between two reserved M7 tracks, so their via stacks land on free tracks. The grid builder
+centres stacks on a partial overlap of a strap and a macro's supply stripe, and these are removed where their M7
+pad would reach a reserved track.
 
 The static IR drop is at most 2% per rail, measured from the block's M9 pins at the power corner of sign-off, which
 is the typical one (14 mV at 0.70 V). The SRAMs are assumed to draw 4 mW for each ``fakeram_256x128`` and 2.5 mW for
-each ``fakeregfile_128x64``, 50 mW in all. The standard-cell power comes from the activity of the sustained
-workload. The 2% is the block's own share, and the chip adds its own drop above the M9 pins.
+each ``fakeregfile_128x64``, 50 mW in all. The standard-cell power comes from the activity of the workload run.
+The 2% is the block's own share, and the chip adds its own drop above the M9 pins.
+
+The first full sign-off run measured 2.22% on VDD, over the limit, and 1.78% on VSS. Both rest on the assumed SRAM
+power and are estimates. The VDD drop peaks at ``u_sketch/u_row_ram0``, which is fed from one column of stacks at its
+east end, because the western VDD strap covers only the west end of its supply stripes and the stacks there were
+removed (record First full sign-off).
 
 Manufacturability rules
 -----------------------
@@ -469,11 +515,30 @@ input kept in tests/cases/.
        No M7 shape of any net (wire, via landing shape, pin or strap) overlaps a reserved track's centre line
        widened to the M7 minimum width.
 
+On the layout of the first full sign-off run the three scripts found no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Checked
+     - Violations
+   * - Clock layers
+     - 178 tree nets
+     - 0
+   * - Padding
+     - 27,875 cells with five or more signal pins, placed and routed
+     - 0
+   * - Reserved M7 tracks
+     - every M7 shape
+     - 0
+
 Threshold voltage
 -----------------
 
 LVT and RVT cells are used freely. SLVT cells are at most 32% of the standard-cell instances of the routed netlist,
-counted without fillers, taps and decaps. A script of the project measures the share on the final netlist.
+counted without fillers, taps and decaps. A script of the project measures the share on the final netlist. Synthesis
+maps to LVT and RVT only, and the routed netlist of the first full sign-off run has no SLVT cell.
 
 Timing budgets
 --------------
@@ -503,8 +568,7 @@ Register stages
 
 A register-to-register stage has 941 ps less 28 ps of setup uncertainty, 80 ps of skew and the capture setup. We
 take 25 ps for a flop's setup and 50 ps\* for the SRAM input pins, and 240 ps\* for the SRAM read (218 ps typical plus
-the 10% derate). The available time is after the derate, and the column before it divides by 1.05. The estimates are
-the first ones, derated, and the placed figures will be recorded in runs/.
+the 10% derate). The available time is after the derate, and the column after it divides by 1.05.
 
 .. list-table::
    :header-rows: 1
@@ -512,30 +576,26 @@ the first ones, derated, and the placed figures will be recorded in runs/.
    * - Path
      - Available
      - Before derate
-     - Estimate
-     - Margin
    * - HASH: CRC-32C over 128 bits, at most 72 terms in 7 XOR levels
      - 808 ps
      - 770 ps
-     - 450 ps
-     - 358 ps
    * - TAG: key SRAM read and 128-bit compare, placed in the key channel
      - 808 ps
      - 770 ps
-     - 560 ps\*
-     - 248 ps\*
    * - VALUE: sketch read-data register through the update to the write pins
      - 783 ps\*
      - 746 ps\*
-     - 475 ps
-     - 308 ps\*
    * - XFER: four updated counters to the report decision
      - 808 ps
      - 770 ps
-     - 350 ps
-     - 458 ps
 
-Long paths are cut in the RTL before the first full layout.
+The first full sign-off run met setup and hold in both modes at SS, TT and FF, with a worst setup slack of +45.3 ps
+at SS on a statistics counter and a worst hold slack of +8.5 ps at FF. Slacks of paths through an SRAM rest on its
+typical-only view and are estimates.
+
+Placement showed three paths that the plan had not cut, and each was cut in the RTL: the reset's fan-out (section
+Resets), the register read mux (section Register file) and the report decision into the queue's clock gates
+(section Report decision).
 
 Ports
 ~~~~~
@@ -613,6 +673,21 @@ Filter size
 -----------
 
 ``FILTER_ENTRIES`` moves the size of the block more than any other parameter. Its planned value and its range are
-given in Piton-HKC interface, section Write filter. The final value is set from the first synthesis, as the value in
-that range whose placed instance count comes nearest 50,000, and the outline is then frozen with it. The placed
-instance count at the chosen value is recorded in the README once it has been measured.
+given in Piton-HKC interface, section Write filter. We set it from measurement to the value in that range whose
+placed instance count comes nearest 50,000 (commit f077ea6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FILTER_ENTRIES``
+     - Synthesized cells
+     - Placed standard cells, without taps, fill and decap
+   * - 48
+     - 46,538
+     - 52,373
+   * - 32
+     - 45,064
+     -
+
+At 48 entries placement came out above 50,000, and fewer entries give fewer cells, so we took the lowest value
+allowed. The placed count of the final run is given in the README.
