@@ -151,13 +151,13 @@ bench-four-state:
 	sh tools/run_four_state.sh
 
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off, the flow through placement with its floorplan and scan check, the
+# The function checks of sign-off (coverage from RTL freeze on), the flow through placement with its floorplan and scan check, the
 # equivalence proof of the placed netlist, and the early constraint check on the placed DEF.
 ci:
 	$(SIGNOFF) lock
 	python3 tb/run_bench.py
 	sh tools/run_four_state.sh
-	$(SIGNOFF) run signoff/hkc.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+	$(SIGNOFF) run signoff/hkc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
