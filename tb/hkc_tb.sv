@@ -131,6 +131,9 @@ module hkc_tb;
   longint latency_value = -1;
   bit [159:0] received_reports [$];
   longint received_edges [$];
+  bit [159:0] port_reports [$];            // as taken from rpt_data
+  longint port_report_edges [$];
+  bit wrap_edges [longint];                // edges of an advance to epoch 0 in the model
 
   // SERVER VERSIONS FOR THE GUARANTEE
   // Each PUT raises its key's version at the server in READ order. A GET hit must return the version
@@ -669,6 +672,12 @@ module hkc_tb;
     if (model.transferred) begin
       received_reports.push_back(model.transferred_data);
       received_edges.push_back(x);
+    end
+    if (rst_n && model.zero_event == x)
+      wrap_edges[x] = 1;
+    if (rst_n && rpt_valid === 1'b1 && rpt_ready) begin
+      port_reports.push_back(rpt_data);
+      port_report_edges.push_back(x);
     end
 
     if (!aclk_edge(x))
@@ -1520,6 +1529,73 @@ module hkc_tb;
     reg_write(ADDR_EPOCH_PERIOD, period);
   endtask
 
+  // A key whose word address differs from the given key's in every row, so it never touches that key's words.
+  function automatic bit [127:0] key_apart(bit [127:0] key);
+    bit [127:0] other;
+    bit apart;
+    apart = 0;
+    while (!apart) begin
+      other = random_key();
+      apart = 1;
+      for (int row = 0; row < 4; row++)
+        if (key_index(other, row)[8:2] == key_index(key, row)[8:2])
+          apart = 0;
+    end
+    return other;
+  endfunction
+
+  // The first edge at or after x at which the epoch becomes 0 under the current period.
+  function automatic longint wrap_edge(longint x);
+    longint wrap;
+    wrap = model.next_advance(cycle + 1) + model.epoch_period * (15 - model.epoch);
+    while (wrap < x)
+      wrap = wrap + 16 * model.epoch_period;
+    return wrap;
+  endfunction
+
+  // Estimate of the first report of the key taken from rpt_data after the given edge, or -1.
+  function automatic int port_estimate(bit [127:0] key, longint after);
+    foreach (port_reports[i])
+      if (port_report_edges[i] > after && port_reports[i][159:32] == key)
+        return port_reports[i][31:17];
+    return -1;
+  endfunction
+
+  // One round of 16 epochs from the advance to epoch 0 at edge zero. K is requested first_count times early in
+  // epoch 0 and last_count times late in epoch 15, the two other keys once in each of epochs 1 to 15, and K
+  // last at the next advance to 0 less offset.
+  localparam int ROLLOVER_PERIOD = 20;
+
+  task automatic rollover_round(bit [127:0] key_k, bit [127:0] key_j, bit [127:0] key_l, longint zero,
+                                int first_count, int last_count, int offset, output longint n);
+    for (int i = 0; i < first_count; i++)
+      put_request(zero + 2 + 2 * i, make_word(OP_GET, key_k));
+    for (int j = 1; j < 16; j++) begin
+      put_request(zero + ROLLOVER_PERIOD * j + 2, make_word(OP_GET, key_j));
+      put_request(zero + ROLLOVER_PERIOD * j + 5, make_word(OP_PUT, key_l));
+    end
+    for (int i = 0; i < last_count; i++)
+      put_request(zero + 15 * ROLLOVER_PERIOD + 7 + 2 * i, make_word(OP_GET, key_k));
+    n = zero + 16 * ROLLOVER_PERIOD - offset;
+    put_request(n, make_word(OP_PUT, key_k));
+  endtask
+
+  // Checks that the model reached the planned counts and that rpt_data carried the estimate.
+  task automatic rollover_expect(longint n, longint wrap, bit [127:0] key, bit [14:0] count, bit [3:0] epoch,
+                                 string name);
+    bit reached;
+    int estimate;
+    reached = wrap_edges.exists(wrap) && model.history.exists(n) && model.history[n].reported &&
+              model.history[n].epoch == epoch;
+    for (int row = 0; row < 4; row++)
+      reached = reached && model.history[n].updated[row] == count;
+    expect_true(reached, $sformatf("bench placement: %s needs a report of estimate %0d in epoch %0d", name, count,
+                                   epoch));
+    estimate = port_estimate(key, n + 5);
+    $display("sketch: %s: request at %0d, estimate %0d on rpt_data, %0d expected", name, n, estimate, count);
+    expect_true(estimate == count, $sformatf("%s must report estimate %0d, rpt_data gave %0d", name, count, estimate));
+  endtask
+
   task automatic test_sketch();
     bit [127:0] key_x;
     bit [127:0] key_y;
@@ -1633,6 +1709,32 @@ module hkc_tb;
       if (k <= 3)
         expect_true(model.history[zero - k + 2].updated[0] == 2,
                     $sformatf("the second of two requests after an advance to 0 at its e%0d must count 2", k));
+    end
+
+    // Words of epoch 0 left alone for 15 epochs, so that at the advance to 0 only the advance clears them. The
+    // rounds follow each other, and each one starts from the words that the round before left.
+    $display("sketch: advance to epoch 0 over words of epoch 0");
+    reg_write(ADDR_THRESHOLD, 1);
+    set_epoch_period(ROLLOVER_PERIOD);
+    key_x = random_key();
+    key_y = key_apart(key_x);
+    key_z = key_apart(key_x);
+    zero = wrap_edge(cycle + 20);
+    begin
+      longint round_n [4];
+      rollover_round(key_x, key_y, key_z, zero, 5, 0, 2, round_n[0]);
+      rollover_round(key_x, key_y, key_z, zero + 16 * ROLLOVER_PERIOD, 4, 0, 3, round_n[1]);
+      rollover_round(key_x, key_y, key_z, zero + 32 * ROLLOVER_PERIOD, 0, 4, 4, round_n[2]);
+      rollover_round(key_x, key_y, key_z, zero + 48 * ROLLOVER_PERIOD, 0, 0, 10, round_n[3]);
+      drain();
+      expect_true(model.history.exists(zero + 10) && model.history[zero + 10].updated == {4{15'd5}} &&
+                  model.history.exists(zero + 16 * ROLLOVER_PERIOD + 8) &&
+                  model.history[zero + 16 * ROLLOVER_PERIOD + 8].updated == {4{15'd5}},
+                  "bench placement: the words must hold 5 in epoch 0 before the advance to 0");
+      rollover_expect(round_n[0], round_n[0] + 2, key_x, 1, 0, "count 5 of epoch 0 at an advance to 0 at e2");
+      rollover_expect(round_n[1], round_n[1] + 3, key_x, 1, 0, "count 5 of epoch 0 at an advance to 0 at e3");
+      rollover_expect(round_n[2], round_n[2] + 4, key_x, 5, 15, "count 4 of epoch 15 at an advance to 0 at e4");
+      rollover_expect(round_n[3], round_n[2] + 4, key_x, 1, 15, "a word written at an advance to 0, 15 epochs later");
     end
 
     // Report epoch field and repeat per epoch
