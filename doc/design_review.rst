@@ -178,9 +178,10 @@ plan, and each fix is now part of Piton-HKC specification, Piton-HKC interface o
        matching epoch, and adds to a count 16 epochs old.
      - medium
      - An advance to epoch 0 at the request's ``e2`` or ``e3`` edge also sets its registered flag.
-     - sketch run, ``sketch: advance to epoch 0 against the pipeline``
-     - Not covered. A copy of ``hkc_sketch.v`` without the fix passes all eleven runs, because the words in that
-       case were last written in another epoch and are cleared by the epoch compare anyway.
+     - sketch run, ``sketch: count 5 of epoch 0 at an advance to 0 at e2`` and ``... at e3``, with words last
+       written in epoch 0 and left for fifteen epochs
+     - Passes. A copy of ``hkc_sketch.v`` without the fix fails the sketch run (estimate 6 and 11 where 1 is
+       expected), and one without the ``e3`` half alone fails it too.
    * - 3
      - A PUT hit on a key that a commit evicts at the PUT's ``e3`` or ``e4`` edge clears the valid bit of the entry
        that the commit has just installed.
