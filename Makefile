@@ -161,7 +161,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD_DIR)
