@@ -1,5 +1,6 @@
-# Usage: openroad -exit with DEF_FILE, PICTURE and PLATFORM_DIR set. The viewer needs the LEFs, then
-# the DEF; it draws only inside gui::show, which QT_QPA_PLATFORM=offscreen keeps off screen.
+# Usage: openroad -exit with DEF_FILE, PICTURE, PICTURE_RESOLUTION (um a pixel) and PLATFORM_DIR set.
+# The viewer needs the LEFs, then the DEF; it draws only inside gui::show, which QT_QPA_PLATFORM=offscreen
+# keeps off screen.
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R} {
@@ -14,6 +15,6 @@ set picture_commands {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 0.2 $::env(PICTURE)
+    save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
 }
 gui::show $picture_commands false

@@ -55,10 +55,11 @@ define check_layout_log
 	tools/check_log.sh $(1)
 endef
 
-# Pictures come from OpenROAD's own viewer, which reads the DEF.
+# Pictures come from OpenROAD's own viewer, which reads the DEF. $(3): um a pixel, 0.2 if not given
 define save_picture
 	rm -f $(2)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(1) PICTURE=$(abspath $(2)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	PICTURE_RESOLUTION=$(or $(3),0.2) \
 	$(OPENROAD) -no_init -exit tools/save_picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 	test -s $(2) || { tail -5 $(2).log; echo "no picture written" >&2; exit 1; }
 endef
