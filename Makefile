@@ -13,7 +13,7 @@ export DONT_USE_CELLS
 # Height of the die in um; the width follows at 1.3 times the height.
 DIE_HEIGHT := 211
 
-.PHONY: all synth floorplan place cts route final gds views signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route final gds views picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -106,6 +106,12 @@ $(VIEW_DIR)/views.stamp: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/
 	cd $(VIEW_DIR) && ls -l hkc.gds hkc.v hkc.lef hkc_func.sdc hkc_shift.sdc \
 		$(foreach corner,$(VIEW_CORNERS),hkc_$(corner).lib hkc_$(corner).spef) > views.stamp
 	cat $@
+
+# PICTURE
+# The README's picture of the final layout, about 800 pixels across the die's 274 um.
+picture: $(BUILD_DIR)/6_final.odb
+	$(call save_picture,$(BUILD_DIR)/6_final.def,$(BUILD_DIR)/layout.png,0.37)
+	cp $(BUILD_DIR)/layout.png doc/layout.png
 
 # SIGN-OFF
 # Every stage is built again from nothing before the sign-off command and the project's own checks run.

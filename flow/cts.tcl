@@ -37,9 +37,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set max_skew 40
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $max_skew
 
-# The SRAMs hang on the register tree. Each gets a buffer of its own beside its clock pin, fed from the
-# net two levels above the nearest leaf of registers: with its own buffer's delay it is then clocked a
-# little ahead of the registers, which spares hold buffers at its inputs and gives its read path time.
+# The SRAMs hang on the register tree. Each gets a buffer of its own, fed from the net two levels above
+# the nearest leaf of registers: with its own buffer's delay it is then clocked a little ahead of the
+# registers, which spares hold buffers at its inputs and gives its read path time. The buffer stands
+# beside the tree buffer that this net already feeds, and drives the wire to the SRAM itself. Placed at
+# the SRAM, it hung up to 90 um of wire on a balanced tree net, and the registers below that net came
+# 35 ps after the mean at SS.
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -99,14 +102,9 @@ dict for {name pins} $sram_clocks {
         set feed [[$above findITerm A] getNet]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "${name}_clock_buffer"]
-    set macro_box [$macro getBBox]
-    set halo [expr {round(1.2 * $dbu)}]
-    if {[$macro getOrient] eq "MY"} {
-        set x [expr {[$macro_box xMax] + $halo}]
-    } else {
-        set x [expr {[$macro_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
-    }
-    $buffer setLocation $x $pin_y
+    set beside [expr {$above ne "" ? $above : $nearest}]
+    lassign [$beside getLocation] x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
     set leaf_net [odb::dbNet_create $block "${name}_clock"]

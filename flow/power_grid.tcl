@@ -110,3 +110,85 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "vias removed from stacks under reserved M7 tracks: $removed_stacks"
+
+# STACKS OVER THE REGISTER FILES
+# A register file draws 8.4 mW in the workload through its 44 M4 stripes a net, and one stack of two cuts
+# (one on V5) a stripe and strap left 2.2% of static drop at u_row_ram0. Where a strap crosses a register
+# file whole, each stack on a stripe gets a copy one reserved pitch to either side, so that its M7 pad also
+# falls between reserved tracks. The copies end on M9 with an enclosure that keeps them inside the strap,
+# and take the metal patches that the grid builder left on the stack for minimum area and width.
+set regfile_boxes [lmap inst $placed_macros {
+    expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? [$inst getBBox] : [continue]}
+}]
+set stripe_inset [um 0.048]
+set full_strap [um $m9_width]
+set copy_half_width [um [expr {$m9_width / 2 - $reserved_pitch}]]
+proc via_of {box} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} { set via [$box getTechVia] }
+    return $via
+}
+proc narrow_top {via} {
+    set name "[$via getName]_narrow"
+    set narrow [$::block findVia $name]
+    if {$narrow ne "NULL"} { return $narrow }
+    set params [$via getViaParams]
+    set cut_span [expr {[$params getNumCutCols] * [$params getXCutSize] + ([$params getNumCutCols] - 1) * [$params getXCutSpacing]}]
+    $params setXTopEnclosure [expr {$::copy_half_width - $cut_span / 2}]
+    set narrow [odb::dbVia_create $::block $name]
+    $narrow setViaGenerateRule [$via getViaGenerateRule]
+    $narrow setViaParams $params
+    return $narrow
+}
+
+set added_stacks 0
+foreach net_name {VDD VSS} {
+    set stacks {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                lassign [$box getViaXY] x y
+            } elseif {[$box getDX] < $stack_reach && [$box getDY] < $stack_reach} {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                continue
+            }
+            dict lappend stacks "$x $y" $box
+        }
+    }
+    dict for {spot boxes} $stacks {
+        lassign $spot x y
+        set vias [lmap box $boxes { expr {[$box isVia] ? $box : [continue]} }]
+        set layers [lmap box $vias { [[via_of $box] getBottomLayer] getName }]
+        if {"M4" ni $layers || "M8" ni $layers} continue
+        set top [lindex $vias [lsearch $layers M8]]
+        set top_width 0
+        foreach shape [[via_of $top] getBoxes] {
+            if {[[$shape getTechLayer] getName] eq "M9"} { set top_width [expr {[$shape xMax] - [$shape xMin]}] }
+        }
+        if {$top_width != $full_strap} continue
+        set inside {}
+        foreach bbox $regfile_boxes {
+            if {$x > [$bbox xMin] && $x < [$bbox xMax] && $y > [$bbox yMin] && $y < [$bbox yMax]} { set inside $bbox }
+        }
+        if {$inside eq ""} continue
+        foreach offset [list [expr {-$reserved_step}] $reserved_step] {
+            set copy_x [expr {$x + $offset}]
+            set pad [um 0.08]
+            if {$copy_x - $pad < [$inside xMin] + $stripe_inset || $copy_x + $pad > [$inside xMax] - $stripe_inset} continue
+            foreach box $boxes {
+                if {![$box isVia]} {
+                    odb::dbSBox_create [$box getSWire] [$box getTechLayer] [expr {[$box xMin] + $offset}] [$box yMin] \
+                        [expr {[$box xMax] + $offset}] [$box yMax] DRCFILL
+                    continue
+                }
+                set via [via_of $box]
+                if {[[$via getBottomLayer] getName] eq "M8"} { set via [narrow_top $via] }
+                odb::dbSBox_create [$box getSWire] $via $copy_x $y STRIPE
+            }
+            incr added_stacks
+        }
+    }
+}
+puts "stacks added over register files: $added_stacks"

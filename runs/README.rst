@@ -21,13 +21,15 @@ Run                             Stage         WNS (ps)  TNS (ps)  Hold   Overflo
 ``2026-12-25-clock-estimates``  final         +41.8     0.0       +10.9  0         0    24,405 (52.6%)
 ``2026-12-25-notch-keepouts``   final         +41.3     0.0       +10.2  0         0    24,080 (51.9%)
 ``2026-12-25-signoff-1``        sign-off      +45.3     0.0       +8.5   0         0    24,080 (51.9%)
+``2026-12-25-regfile-stacks``   final         +42.4     0.0       +9.8   0         0    24,128 (52.0%)
+``2026-12-25-signoff-2``        sign-off      +53.7     0.0       +8.9   0         0    24,128 (52.0%)
 ==============================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
 rows before give the last count that it printed before its last extra pass), and DRC is the router's
 own count after detailed routing. The head route's global-route row is the run before its fixes,
 whose detailed route left the 957 violations; its final row is the run with both fixes. The sign-off
-row gives the sign-off command's own slacks on the rebuilt layout.
+rows give the sign-off command's own slacks on the rebuilt layout.
 
 Records:
 
@@ -38,3 +40,7 @@ Records:
 - ``2026-12-25-clock-estimates.rst``: estimates that follow extraction, SRAM clocks, port buffers
 - ``2026-12-25-notch-keepouts.rst``: wires held off the notch's edge for the sign-off checker
 - ``2026-12-25-signoff-1.rst``: first full sign-off of a rebuilt layout
+- ``2026-12-25-regfile-stacks.rst``: more via stacks over the register files, SRAM clock buffers moved
+  off the balanced tree nets
+- ``2026-12-25-signoff-2.rst``: second full sign-off, SIGNOFF PASS with the recorded figures; its final
+  DEF gives the README's picture
