@@ -479,10 +479,11 @@ is the typical one (14 mV at 0.70 V). The SRAMs are assumed to draw 4 mW for eac
 each ``fakeregfile_128x64``, 50 mW in all. The standard-cell power comes from the activity of the workload run.
 The 2% is the block's own share, and the chip adds its own drop above the M9 pins.
 
-The first full sign-off run measured 2.22% on VDD, over the limit, and 1.78% on VSS. Both rest on the assumed SRAM
-power and are estimates. The VDD drop peaks at ``u_sketch/u_row_ram0``, which is fed from one column of stacks at its
-east end, because the western VDD strap covers only the west end of its supply stripes and the stacks there were
-removed (record First full sign-off).
+The first full sign-off run measured 2.22% on VDD, over the limit, and 1.78% on VSS, both peaking at the sketch
+register files, whose supply stripes met each strap through one via stack with a single V5 cut. Each such stack now
+has a copy one reserved-track pitch (0.256 um) to either side (record Register file supply and SRAM clock buffers),
+and the second full sign-off run measured 1.22% on VDD and 1.07% on VSS. Both rest on the assumed SRAM power and are
+estimates.
 
 Manufacturability rules
 -----------------------
@@ -589,8 +590,9 @@ the 10% derate). The available time is after the derate, and the column after it
      - 808 ps
      - 770 ps
 
-The first full sign-off run met setup and hold in both modes at SS, TT and FF, with a worst setup slack of +45.3 ps
-at SS on a statistics counter and a worst hold slack of +8.5 ps at FF. Slacks of paths through an SRAM rest on its
+The second full sign-off run, which gave SIGNOFF PASS, met setup and hold in both modes at SS, TT and FF, with a
+worst setup slack of +53.7 ps at SS into the report queue and a worst hold slack of +8.9 ps at FF on a request
+input. Slacks of paths through an SRAM rest on its
 typical-only view and are estimates.
 
 Placement showed three paths that the plan had not cut, and each was cut in the RTL: the reset's fan-out (section
