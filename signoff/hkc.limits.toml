@@ -71,3 +71,9 @@ max = 2.0
 [[goal]]
 figure = "bench_reply_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 274.158 x 210.87 um bounding box of the L (52% utilization of the L core).
+[[goal]]
+figure = "die_area_um2"
+min = 57811.0
+max = 57812.0
