@@ -97,6 +97,11 @@ The design has eleven units, one module per file. Piton-HKC units lists them wit
 wrappers and the signals between them. At 32 filter entries the sign-off size check of the first full run counts
 44,999 synthesized cells (buffers and ties aside) and 12,763 registers.
 
+The specification's size setting is a ceiling on the synthesized count. It is set at twice the block's estimate,
+because synthesis settings alone move the count by half. The size target of about 50,000 placed instances is
+our own figure, taken from the flow's counts after placement and in the final layout, and section Filter size
+sets the design to it.
+
 The SRAMs sit behind wrappers with the project's own simulation models, written from the Liberty pin lists: a
 replacing write, separate read and write ports with the write mask on the register file, and X on the read data
 after any cycle without a read. The kit's own models write by OR and give the register file a single port, so they

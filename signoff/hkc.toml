@@ -5,10 +5,14 @@ patience = 3
 # The AXI clock is the core clock divided by two outside the block, with aligned rising edges.
 related_clocks = [["clk", "s_axi_aclk"]]
 
+# A layout built elsewhere is judged with -D layout=FOLDER.
+[vars]
+layout = "build/hkc"
+
 [files]
-synth = "build/hkc/synth.v"
-def = "build/hkc/6_final.def"
-gds = "build/hkc/6_final.gds"
+synth = "$layout/synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # PORTS
 # Budgets for the ports that the specification leaves to the block: the core reset gets the request's,
