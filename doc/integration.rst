@@ -4,9 +4,66 @@ Piton-HKC integration notes
 The chip has four switch pipelines, and each has one ``hkc`` block beside its parser, deparser and CPU-port DMA
 block. The block is a hard macro on an L-shaped outline whose notch holds the DMA block. Requests arrive on the west
 edge and replies leave on the east edge of the upper arm, while the report and AXI4-Lite ports face the DMA block
-across the notch. The ports, registers and every outcome seen at them are given in Piton-HKC interface. The outline,
-pin edges and timing limits are in Piton-HKC specification. These notes give what the chip must provide and what it
-gets.
+across the notch. The ports, registers and every outcome seen at them are given in Piton-HKC interface, and the
+outline, pin edges and timing limits in Piton-HKC specification. These notes give what the chip gets from us and
+what it must provide.
+
+Figures come from the second full sign-off run (record Second full sign-off), a clean ``make signoff`` on the RTL of
+commit f077ea6 with the layout scripts of commit 5abc700, built in ``build/hkc`` and judged in
+``build/signoff/hkc``. Figures that rest on the SRAMs' typical-only timing and power views are estimates and are
+marked so.
+
+Hand-off views
+--------------
+
+``make views`` builds the final layout where needed and writes the views into ``build/hkc/views/``. The LEF
+abstract, the three Liberty files and the two SDC files are also committed in ``views/``. Each committed file starts
+with a line that says it is generated and names the script that wrote it, and sign-off's ``rebuilt`` check holds
+each one to the file rebuilt from the final layout (Liberty figures within 1%). GDS, netlist and SPEF are built by
+``make views`` and are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 58 12
+
+   * - File
+     - Contents
+     - In ``views/``
+   * - ``hkc.lef``
+     - The abstract, described below
+     - yes
+   * - ``hkc_slow.lib``, ``hkc_typical.lib``, ``hkc_fast.lib``
+     - Timing models at SS, TT and FF, described below
+     - yes
+   * - ``hkc_func.sdc``, ``hkc_shift.sdc``
+     - The constraints of each mode as the layout was timed. Each port delay is written against the clock pin of
+       the register nearest its clock's mean arrival.
+     - yes
+   * - ``hkc.gds``
+     - The routed block merged with the kit's cell layouts. The kit has no layout for its SRAMs, so the 14 macros
+       stay as their LEF abstracts and the chip must merge their layouts.
+     - no
+   * - ``hkc.v``
+     - The routed gate-level netlist, scan chains included, without taps and fillers
+     - no
+   * - ``hkc_slow.spef``, ``hkc_typical.spef``, ``hkc_fast.spef``
+     - The parasitics of the final layout. The kit has one set of extraction rules, so the three files are the same.
+     - no
+
+The build folder also holds the timing report of each Liberty corner (``hkc_<corner>.timing.rpt``) and the logs.
+The rule scripts go with the views (section Rule scripts).
+
+The LEF abstract is a ``CLASS BLOCK`` macro whose ``SIZE`` is the bounding box of the L, 274.158 x 210.87 um. An
+``OVERLAP`` polygon gives the L itself, so the notch stays free for the DMA block. Obstructions cover the L and are
+held back from every signal pin, so that the chip's router can reach each pin. On M7 every fourth track is left open
+from edge to edge (section Reserved M7 tracks). VDD and VSS are pins on the M9 straps (section Power). Our abstract
+check (``checks/abstract_check``) reads the LEF into the layout tool in a die around the block and shows pin access
+for every signal pin and a wire on every reserved track.
+
+The Liberty files model the functional mode. They are written from the final layout and its parasitics with the
+functional constraints, less their driving cells, and carry the L's area and the final layout's pin capacitances
+and limits. Our Liberty check (``checks/liberty_check``) holds each file to flat timing of the final netlist within
+1% or 1 ps. The arcs through an SRAM rest on its typical-only view and are estimates.
 
 Clocks
 ------
@@ -18,42 +75,59 @@ The chip must keep the offset between the rising edges of ``clk`` and ``s_axi_ac
 20 ps, in either direction, at every corner. This is a requirement on the divider and on the two clock branches from
 the chip's clock root to the block. The block has no synchronizer between the two clocks, and the AXI handshake
 between them is timed as ordinary synchronous paths. The block's SDC adds the 20 ps to the setup and hold
-uncertainty of those paths, so a larger offset on silicon could break hold on a short crossing path while the
+uncertainty of those paths, so a larger offset on silicon could break hold on a short crossing path although the
 block's sign-off passed.
 
-Inside the block each clock has its own tree, and the two are balanced to each other at the crossings. The block's
-clock insertion delay is part of its Liberty timing arcs, which the chip uses to balance its own branches. In the
-first full sign-off run the mean arrivals at the registers were:
+Inside the block each clock has its own tree from its port. The chip balances its own branches against the insertion
+delays below. They are the late arrivals of the rising edge at the register and SRAM clock pins, counted from the
+clock port with the final SPEF and the functional SDC's 5% late derate, as the project's skew script measured them
+in the second sign-off run. The ``clk`` sinks are 12,674 flops and 14 SRAMs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - ``clk``
-     - ``s_axi_aclk``
-   * - SS
-     - 266.8 ps
-     - 267.1 ps
-   * - TT
-     - 197.6 ps
-     - 196.8 ps
-   * - FF
-     - 159.3 ps
-     - 157.0 ps
+   * - Clock
+     - Corner
+     - Sinks
+     - Mean
+     - Earliest
+     - Latest
+   * - ``clk``
+     - SS
+     - 12,688
+     - 291.4 ps
+     - 268.8 ps
+     - 315.1 ps
+   * - ``clk``
+     - FF
+     - 12,688
+     - 170.2 ps
+     - 156.2 ps
+     - 194.1 ps
+   * - ``s_axi_aclk``
+     - SS
+     - 89
+     - 269.0 ps
+     - 267.8 ps
+     - 272.5 ps
+   * - ``s_axi_aclk``
+     - FF
+     - 89
+     - 160.0 ps
+     - 158.5 ps
+     - 162.6 ps
 
-Resets
-------
+The port budgets count from the mean. The two means differ by 22.4 ps at SS and 10.2 ps at FF. The block's timing
+already includes that difference, so the 20 ps limit holds at the ports, and the chip must not offset the two ports
+to even out the means.
 
-``rst_n`` (core) and ``s_axi_aresetn`` (AXI) are active low and synchronous to ``clk`` and ``s_axi_aclk``. Each
-should come from a reset register of the chip clocked by its own clock. Their minimum lengths, and what each one
-clears, are given in Piton-HKC interface, section Resets.
+Port budgets
+------------
 
-There is no required order between the two resets. Either may be asserted or released first, or alone, and the
-outcome of each case is specified. Both must be applied after power-up and after a scan test before any traffic.
-The SRAM contents are not cleared and need no sweep.
-
-The AXI reset drops a response that the slave has not yet given. The AXI master or interconnect on the chip side
-should therefore be reset together with ``s_axi_aresetn``, or it may wait forever for that response.
+The block is timed against the port limits of Piton-HKC specification, section Timing budgets, with the driver and
+load given there. The chip must deliver every input and take every output within those input and output delays,
+counted from the mean arrival of the port's clock in the table above. There is no combinational path from any input
+of the block to any output.
 
 Requests and replies
 --------------------
@@ -62,19 +136,52 @@ The parser must leave at least one idle cycle between two requests (Piton-HKC in
 in the cycle right after an accepted one is dropped with no reply, counted in ``DROPPED`` and flagged in
 ``STATUS.SPACING_ERROR``, so a parser fault is visible to software but never corrupts the cache.
 
-Every accepted request gives exactly one reply, in request order, at the fixed latency. The reply port is valid only,
-with no back-pressure, and the deparser must take a reply in every cycle in which ``rsp_valid`` is 1.
+Every accepted request gives exactly one reply, in request order, at the fixed latency of 6 cycles. The reply port is
+valid only, with no back-pressure, and the deparser must take a reply in every cycle in which ``rsp_valid`` is 1.
 
 Reports
 -------
 
-The report port is valid/ready toward the DMA block. The DMA block may hold ``rpt_ready`` low for as long as it
-needs. Reports wait in the block's queue and output register, and a candidate that finds the queue full is dropped
-and counted in ``REPORT_DROPS``. The ``seq`` field of each report shows the gap, so software can tell how many were
-lost (Piton-HKC interface, section Report).
+The report port is valid/ready toward the DMA block, which may hold ``rpt_ready`` low for as long as it needs.
+Reports wait in the block's queue and output register. A candidate that finds the queue full is dropped and counted
+in ``REPORT_DROPS``, and the ``seq`` field of the next report shows the gap (Piton-HKC interface, section Report).
+``rpt_valid`` and ``rpt_data`` come straight from a register, and ``rpt_ready`` goes only to registers.
 
-``rpt_valid`` and ``rpt_data`` come straight from a register, and ``rpt_ready`` goes only to registers. There is no
-combinational path from any input of the block to any output.
+Resets
+------
+
+``rst_n`` (core) and ``s_axi_aresetn`` (AXI) are active low and synchronous to ``clk`` and ``s_axi_aclk``. Each must
+come from a reset register of the chip clocked by its own clock, because the block samples it like any other input.
+``rst_n`` has the request's input budget of 376 ps on ``clk`` and ``s_axi_aresetn`` the AXI budget of 941 ps on
+``s_axi_aclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - low at 4 rising edges of ``clk``
+     - The pipeline, the cache valid bits, the write filter, the armed state, the report queue and the
+       reported-signature table, ``seq``, the epoch and its timer, and every register of the map. Every sketch
+       word becomes stale.
+   * - ``s_axi_aresetn``
+     - low at 2 rising edges of ``s_axi_aclk``
+     - The AXI4-Lite slave and any response in flight
+
+The core reset is longer than the pipeline needs because of the AXI slave. The slave samples the core's ready flag
+only on ``s_axi_aclk`` edges, and two of those edges must fall inside the core reset whatever the divider's phase,
+which four ``clk`` edges always give. The AXI reset clears the slave at its first edge, and by the second the core
+has dropped its acknowledge, so the handshake is idle. The SRAM contents are not cleared. The valid bits and the
+stale flags make them harmless, so no sweep is needed.
+
+There is no required order between the two resets. Either may be asserted or released first, or alone, and the
+outcome of each case is specified. Both must be applied after power-up and after a scan test before any traffic.
+
+The AXI reset drops a response that the slave has not yet given. The AXI master or interconnect on the chip side
+should therefore be reset together with ``s_axi_aresetn``, or it may wait forever for that response.
 
 AXI4-Lite at reset
 ------------------
@@ -83,9 +190,9 @@ The slave has no ``prot`` signal and handles one access at a time. Its behaviour
 Piton-HKC interface, section Resets. In short:
 
 - No transfer is taken while the AXI reset is low. A transfer can still be taken up to two ``clk`` edges into a
-  core reset, because the slave's ready signals are registered. It is answered ``SLVERR`` at once and never
-  performed. After the core reset no transfer is taken before the first ``s_axi_aclk`` edge that follows the first
-  ``clk`` edge with ``rst_n`` high.
+  core reset, because the slave's ready signals are registered. It is answered ``SLVERR`` and never performed.
+  After the core reset no transfer is taken before the first ``s_axi_aclk`` edge that follows the first ``clk``
+  edge with ``rst_n`` high.
 - An access cut by the core reset is answered with ``SLVERR``, and so is a COMMIT that waits for its slot when the
   core reset falls.
 - The AXI reset drops any response not yet given. A write taken before it is still performed by the core.
@@ -96,8 +203,8 @@ Scan
 The block has 16 scan chains: chains 0 to 14 are clocked by ``clk`` and chain 15 by ``s_axi_aclk``, with
 ``scan_in[i]`` and ``scan_out[i]`` for chain ``i``. No chain crosses a clock domain. Every scan flop has only an
 inverted output, so a chain inverts at every stage, and whether a whole chain inverts depends on its length and
-buffers. The lengths below are from the stitched netlist of the first full sign-off run, where the project's scan
-shift check shifted 256 bits through every chain at 100 MHz and got them back as sent.
+buffers. The lengths below are from the stitched netlist of the second sign-off run, where the project's scan shift
+check shifted 256 bits through every chain at 100 MHz and got them back as sent.
 
 .. list-table::
    :header-rows: 1
@@ -125,56 +232,155 @@ block's outputs toggle during shift, so the deparser, the DMA block and the AXI 
 The SRAMs may be written with arbitrary data while shifting. Functional state is lost, and both resets must be
 applied after a scan test before traffic.
 
-Hand-off views
---------------
+Power
+-----
 
-``make views`` writes the views of the final routed database into ``build/hkc/views/``. None of them is kept in the
-repository.
+The block has one supply pair. Each supply pin is the set of M9 straps of its net, which run north to south over
+the L: from y = 0 to 210.87 um west of the notch, and from y = 95.77 to 210.87 um east of it. The positions are from
+the final DEF of the second sign-off run.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Contents
-   * - ``hkc.gds``
-     - The routed block merged with the kit's cell layouts. The kit has no layout for its SRAMs, so the 14 macros
-       stay as their LEF abstracts and the chip must merge their layouts.
-   * - ``hkc.lef``
-     - The abstract, ``CLASS BLOCK`` with the bounding box as its size (274.158 x 210.87 um) and every signal and
-       supply pin. Obstructions cover the two arms of the L on every routing and cut layer, so the notch stays free
-       for the DMA block. On M7 they leave every reserved track open across the block. Supply pins are on M9.
-   * - ``hkc_slow.lib``, ``hkc_typical.lib``, ``hkc_fast.lib``
-     - One timing model for each corner (SS, TT and FF), written from the functional constraints without their
-       driving cells, with the port timing and the clock insertion delay. The arcs through an SRAM rest on its
-       typical-only view and are estimates.
-   * - ``hkc.v``
-     - The routed gate-level netlist, scan chains included, without taps and fillers
-   * - ``hkc_slow.spef``, ``hkc_typical.spef``, ``hkc_fast.spef``
-     - The parasitics of the final layout. The kit has one set of extraction rules, so the three files are the same.
-   * - ``hkc_func.sdc``, ``hkc_shift.sdc``
-     - The constraints of each mode as the layout was timed, with the reference registers of the port budgets
-       resolved
+   * - Pin
+     - Layer
+     - Strap width
+     - Pitch
+     - Straps
+     - First strap centre
+   * - ``VDD``
+     - M9
+     - 1.2 um
+     - 6.656 um
+     - 41
+     - x = 1.680 um
+   * - ``VSS``
+     - M9
+     - 1.2 um
+     - 6.656 um
+     - 41
+     - x = 5.008 um
 
-The folder also holds the timing report of each Liberty corner (``hkc_<corner>.timing.rpt``) and the logs. The rule
-scripts of the three manufacturability rules go with the views, so that the chip can run them again on the block
-inside the chip's database.
+A VSS strap stands 3.328 um east of each VDD strap, and every strap is centred between two reserved M7 tracks.
+Below the straps the block has M8 straps and the M1 and M2 rails (Piton-HKC specification, section Power grid). The
+chip's grid connects to the M9 straps.
 
-Power and IR drop
------------------
+Sign-off's power check gave 125.8 mW at TT (0.70 V) on the testbench's workload run, so each rail carries about
+180 mA. Of this the SRAMs take 103.6 mW: 53.6 mW of their Liberty power on the workload, to which sign-off adds the
+specification's assumed 4 mW for each ``fakeram_256x128`` and 2.5 mW for each ``fakeregfile_128x64``. All these
+figures are estimates.
 
-The block's supply pins are on M9, and the chip's grid connects to them from above. The static drop inside the
-block is held to the specification's limit of 2% per rail, measured from those M9 pins (Piton-HKC specification,
-section Power grid). The drops of the block and of the chip add, so the chip's own drop down to the block's M9 pins
-is a separate share, and budgeting it is for the integrator.
+.. list-table::
+   :header-rows: 1
 
-Sign-off's power check of the first full run gave 125.8 mW at TT on the workload run, 103.6 mW of it in the SRAMs.
-Both figures rest on the SRAMs' typical-only views and are estimates. The static drop of that run is given in
-Piton-HKC specification, section Power grid.
+   * - Rail
+     - Current
+     - Static drop in the block
+     - Worst at
+   * - ``VDD``
+     - 180 mA (estimate)
+     - 1.22%, 8.51 mV (estimate)
+     - ``u_sketch.u_row_ram0.u_macro``
+   * - ``VSS``
+     - 180 mA (estimate)
+     - 1.07%, 7.47 mV (estimate)
+     - ``clkbuf_leaf_10_clk``
 
-Port budgets
+The drop is measured from the block's M9 pins, taken as ideal sources. The block's drop and the chip's drop down to
+those pins add, and the specification's limit of 2% per rail is shared between the two levels. With the block's
+drop above, the chip's own share is 0.78% (5.5 mV) on VDD and 0.93% (6.5 mV) on VSS.
+
+Reserved M7 tracks
+------------------
+
+Every fourth M7 track over the block is reserved for chip-level routing, and these tracks are the only space for
+chip signals that cross the block. The block's M7 tracks are vertical, with the first at x = 0.016 um and a pitch
+of 0.064 um (``TRACKS X 16 DO 4284 STEP 64 LAYER M7`` in the final DEF). Tracks 0, 4, 8 and so on are reserved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - First reserved track
+     - x = 0.016 um from the block's origin
+   * - Pitch
+     - 0.256 um, every fourth M7 track
+   * - Count
+     - 1,071, the last at x = 273.936 um
+   * - Extent
+     - y = 0 to 210.87 um west of the notch, y = 94.77 to 210.87 um east of it
+   * - Band kept free
+     - the centre line widened to the M7 minimum width, 0.032 um
+
+The block has no M7 shape on a reserved track: no wire, via landing shape, pin, strap or cell shape. The floorplan
+puts a routing obstruction of one track's width on each, the via stacks of the power grid land between them, and no
+pin stands on one. The reserved-track script found no M7 shape on them in the final layout of the second sign-off
+run.
+
+The block's own wires may use the tracks on either side, so a chip wire on a reserved track must have the M7 minimum
+width. It crosses the block on M7 alone, with its vias outside the L. The reserved tracks fall on the chip's M7
+tracks when the block, placed in R0 or MX, has its origin 0.016 um west of a chip M7 track. A placement in MY or
+R180 moves them, and the origin must then be chosen again.
+
+Rule scripts
 ------------
 
-The block is timed against the port limits of Piton-HKC specification, section Timing budgets, with the driver and
-load given there. The chip must deliver every input and take every output within those input and output delays,
-counted from the mean arrival of the port's clock. The reserved M7 tracks over the block are the only space for
-chip signals that cross it (Piton-HKC specification, section Manufacturability rules).
+The three manufacturability rules are checked by ``checks/rule_clock_layers.py``, ``checks/rule_padding.py`` and
+``checks/rule_m7_tracks.py``, which share ``checks/layout_common.py``. These four files go with the views. Each
+script runs in OpenROAD's Python from the repository's root:
+
+::
+
+    openroad -python -exit -no_init -no_splash checks/rule_clock_layers.py DEF [CLOCK_PORT ...]
+    openroad -python -exit -no_init -no_splash checks/rule_padding.py DEF
+    openroad -python -exit -no_init -no_splash checks/rule_m7_tracks.py DEF
+
+A script reads the DEF with the kit's technology LEF, its LVT, RVT and SLVT cell LEFs and the two SRAM LEFs, from
+``$PLATFORM_DIR/lef``. Without ``PLATFORM_DIR`` it takes ``$FLOW_HOME/platforms/asap7``, and ``FLOW_HOME`` defaults
+to ``/opt/orfs/flow``. No other LEF can be given. The script prints up to 50 violations and a count of the rest, and
+ends with one line, ``CHECK name PASS figure [DEF]`` or ``CHECK name FAIL figure [DEF]``. It exits with 0 on PASS
+and 1 on FAIL. A DEF that is missing, empty or unreadable, or that holds nothing for the rule to judge, gives
+``FAIL cannot run`` and exit status 1, and a command line without a DEF gives exit status 2. ``checks/run_all`` runs
+the three on the flow's build folder together with the project's other checks.
+
+The scripts judge the block's own DEF only. Because they load no LEF but the kit's, a chip DEF that holds ``hkc`` as
+a macro stops in the DEF reader at the unknown master, and each script ends with ``FAIL cannot run``. The block's
+wires and cells are not in such a DEF anyway. The chip therefore runs the scripts on the block's routed DEF,
+``build/hkc/6_final.def``, and the padding script also on the placed DEF, ``build/hkc/3_place.def``. The flow writes
+both (``make final``, which ``make views`` runs first), and neither is among the views. Over the block the chip's own
+wires are kept to the reserved tracks by the abstract's obstructions, which the abstract check covers.
+
+``rule_clock_layers.py`` (routed DEF)
+    The clock nets are traced from the ports ``clk`` and ``s_axi_aclk``, or from the ports named after the DEF,
+    through buffers, inverters and clock gates. A net that ends only on register, SRAM and clock-gate clock pins is
+    a leaf net and routes freely. Every other clock net, the port nets included, is a tree net and must be wired on
+    M6 and M7. Its wiring below M6 is grouped into connected stubs, and a stub is allowed only where it touches a pin
+    of the net and holds at most 0.5 um of wire. A stub away from the net's pins, a longer stub and a tree net
+    without wiring are violations.
+
+``rule_padding.py`` (placed and routed DEF)
+    Every standard cell whose LEF gives it five or more pins other than supply pins, scan flops included, needs the
+    site next to each side in its row free of any cell but a filler or decap (LEF class ``CORE SPACER``). A tap
+    beside such a cell is a violation. A row end, a gap between rows and a macro's edge count as free. A standard
+    cell that is not placed makes the script fail.
+
+``rule_m7_tracks.py`` (routed DEF)
+    The DEF must hold exactly one vertical track statement on M7, whose tracks 0, 4, 8 and so on are reserved. Any
+    M7 shape that overlaps a reserved track's band is a violation: a wire, a router patch, the M7 box of a via, a
+    special wire or via stack, a pin, fill, or an M7 shape of a cell or macro. A shape that only touches the band's
+    edge is allowed. A DEF without any M7 shape makes the script fail.
+
+The second sign-off run gave these lines:
+
+::
+
+    CHECK rule_clock_layers PASS 0 violations, wiring off M6/M7 on 0 of 173 tree nets [6_final.def]
+    CHECK rule_padding PASS 0 violations on 0 of 27876 cells with 5 or more signal pins [3_place.def]
+    CHECK rule_padding PASS 0 violations on 0 of 27874 cells with 5 or more signal pins [6_final.def]
+    CHECK rule_m7_tracks PASS 0 shapes on reserved M7 tracks [6_final.def]
+
+Each script is seen to fail on a bad input that ``tests/cases/checks_bad_inputs/run`` makes from the flow's outputs:
+a 5 um M3 wire added to the ``clk`` port net (``clock_on_m3.py``), an inverter moved against a scan flop in the
+placed DEF (``abut_cell.py``), and M7 wires on and into reserved tracks (``m7_track_wires.py``). The results are in
+Piton-HKC checks, section Failing inputs.

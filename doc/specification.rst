@@ -481,8 +481,10 @@ pad would reach a reserved track.
 
 The static IR drop is at most 2% per rail, measured from the block's M9 pins at the power corner of sign-off, which
 is the typical one (14 mV at 0.70 V). The SRAMs are assumed to draw 4 mW for each ``fakeram_256x128`` and 2.5 mW for
-each ``fakeregfile_128x64``, 50 mW in all. The standard-cell power comes from the activity of the workload run.
-The 2% is the block's own share, and the chip adds its own drop above the M9 pins.
+each ``fakeregfile_128x64``, 50 mW in all, which sign-off adds to their Liberty power on the workload. The
+standard-cell power comes from the activity of the workload run. The requirements share the 2% between the block and
+the chip, whose own drop down to the M9 pins adds to the block's. Piton-HKC integration notes, section Power, gives
+what is left for the chip.
 
 The first full sign-off run measured 2.22% on VDD, over the limit, and 1.78% on VSS, both peaking at the sketch
 register files, whose supply stripes met each strap through one via stack with a single V5 cut. Each such stack now
