@@ -37,14 +37,27 @@ if {$view ne "abstract"} {
 }
 
 # LEF ABSTRACT
-# The tool's abstract gives the pins. Its obstructions are drawn again: each layer is covered over the
-# L alone, so the notch stays free for the DMA block, and M7 leaves every reserved track open between the
-# block's own wires on the tracks beside it.
+# The abstract is written from the database. Every routing and cut layer up to M9, the block's top
+# layer, is obstructed over the L alone, so the notch stays free for the DMA block and the layers above
+# M9 stay free for the chip. Each pin opens a window in the obstruction of its own layer.
 proc um_text {value} { format %.3f [expr {$value / double($::dbu)}] }
-proc rect_text {x0 y0 x1 y1} { return "     RECT [um_text $x0] [um_text $y0] [um_text $x1] [um_text $y1] ;" }
+proc rect_line {indent rect} {
+    lassign $rect x0 y0 x1 y1
+    return "$indent  RECT [um_text $x0] [um_text $y0] [um_text $x1] [um_text $y1] ;"
+}
+proc region {rects} {
+    set region [odb::newSetFromRect {*}[lindex $rects 0]]
+    foreach rect [lrange $rects 1 end] {
+        set region [odb::orSet $region [odb::newSetFromRect {*}$rect]]
+    }
+    return $region
+}
 
-set raw $view_dir/hkc_abstract_raw.lef
-write_abstract_lef -bloat_occupied_layers $raw
+# Rectangles are sorted by x and then y, so that the same layout always gives the same text.
+proc region_rects {region} {
+    set rects [lmap rect [odb::getRectangles $region] { list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] }]
+    lsort -integer -index 0 [lsort -integer -index 1 $rects]
+}
 
 # The database keeps the notch as the one placement blockage of its own, at the lower right of the die.
 set die [$block getDieArea]
@@ -53,61 +66,112 @@ if {[llength $notches] != 1} {
     error "the die is not an L: [llength $notches] notches"
 }
 set notch [lindex $notches 0]
-if {[$notch xMax] != [$die xMax] || [$notch yMin] != [$die yMin]} {
-    error "the notch is not at the lower right of the die"
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$notch xMax] != [$die xMax] || [$notch yMin] != 0} {
+    error "the die does not start at the origin or the notch is not at its lower right"
 }
-set left [$die xMin]
-set bottom [$die yMin]
 set right [$die xMax]
 set top [$die yMax]
-set notch_x [$notch xMin]
-set notch_y [$notch yMax]
-set arms [list [list $left $notch_y $right $top] [list $left $bottom $notch_x $notch_y]]
+set outline [region [list [list 0 [$notch yMax] $right $top] [list 0 0 [$notch xMin] [$notch yMax]]]]
 
-set m7 [$tech findLayer M7]
-set m7_tracks [[$block findTrackGrid $m7] getGridX]
-set m7_pitch [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
-set opening [expr {$m7_pitch - [$m7 getWidth] / 2}]
-set reserved {}
-for {set i 0} {$i < [llength $m7_tracks]} {incr i 4} {
-    lappend reserved [lindex $m7_tracks $i]
+# PINS
+# A window reaches 0.1 um past its pin on every side, which is more than the wide-metal spacing (72 nm)
+# and the end-of-line keep-out (50 nm) of M4 to M7, so a wire on the pin's track can end on the pin.
+set clearance [expr {round(0.1 * $dbu)}]
+set signal_names [lsort -dictionary [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+}]]
+set supply_names [lsort [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} ? [$bterm getName] : [continue]}
+}]]
+set pin_lines {}
+set windows [dict create]
+foreach name [concat $signal_names $supply_names] {
+    set bterm [$block findBTerm $name]
+    set shapes [dict create]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    lappend pin_lines "  PIN $name" "    DIRECTION [$bterm getIoType] ;" "    USE [$bterm getSigType] ;" "    PORT"
+    foreach layer_name [lsort [dict keys $shapes]] {
+        lappend pin_lines "      LAYER $layer_name ;"
+        foreach rect [region_rects [region [dict get $shapes $layer_name]]] {
+            lappend pin_lines [rect_line "      " $rect]
+            lassign $rect x0 y0 x1 y1
+            set touching [odb::newSetFromRect [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]]
+            if {[odb::getRectangles [odb::subtractSet $touching $outline]] eq ""} {
+                error "pin $name is not on the die's edge, so no window can reach it"
+            }
+            dict lappend windows $layer_name [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] \
+                [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+        }
+    }
+    lappend pin_lines "    END" "  END $name"
 }
 
-set obstructions {}
+# RESERVED M7 TRACKS
+# Every fourth M7 track from the first is reserved, as in the floorplan. Each stays open over its width
+# and the minimum spacing on either side, so the obstruction covers the three tracks in between. The
+# block keeps its own M7 that far off the reserved tracks, so the obstruction is marked with the minimum
+# width: the router would otherwise ask a wire on the track for the spacing of wide metal (72 nm).
+set m7 [$tech findLayer M7]
+set m7_half_width [expr {[$m7 getWidth] / 2}]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set m7_pitch [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
+set opening [expr {$m7_pitch - $m7_half_width}]
+set reserved {}
+for {set i 0} {$i < [llength $m7_tracks]} {incr i 4} {
+    set x [lindex $m7_tracks $i]
+    if {$x + $m7_half_width > $right} break
+    lappend reserved $x
+    dict lappend windows M7 [list [expr {$x - $opening}] 0 [expr {$x + $opening}] $top]
+}
+
+# OBSTRUCTIONS
+set obstruction_lines {}
+set obstruction_count 0
+set top_layer [[$tech findLayer M9] getNumber]
 foreach layer [$tech getLayers] {
-    if {[$layer getType] ni {ROUTING CUT}} continue
-    lappend obstructions "    LAYER [$layer getName] ;"
-    foreach arm $arms {
-        lassign $arm x0 y0 x1 y1
-        if {[$layer getName] ne "M7"} {
-            lappend obstructions [rect_text $x0 $y0 $x1 $y1]
-            continue
-        }
-        set from $x0
-        foreach x $reserved {
-            if {$x - $opening > $from} {
-                lappend obstructions [rect_text $from $y0 [expr {min($x - $opening, $x1)}] $y1]
-            }
-            set from [expr {$x + $opening}]
-            if {$from >= $x1} break
-        }
-        if {$from < $x1} {
-            lappend obstructions [rect_text $from $y0 $x1 $y1]
-        }
+    if {[$layer getType] ni {ROUTING CUT} || [$layer getNumber] > $top_layer} continue
+    set name [$layer getName]
+    set covered $outline
+    if {[dict exists $windows $name]} {
+        set covered [odb::subtractSet $outline [region [dict get $windows $name]]]
+    }
+    if {$name eq "M7"} {
+        lappend obstruction_lines "    LAYER M7 DESIGNRULEWIDTH [um_text [$m7 getWidth]] ;"
+    } else {
+        lappend obstruction_lines "    LAYER $name ;"
+    }
+    foreach rect [region_rects $covered] {
+        lappend obstruction_lines [rect_line "    " $rect]
+        incr obstruction_count
     }
 }
 
-set source [open $raw]
-set text [read $source]
-close $source
-set start [string first "\n  OBS\n" $text]
-set end [string first "\n  END\n" $text [expr {$start + 1}]]
-if {$start < 0 || $end < 0} {
-    error "no obstruction section in $raw"
-}
-set text "[string range $text 0 $start]  OBS\n[join $obstructions \n][string range $text $end end]"
+# The outline goes on the OVERLAP layer, which the kit's technology LEF leaves commented out: the chip's
+# technology LEF must define it. It comes last, because a reader that lacks the layer drops every
+# obstruction after it.
+set corners [lmap point [[$block getDieAreaPolygon] getPoints] {
+    format "%s %s" [um_text [lindex $point 0]] [um_text [lindex $point 1]]
+}]
+lappend obstruction_lines "    LAYER OVERLAP ;" "      POLYGON [join $corners] ;"
+
+set lines [list \
+    "# Generated by make views (flow/views.tcl) from the final layout." \
+    "VERSION 5.8 ;" \
+    {BUSBITCHARS "[]" ;} \
+    {DIVIDERCHAR "/" ;} \
+    "" \
+    "MACRO hkc" \
+    "  CLASS BLOCK ;" \
+    "  FOREIGN hkc 0 0 ;" \
+    "  ORIGIN 0 0 ;" \
+    "  SIZE [um_text $right] BY [um_text $top] ;"]
+lappend lines {*}$pin_lines "  OBS" {*}$obstruction_lines "  END" "END hkc" "" "END LIBRARY"
 set target [open $view_dir/hkc.lef w]
-puts -nonewline $target $text
+puts $target [join $lines \n]
 close $target
-file delete $raw
-puts "abstract: [llength $reserved] reserved M7 tracks left open, L of [um_text $right] x [um_text $top] um"
+puts "abstract: [llength $signal_names] signal pins, [llength $reserved] reserved M7 tracks open,\
+    $obstruction_count obstruction rectangles"
