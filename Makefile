@@ -13,7 +13,7 @@ export DONT_USE_CELLS
 # Height of the die in um; the width follows at 1.3 times the height.
 DIE_HEIGHT := 211
 
-.PHONY: all synth floorplan place cts route final gds views picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route final gds views update-views picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -86,14 +86,19 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds_merge.py
 # VIEWS
 # Hand-off views of the final layout. Each timing view is written in a session of its own corner, from
 # the functional constraints without their driving cells. The kit has one set of extraction rules, so
-# every corner's SPEF holds the same parasitics.
+# every corner's SPEF holds the same parasitics. The LEF, the Liberty files and the SDCs are also kept in
+# views/, and sign-off holds those copies to the ones built here.
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_SDC := $(VIEW_DIR)/hkc_func_views.sdc
+COMMITTED_VIEWS := hkc.lef $(foreach corner,$(VIEW_CORNERS),hkc_$(corner).lib) hkc_func.sdc hkc_shift.sdc
+
+$(VIEW_DIR)/inputs.stamp: FORCE $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+	$(call stamp,$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.gds $(FLOW_COMMON) \
+		$(SDC_SHIFT) flow/views.tcl,$(VIEW_CORNERS))
 
 views: $(VIEW_DIR)/views.stamp
-$(VIEW_DIR)/views.stamp: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/views.tcl $(SDC_SHIFT)
-	mkdir -p $(VIEW_DIR)
+$(VIEW_DIR)/views.stamp: $(VIEW_DIR)/inputs.stamp
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_SDC)
 	$(call run_layout,views.tcl,$(VIEW_DIR)/liberty_slow.log,VIEW=liberty VIEW_CORNER=slow VIEW_SDC=$(VIEW_SDC))
 	$(call run_layout,views.tcl,$(VIEW_DIR)/liberty_typical.log,VIEW=liberty VIEW_CORNER=typical VIEW_SDC=$(VIEW_SDC))
@@ -101,11 +106,17 @@ $(VIEW_DIR)/views.stamp: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/
 	$(call run_layout,views.tcl,$(VIEW_DIR)/abstract.log,VIEW=abstract VIEW_CORNER=slow VIEW_MODE=func)
 	$(call run_layout,views.tcl,$(VIEW_DIR)/sdc_shift.log,VIEW=sdc VIEW_CORNER=slow VIEW_MODE=shift SDC_FILE=$(SDC_SHIFT))
 	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/hkc.gds
+	cp $(BUILD_DIR)/6_final.def $(VIEW_DIR)/hkc.def
 	cp $(BUILD_DIR)/6_final.v $(VIEW_DIR)/hkc.v
 	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD_DIR)/6_final.spef $(VIEW_DIR)/hkc_$(corner).spef;)
-	cd $(VIEW_DIR) && ls -l hkc.gds hkc.v hkc.lef hkc_func.sdc hkc_shift.sdc \
-		$(foreach corner,$(VIEW_CORNERS),hkc_$(corner).lib hkc_$(corner).spef) > views.stamp
+	cd $(VIEW_DIR) && sha256sum hkc.gds hkc.def hkc.v $(COMMITTED_VIEWS) \
+		$(foreach corner,$(VIEW_CORNERS),hkc_$(corner).spef) > views.stamp
 	cat $@
+
+# The committed copies are renewed by hand after a layout change, and the change is committed with them.
+update-views: views
+	mkdir -p views
+	cd $(VIEW_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
 
 # PICTURE
 # The README's picture of the final layout, about 800 pixels across the die's 274 um.
