@@ -1,3 +1,4 @@
+import argparse
 import os
 import re
 import sys
@@ -29,10 +30,21 @@ def platform_dir():
     return os.environ.get("PLATFORM_DIR", default)
 
 
-def load_tech():
+def load_tech(lefs=()):
+    """The kit's LEFs, then any further ones (a hard block's abstract, the chip's own cells)."""
     tech = Tech()
     for name in PHYSICAL_LEFS:
         path = os.path.join(platform_dir(), "lef", name)
+        if not os.path.isfile(path):
+            raise CheckError(f"missing LEF {path}")
+        tech.readLef(path)
+
+    # The kit's technology LEF has its OVERLAP layer commented out, and without it the reader drops the
+    # outline of a rectilinear block. The layer is added before any further LEF is read.
+    db_tech = tech.getDB().getTech()
+    if db_tech.findLayer("OVERLAP") is None:
+        odb.dbTechLayer_create(db_tech, "OVERLAP", "OVERLAP")
+    for path in lefs:
         if not os.path.isfile(path):
             raise CheckError(f"missing LEF {path}")
         tech.readLef(path)
@@ -40,10 +52,10 @@ def load_tech():
     return tech
 
 
-def load_def(path):
+def load_def(path, lefs=()):
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         raise CheckError(f"missing or empty DEF {path}")
-    tech = load_tech()
+    tech = load_tech(lefs)
     design = Design(tech)
     design.readDef(path)
     _loaded.append(design)
@@ -73,11 +85,29 @@ def finish(name, passed, figure, details=()):
     sys.exit(0 if passed else 1)
 
 
-def run(name, body):
-    """Runs body(), which returns (passed, figure, details). Anything it cannot do is a failure."""
-    source = f"[{os.path.basename(sys.argv[1])}]"
+def layout_parser(name):
+    """Command line of a layout check: the DEF, further LEF files and the options that a check adds."""
+    parser = argparse.ArgumentParser(prog=f"{name}.py")
+    parser.add_argument("def_path", metavar="DEF")
+    parser.add_argument("--lef", action="append", default=[], metavar="FILE",
+                        help="a LEF read after the kit's, such as a hard block's abstract (repeatable)")
+    return parser
+
+
+def run(name, body, parser=None):
+    """Runs body(), or body(arguments) when a parser is given, which returns (passed, figure, details).
+    Anything it cannot do is a failure."""
+    arguments = []
+    if parser is not None:
+        try:
+            arguments.append(parser.parse_intermixed_args())
+        except SystemExit as stop:
+            if stop.code:
+                print(f"CHECK {name} FAIL cannot run: bad command line")
+            raise
+    source = f"[{os.path.basename(arguments[0].def_path if arguments else sys.argv[1])}]"
     try:
-        passed, figure, details = body()
+        passed, figure, details = body(*arguments)
     except CheckError as error:
         finish(name, False, f"cannot run: {error} {source}")
     except Exception as error:

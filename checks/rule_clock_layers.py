@@ -4,7 +4,7 @@ import sys
 from collections import Counter, deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_common import CheckError, load_def, patches, run, wire_shapes  # noqa: E402
+from layout_common import CheckError, layout_parser, load_def, patches, run, wire_shapes  # noqa: E402
 
 CLOCK_PORTS = ["clk", "s_axi_aclk"]
 TREE_LAYERS = {"M6", "M7"}
@@ -18,10 +18,12 @@ BUFFER = re.compile(r"^(BUFx\d+[a-z]*|HB\dxp\d+|INVx\d+[a-z]*|CKINVDCx\d+)_ASAP7
 GATE = re.compile(r"^ICGx\d+(p\d+)?(DC)?_ASAP7_75t_(R|L|SL)$")
 
 
-def load_kind(iterm):
-    """What a clock net's load is: buffer, gate, register, sram or other."""
+def load_kind(iterm, blocks):
+    """What a clock net's load is: buffer, gate, register, sram, hard block or other."""
     master = iterm.getInst().getMaster()
     pin = iterm.getMTerm().getName()
+    if master.getName() in blocks:
+        return "hard block"
     if master.isBlock():
         return "sram" if pin in ("clk", "rclk", "wclk") else "other"
     if BUFFER.match(master.getName()):
@@ -45,15 +47,18 @@ def output_net(inst):
     return None
 
 
-def clock_nets(block):
-    """Every net of the clock networks, with the kinds of its loads."""
+def clock_nets(block, roots, blocks):
+    """Every net of the clock networks with the kinds of its loads, and the macro clock pins by master.
+    A root is a port, or else a net."""
     found = {}
+    macros = Counter()
     queue = deque()
-    for port in CLOCK_PORTS:
-        bterm = block.findBTerm(port)
-        if bterm is None or bterm.getNet() is None:
-            raise CheckError(f"no clock port {port}")
-        queue.append(bterm.getNet())
+    for root in roots:
+        bterm = block.findBTerm(root)
+        net = bterm.getNet() if bterm is not None else block.findNet(root)
+        if net is None:
+            raise CheckError(f"no clock port or net {root}")
+        queue.append(net)
     while queue:
         net = queue.popleft()
         if net.getName() in found:
@@ -62,14 +67,16 @@ def clock_nets(block):
         for iterm in net.getITerms():
             if not iterm.isInputSignal() and iterm.getIoType() != "INPUT":
                 continue
-            kind = load_kind(iterm)
+            kind = load_kind(iterm, blocks)
             kinds[kind] += 1
+            if kind in ("sram", "hard block"):
+                macros[iterm.getInst().getMaster().getName(), kind] += 1
             if kind in ("buffer", "gate"):
                 following = output_net(iterm.getInst())
                 if following is not None:
                     queue.append(following)
         found[net.getName()] = (net, kinds)
-    return found
+    return found, macros
 
 
 def pin_boxes(net):
@@ -113,17 +120,20 @@ def stubs_below(shapes, pins):
     return [group for group in groups.values() if group[0] > 0]
 
 
-def body():
-    _, block = load_def(sys.argv[1])
+def body(arguments):
+    _, block = load_def(arguments.def_path, arguments.lef)
     dbu = block.getDbUnitsPerMicron()
     stub_limit = round(STUB_LENGTH * dbu)
 
-    nets = clock_nets(block)
+    nets, macros = clock_nets(block, arguments.clocks or CLOCK_PORTS, set(arguments.block))
+    unreached = set(arguments.block) - {name for name, kind in macros if kind == "hard block"}
+    if unreached:
+        raise CheckError(f"no clock pin of {', '.join(sorted(unreached))} is reached from the clock roots")
     tree = {name: net for name, (net, kinds) in nets.items()
             if set(kinds) - {"register", "sram", "gate", "dummy load"} or not kinds}
     if not tree:
         raise CheckError("no clock tree net found")
-    patch_shapes = patches(sys.argv[1])
+    patch_shapes = patches(arguments.def_path)
 
     violations = []
     layers = Counter()
@@ -146,6 +156,8 @@ def body():
 
     leaf = len(nets) - len(tree)
     details = [f"clock nets: {len(nets)}, of which {len(tree)} above the leaf level and {leaf} leaf nets",
+               "macro clock pins: " + (", ".join(f"{count} {name} ({kind})"
+                                                 for (name, kind), count in sorted(macros.items())) or "none"),
                "tree wiring by layer (um): " + ", ".join(f"{layer} {length / dbu:.1f}"
                                                     for layer, length in sorted(layers.items())),
                f"pin stubs below M6: {len(stubs)}, longest {max(stubs, default=0) / dbu:.3f} um "
@@ -158,10 +170,9 @@ def body():
     return not violations, figure, details
 
 
-# Further arguments name other clock ports, for a test design.
-if len(sys.argv) > 2:
-    CLOCK_PORTS = sys.argv[2:]
-if len(sys.argv) < 2:
-    print("CHECK rule_clock_layers FAIL cannot run: no DEF given")
-    sys.exit(2)
-run("rule_clock_layers", body)
+parser = layout_parser("rule_clock_layers")
+parser.add_argument("clocks", nargs="*", metavar="CLOCK",
+                    help="the root port or net of a clock (default: clk s_axi_aclk)")
+parser.add_argument("--block", action="append", default=[], metavar="MACRO",
+                    help="a hard block with its own clock tree, whose clock pins end a tree net (repeatable)")
+run("rule_clock_layers", body, parser)

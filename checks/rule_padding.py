@@ -4,14 +4,14 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_common import CheckError, is_filler, load_def, run, signal_pin_count  # noqa: E402
+from layout_common import CheckError, is_filler, layout_parser, load_def, run, signal_pin_count  # noqa: E402
 
 MIN_SIGNAL_PINS = 5
 LISTED = 50
 
 
-def body():
-    _, block = load_def(sys.argv[1])
+def body(arguments):
+    _, block = load_def(arguments.def_path, arguments.lef)
     dbu = block.getDbUnitsPerMicron()
     rows = block.getRows()
     if not rows:
@@ -19,9 +19,16 @@ def body():
     site_width = rows[0].getSite().getWidth()
     row_height = rows[0].getSite().getHeight()
 
+    # Row bands are counted from the lowest row, because a chip's rows need not start on a multiple of
+    # the row height.
+    row_base = min(row.getOrigin()[1] for row in rows)
+
+    def bands(box):
+        return range((box.yMin() - row_base) // row_height, -(-(box.yMax() - row_base) // row_height))
+
     # OCCUPANCY BY ROW
-    # Each standard cell is entered in every row band that it covers. Fillers and decaps leave a
-    # site free, macros are only an edge, and every other cell (taps included) occupies it.
+    # Each standard cell is entered in every row band that it covers. Fillers and decaps leave a site
+    # free, macros and hard blocks are only an edge, and every other cell (taps included) occupies it.
     occupants = defaultdict(list)
     padded = []
     unplaced = 0
@@ -33,7 +40,7 @@ def body():
             unplaced += 1
             continue
         box = inst.getBBox()
-        for band in range(box.yMin() // row_height, -(-box.yMax() // row_height)):
+        for band in bands(box):
             occupants[band].append((box.xMin(), box.xMax(), inst.getName()))
         if signal_pin_count(master) >= MIN_SIGNAL_PINS:
             padded.append(inst)
@@ -60,7 +67,7 @@ def body():
     for inst in padded:
         box = inst.getBBox()
         name = inst.getName()
-        for band in range(box.yMin() // row_height, -(-box.yMax() // row_height)):
+        for band in bands(box):
             for side, low, high in (("left", box.xMin() - site_width, box.xMin()),
                                     ("right", box.xMax(), box.xMax() + site_width)):
                 for other in neighbours(band, low, high, name):
@@ -76,7 +83,4 @@ def body():
     return not violations, figure, details
 
 
-if len(sys.argv) != 2:
-    print("CHECK rule_padding FAIL cannot run: no DEF given")
-    sys.exit(2)
-run("rule_padding", body)
+run("rule_padding", body, layout_parser("rule_padding"))

@@ -15,21 +15,26 @@ Manufacturability rules
 -----------------------
 
 Clock layers (``rule_clock_layers.py``)
-    Reads the routed DEF. The clock nets are found by tracing from the ``clk`` and ``s_axi_aclk`` ports through
-    buffers, inverters and clock gates. A leaf net ends only on register, SRAM and clock-gate clock pins (a dummy
-    load of the tree builder, a buffer with nothing on its output, counts as a leaf). Every other clock net is a
-    tree net, the port nets included. Every wire segment of a tree net must be on M6 or M7. Vias and the router's
-    patches are not wires. The wiring of a tree net below M6 is grouped into connected stubs, and each stub must
-    touch a pin of the net (a port or an instance pin) and hold at most 0.5 um of wire, about ten M4 or M5
-    tracks. A stub that touches no pin,
-    a longer stub and a tree net without wiring are violations, reported with net, layer and place.
+    Reads the routed DEF. The clock nets are found by tracing from the ``clk`` and ``s_axi_aclk`` ports, or from
+    the ports or nets named after the DEF, through buffers, inverters and clock gates. A leaf net ends only on
+    register, SRAM and clock-gate clock pins (a dummy load of the tree builder, a buffer with nothing on its
+    output, counts as a leaf). A macro's ``clk``, ``rclk`` or ``wclk`` pin is an SRAM clock pin, unless the macro
+    is a hard block named with ``--block``. Such a block has its own tree, so the net into any of its pins is a
+    tree net. Every other clock net is a tree net, the port nets included. Every wire segment of a tree net must
+    be on M6 or M7. Vias and the router's patches are not wires. The wiring of a tree net below M6 is grouped into
+    connected stubs, and each stub must touch a pin of the net (a port or an instance pin) and hold at most
+    0.5 um of wire, about ten M4 or M5 tracks. A stub that touches no pin, a longer stub and a tree net without
+    wiring are violations, reported with net, layer and place. The script lists the macro clock pins that it
+    reached, with their kind, and a block named with ``--block`` whose pins it does not reach makes it fail.
 
 Padding (``rule_padding.py``)
     Reads the placed and the routed DEF. A cell needs padding when its LEF macro has five or more pins that are not
     power or ground, which takes in every scan flop (D, SI, SE, CLK, QN). The site next to each side, in the cell's
     row, must hold no cell other than a filler. Fillers are the kit's macros of class CORE SPACER (the FILLER and
     DECAP cells). A tap cell is a cell, so a tap beside a padded cell is a violation. A row end, a gap between
-    cut rows and a macro's edge count as free. Violations are reported with cell, side and neighbour.
+    cut rows and the edge of a macro or hard block count as free, and macros and hard blocks are not judged
+    themselves. Rows are counted from the lowest one, so a chip's rows may start at any height. Violations are
+    reported with cell, side and neighbour.
 
 Reserved M7 tracks (``rule_m7_tracks.py``)
     Reads the routed DEF. The DEF must have exactly one vertical track statement on M7
@@ -39,7 +44,22 @@ Reserved M7 tracks (``rule_m7_tracks.py``)
     line widened to the M7 minimum width (0.032 um). No M7 shape may overlap it: signal and clock wires, the router's
     patches, the M7 boxes of vias (the top of a via6 and the bottom of a via7), special wires and via stacks,
     ports, fill, and cell or macro shapes on M7. Shapes are taken at their drawn extent (width and end extensions,
-    via enclosures). A shape that only touches the band's edge does not overlap it.
+    via enclosures). A shape that only touches the band's edge does not overlap it. The grid must start 0.016 um
+    from the die's west edge with a step of 0.064 um, because the chip counts the reserved tracks on that grid.
+
+Chip-level runs
+    The chip runs the same three scripts on its own routed DEF, in which ``hkc`` is a hard macro. ``--lef FILE``
+    (repeatable) reads further LEF files after the kit's, such as the block's abstract. The kit's technology LEF
+    has no OVERLAP layer, so the scripts add it first and the abstract's L outline is kept. With ``--block hkc``
+    the reserved-track script judges the chip instead of the block. Over each placed ``hkc``, within its L outline
+    or its bounding box when the abstract gives no outline, every chip M7 shape must lie within the band of a
+    reserved track or within one of the block's M7 pins. The reserved tracks are counted from the block's origin
+    and orientation on the grid above, and each must fall on the chip's own M7 track grid. A block turned by
+    90 degrees is a violation. The block's wires and obstructions are not read. ``tests/cases/chip_rules/run``
+    writes a small chip around one ``hkc`` with ``make_chip.py`` and runs the three scripts on it. The good chip,
+    in R0 and in MY, passes all three. Each bad variant fails exactly one script and passes the other two: the
+    net into ``hkc/clk`` on M3, a chip M7 wire over the block one track off a reserved one, the block half a track
+    off the chip's grid, and an inverter against a scan flop.
 
 Targets
 -------

@@ -57,8 +57,10 @@ The LEF abstract is a ``CLASS BLOCK`` macro whose ``SIZE`` is the bounding box o
 ``OVERLAP`` polygon gives the L itself, so the notch stays free for the DMA block. Obstructions cover the L and are
 held back from every signal pin, so that the chip's router can reach each pin. On M7 every fourth track is left open
 from edge to edge (section Reserved M7 tracks). VDD and VSS are pins on the M9 straps (section Power). Our abstract
-check (``checks/abstract_check``) reads the LEF into the layout tool in a die around the block and shows pin access
-for every signal pin and a wire on every reserved track.
+check (``checks/abstract_check.tcl``) reads the LEF into the layout tool in a die around the block and shows pin
+access for every signal pin and a wire on every reserved track. The outline is on the ``OVERLAP`` layer, which the
+kit's technology LEF leaves commented out, so the chip's technology LEF must define that layer. A reader without it
+warns once and drops the outline alone, because the outline comes last in the obstructions.
 
 The Liberty files model the functional mode. They are written from the final layout and its parasitics with the
 functional constraints, less their driving cells, and carry the L's area and the final layout's pin capacitances
@@ -338,18 +340,29 @@ script runs in OpenROAD's Python from the repository's root:
 
 A script reads the DEF with the kit's technology LEF, its LVT, RVT and SLVT cell LEFs and the two SRAM LEFs, from
 ``$PLATFORM_DIR/lef``. Without ``PLATFORM_DIR`` it takes ``$FLOW_HOME/platforms/asap7``, and ``FLOW_HOME`` defaults
-to ``/opt/orfs/flow``. No other LEF can be given. The script prints up to 50 violations and a count of the rest, and
+to ``/opt/orfs/flow``. The script prints up to 50 violations and a count of the rest, and
 ends with one line, ``CHECK name PASS figure [DEF]`` or ``CHECK name FAIL figure [DEF]``. It exits with 0 on PASS
 and 1 on FAIL. A DEF that is missing, empty or unreadable, or that holds nothing for the rule to judge, gives
 ``FAIL cannot run`` and exit status 1, and a command line without a DEF gives exit status 2. ``checks/run_all`` runs
 the three on the flow's build folder together with the project's other checks.
 
-The scripts judge the block's own DEF only. Because they load no LEF but the kit's, a chip DEF that holds ``hkc`` as
-a macro stops in the DEF reader at the unknown master, and each script ends with ``FAIL cannot run``. The block's
-wires and cells are not in such a DEF anyway. The chip therefore runs the scripts on the block's routed DEF,
-``build/hkc/6_final.def``, and the padding script also on the placed DEF, ``build/hkc/3_place.def``. The flow writes
-both (``make final``, which ``make views`` runs first), and neither is among the views. Over the block the chip's own
-wires are kept to the reserved tracks by the abstract's obstructions, which the abstract check covers.
+The chip runs the three scripts on its own routed DEF, with the abstract given by ``--lef`` and ``hkc`` named by
+``--block``:
+
+::
+
+    openroad -python -exit -no_init -no_splash checks/rule_clock_layers.py CHIP.def ROOT ... --lef hkc.lef --block hkc
+    openroad -python -exit -no_init -no_splash checks/rule_padding.py CHIP.def --lef hkc.lef
+    openroad -python -exit -no_init -no_splash checks/rule_m7_tracks.py CHIP.def --lef hkc.lef --block hkc
+
+``--lef`` may be repeated for any other LEF of the chip beyond the kit's cells and SRAMs. The clock script then
+treats the nets into ``hkc/clk`` and ``hkc/s_axi_aclk`` as tree nets, which must run on M6 and M7. The roots are the
+chip's clock ports, or the nets that its divider drives. Without ``--block`` the block's clock pins would be taken
+as SRAM leaves, and the script lists every macro clock pin with its kind so that this shows. The padding script
+judges the chip's standard cells and skips macros. The reserved-track script requires every chip M7 shape over each
+placed ``hkc`` to lie on one of the block's reserved tracks or on one of its M7 pins, and those tracks to fall on
+the chip's M7 grid (section Reserved M7 tracks). A rotated block is a violation. The block's own DEFs,
+``build/hkc/6_final.def`` and ``build/hkc/3_place.def``, are checked with the block-level command lines above.
 
 ``rule_clock_layers.py`` (routed DEF)
     The clock nets are traced from the ports ``clk`` and ``s_axi_aclk``, or from the ports named after the DEF,
