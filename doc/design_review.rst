@@ -18,9 +18,15 @@ What was run
   15 items, coverage reached 100% of 539 lines and of 253 branches, and the mutants check caught 29 of 30 mutants
   and 20 of 20 control mutants.
 - The one surviving mutant holds ``commit_waiting`` at 0 in the access qualifier ``perform`` (``rtl/hkc_regs.v``
-  line 109). We take it as unreachable. A COMMIT taken at ``a`` is performed at ``c = a + 1`` and has its write slot
-  at ``t <= c + 5 = a + 6``. After an AXI reset that withdraws it, the slave takes a new access at ``a + 8`` at the
-  earliest, so no access waits at the qualifier while a commit is pending.
+  line 109). The term stops two things while a COMMIT waits. The first is the held COMMIT being performed again on
+  each edge of its wait, which the mutant does on every COMMIT. It shows at no port, because the insertion engine
+  ignores a command while busy and ``armed`` holds until the write slot, so only the engine's command check
+  (``rtl/hkc_insert.v``, section Command check) sees it, and the mutant runs leave assertions out. The second is a
+  new access after an AXI reset that withdraws the COMMIT, which cannot occur: a COMMIT taken at ``a`` is performed
+  at ``c = a + 1`` with ``t <= c + 5``, so ``commit_waiting`` reads 0 from ``a + 7``, while the slave takes a new
+  access at ``a + 8`` at the earliest, which the core sees at ``a + 9``. The contract run reaches that margin. The
+  testbench's ``commit_guard`` assertion fails any run in which the slave takes a transfer while the reference model
+  has a COMMIT in progress (last table below).
 - The first full sign-off (record First full sign-off) passed slack in both modes at every corner, the clock check,
   the layout checks, DRC and LVS. It failed static IR drop on VDD, the resets run on RTL and netlists, which
   commit e99cab6 addressed in the testbench, and the two unread AXI address bits, which commit c17b4dc lists as
@@ -253,3 +259,11 @@ The benches and the layout found these while the RTL was written and after it. E
      - Register reads take two steps, and the free queue entry is loaded on every miss (commit 0c4f4d3).
      - registers run. First full sign-off, slack.
      - Passes
+   * - The mutant that holds ``commit_waiting`` at 0 in the access qualifier survives sign-off's mutant runs.
+     - None in the design. The held COMMIT is ignored by the busy engine, and a new access cannot meet a waiting
+       COMMIT by timing (section What was run).
+     - The bench's ``commit_guard`` assertion on every AXI transfer, in every run, on RTL and netlists. The RTL's
+       command check in ``hkc_insert`` for the repeated COMMIT.
+     - Passes. A copy of the bench that withdraws the COMMIT's request without an AXI reset fails the contract run
+       on ``commit_guard`` (``tests/cases/mutant_guard/run.sh``). A copy of the RTL without the term fails 9 of the
+       11 runs on the command check.

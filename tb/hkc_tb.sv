@@ -758,6 +758,17 @@ module hkc_tb;
         fail("a write and a read taken at one edge");
       if (write_access != null || read_access != null)
         fail("AXI transfer taken while another access is outstanding");
+
+      // COMMIT GUARD
+      // A transfer taken at x reaches the register map at x + 1. Only an AXI reset frees the slave from a COMMIT
+      // before its response, and the reset outlasts the commit's write slot, so no access may meet a COMMIT
+      // still in progress there.
+      commit_guard: assert (!model.commit_active)
+        else begin
+          fail($sformatf("commit guard: access to 0x%03h taken at %0d, the COMMIT performed at %0d is in progress",
+                         write_taken ? m_awaddr : m_araddr, x, model.commit_c));
+          $error("commit guard: a new access reached the register map while a COMMIT waits for its result");
+        end
     end
     if (verbose && (write_taken || read_taken))
       $display("trace %0d: %s 0x%03h taken", x, write_taken ? "write" : "read", write_taken ? m_awaddr : m_araddr);

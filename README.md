@@ -62,11 +62,9 @@ reason from a report, a review or a failing test.
 What is still open or weak:
 
 - The port-register window has 6.5 ps of margin at SS, and it moved between 17 and 24 ps across layouts.
-- The LEF abstract obstructs the whole L on every routing layer except the reserved M7 tracks, and its
-  obstructions overlap the pin shapes. A chip router may need them pulled back from the pins.
-- One mutant survives (`rtl/hkc_regs.v` line 109, `commit_waiting` stuck at 0 in the access qualifier). No test can
-  reach it, because a new access after an AXI reset comes no sooner than eight edges after the COMMIT's acceptance
-  and the write slot comes within six.
+- One mutant survives (`rtl/hkc_regs.v` line 109, `commit_waiting` stuck at 0 in the access qualifier). It repeats
+  a waiting COMMIT to the busy insertion engine, which ignores it, so no port shows it. The RTL's own command check
+  catches it, and the bench's `commit_guard` assertion fails any run in which an access meets a waiting COMMIT.
 - Sign-off's DRC deck sampled 124 of 616 windows of the die. The router's own check of the whole die found nothing.
 - The Murphi models ran beside the first cache RTL rather than strictly before it. Their findings went into the
   interface contract before that RTL was integrated, and one RTL change followed from them.
