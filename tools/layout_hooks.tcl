@@ -16,3 +16,9 @@ proc hold_nets_to_layers {nets layers} {
 proc report_failing_registers {file} {
     report_failing_paths -format tsv -file $file
 }
+
+# Inputs of a gate that carry one signal are timed one by one, as the sign-off timer times them, so that
+# a timing view equals flat timing.
+proc time_inputs_separately {} {
+    set_joint_inputs 0
+}
