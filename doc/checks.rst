@@ -113,6 +113,29 @@ Four-state reset (``xprop.py``)
     the same replies, reports and AXI responses as the four-state run, because nothing that reset leaves alone may
     change what is seen at the ports.
 
+Hand-off views
+--------------
+
+LEF abstract (``abstract_check.tcl``)
+    Reads the kit's technology LEF, with its commented ``OVERLAP`` layer restored in a run-time copy, the LVT and
+    RVT cell LEFs and the block's abstract into OpenROAD. Any warning or error while reading the abstract fails the
+    check, and the abstract must hold the L on ``OVERLAP``. It builds a chip die 8.64 um larger than the block on
+    each side, places ``hkc`` in it and makes a net from each signal pin of the block to a chip pin on the die edge
+    that the pin faces, on the pin's layer and track. No signal pin may lie under an obstruction of its own layer.
+    Pin access must find every pin, and global and detailed routing of every net must end with no violation. It
+    then draws a wire across the block on each reserved M7 track and runs the router's own check, which must find
+    nothing. Both supply pins must have their M9 straps.
+
+Liberty views (``liberty_check.py`` with ``liberty_check.tcl``)
+    Runs the timer once a corner for the flat design and once for the view. The flat session reads the corner's
+    cell libraries, the routed netlist, its SPEF and the functional constraints without driving cells. The view's
+    session reads the corner's Liberty view as the one cell of a top netlist under the same constraints. For every
+    data port bit, the setup and hold slack of an input (rise and fall) and the clock-to-output delay of an output
+    (late and early, rise and fall) must agree within 1% or 1 ps, whichever is larger. Each pin's capacitance and
+    limits must agree with the flat design's, and the cell area with the L's area from the DEF. The clock ports,
+    ``scan_en`` under case analysis and the four unread AXI address bits are untimed in both sessions, and any
+    other port without a figure fails the check.
+
 Failing inputs
 --------------
 
@@ -158,3 +181,10 @@ netlist and SPEF of the same flow run).
    * - Four-state reset
      - ``unreset_rtl.py``: the report queue's count left out of the core reset
      - FAIL, ``rpt_valid`` unknown in 399 of 400 cycles, and the random-start runs count 51 reports against 46
+   * - LEF abstract
+     - ``tests/cases/abstract_check/bad_abstracts.py``: an obstruction over ``req_data[0]``, and in a second copy
+       one reserved M7 track closed
+     - FAIL on both, no access point for ``req_data[0]``, and 1 violation in the router's check
+   * - Liberty views
+     - ``tests/cases/liberty_check/change_arc.py``: 10 ps added to the setup table of ``req_valid`` in the slow view
+     - FAIL, ``req_valid`` setup slack 10.00 ps apart
