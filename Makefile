@@ -13,7 +13,7 @@ export DONT_USE_CELLS
 # Height of the die in um; the width follows at 1.3 times the height.
 DIE_HEIGHT := 211
 
-.PHONY: all synth floorplan place cts route final gds views update-views picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route final gds views update-views reports picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -117,6 +117,12 @@ $(VIEW_DIR)/views.stamp: $(VIEW_DIR)/inputs.stamp
 update-views: views
 	mkdir -p views
 	cd $(VIEW_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
+
+# PATH AND RISK REPORTS
+# Worst paths by clock, port group and mode, and the figures of the three known risks, from the final
+# layout into $(BUILD_DIR)/reports/paths.txt. The parasitics are extracted again from the final DEF.
+reports: $(BUILD_DIR)/6_final.odb
+	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) flow/report_paths.sh $(BUILD_DIR) $(BUILD_DIR)/reports
 
 # PICTURE
 # The README's picture of the final layout, about 800 pixels across the die's 274 um.
