@@ -131,8 +131,8 @@ picture: $(BUILD_DIR)/6_final.odb
 	cp $(BUILD_DIR)/layout.png doc/layout.png
 
 # SIGN-OFF
-# Every stage is built again from nothing before the sign-off command and the project's own checks run.
-# Both run whatever the other gives, and the target fails if either fails.
+# Every stage is built again from nothing before the sign-off command, the project's own checks and the
+# path reports run. Each runs whatever the others give, and the target fails if any fails.
 SIGNOFF_OUT := build/signoff/hkc
 signoff:
 	rm -rf $(BUILD_DIR)
@@ -140,6 +140,7 @@ signoff:
 	status=0; \
 	$(call run_signoff,$(SIGNOFF_OUT)) || status=1; \
 	$(call run_own_checks,$(BUILD_DIR)) || status=1; \
+	$(MAKE) reports || status=1; \
 	exit $$status
 
 # CHECKS
