@@ -4,7 +4,7 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
 set risks {}
 
-# LAYOUT HELPERS
+# LAYOUT QUERIES
 # Bounding box in um of a set of cells.
 proc cell_box {cells} {
     if {[llength $cells] == 0} {
