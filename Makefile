@@ -93,12 +93,12 @@ VIEW_CORNERS := slow typical fast
 VIEW_SDC := $(VIEW_DIR)/hkc_func_views.sdc
 COMMITTED_VIEWS := hkc.lef $(foreach corner,$(VIEW_CORNERS),hkc_$(corner).lib) hkc_func.sdc hkc_shift.sdc
 
-$(VIEW_DIR)/inputs.stamp: FORCE $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+$(VIEW_DIR)/views.inputs: FORCE $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 	$(call stamp,$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.gds $(FLOW_COMMON) \
 		$(SDC_SHIFT) flow/views.tcl,$(VIEW_CORNERS))
 
 views: $(VIEW_DIR)/views.stamp
-$(VIEW_DIR)/views.stamp: $(VIEW_DIR)/inputs.stamp
+$(VIEW_DIR)/views.stamp: $(VIEW_DIR)/views.inputs
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_SDC)
 	$(call run_layout,views.tcl,$(VIEW_DIR)/liberty_slow.log,VIEW=liberty VIEW_CORNER=slow VIEW_SDC=$(VIEW_SDC))
 	$(call run_layout,views.tcl,$(VIEW_DIR)/liberty_typical.log,VIEW=liberty VIEW_CORNER=typical VIEW_SDC=$(VIEW_SDC))
