@@ -119,13 +119,13 @@ global_connect
 
 # PORT REGISTER TREES
 # Port delays count from the mean clock arrival of clk, and every register on a port path must stay
-# within 30 ps of that mean. On the tree's own leaves these registers took whatever their branch gave:
-# the reply registers below one wide, late branch in the east arm came 23 ps after the mean. They get
-# small trees of their own instead, at the depth of the tree's leaves. Each interface's registers are
-# split by location into groups with a leaf buffer each, and up to six neighbouring groups hang on a
-# branch buffer fed from the tree two levels above its leaves. Feeds and sizes are then chosen by the
-# measured arrivals, so that every group lands on the mean at both corners. Arrivals are taken on the
-# placement estimate, the max at SS and the min at FF.
+# within 30 ps of that mean at SS and FF. These registers sit at the die's edges, far from the root.
+# On the tree's own leaves they came late, and later at FF than at SS, because the extraction rules
+# are the same at both corners, so wire delay does not scale with the corner while cell delay does.
+# They get trees of their own, built like the tree: a trunk buffer beside a buffer of the upper tree
+# drives one long wire to a tap buffer at the registers, and the tap drives compact branch and leaf
+# nets. Sites and sizes are chosen on the placement estimate by the arrivals at both corners, the
+# max at SS and the min at FF.
 read_constraints_over {estimate_parasitics -placement}
 
 proc port_path_registers {pins} {
@@ -138,12 +138,10 @@ proc port_path_registers {pins} {
     return [dict values $registers]
 }
 
-set interfaces [dict create \
-    request [port_path_registers [get_fanout -from [get_ports {req_valid req_data[*]}] -flat -endpoints_only]] \
-    reply [port_path_registers [get_fanin -to [get_ports {rsp_valid rsp_data[*]}] -flat -startpoints_only]] \
-    report [port_path_registers [concat \
-        [get_fanout -from [get_ports rpt_ready] -flat -endpoints_only] \
-        [get_fanin -to [get_ports {rpt_valid rpt_data[*]}] -flat -startpoints_only]]]]
+set port_registers [port_path_registers [concat \
+    [get_fanout -from [get_ports {req_valid req_data[*] rpt_ready}] -flat -endpoints_only] \
+    [get_fanin -to [get_ports {rsp_valid rsp_data[*] rpt_valid rpt_data[*]}] -flat -startpoints_only]]]
+puts "port-path registers of clk: [llength $port_registers]"
 
 # Splits placed objects into sets of at most size within span. A set over the count is halved at the
 # median of its longer side, one over the span is cut at the widest gap along it, so that separate
@@ -211,8 +209,9 @@ proc add_clock_buffer {name master objects pins} {
 
 # GROUPS
 # Groups hold at most 24 registers within 30 um, like the tree's own leaves. Only registers on the
-# free tree move, so a register behind a clock gate keeps its gate. A group under 8 registers would
-# be clocked early by its lightly loaded buffer, so those registers join a nearby leaf further on.
+# free tree move, so a register behind a clock gate keeps its gate. Registers left in sets under 8 are
+# grouped once more among themselves, and those left in sets under 4 join a nearby leaf further on,
+# since a buffer with only a few registers is clocked early.
 set free_leaf_nets {}
 foreach leaf $leaves {
     dict set free_leaf_nets [[[$leaf findITerm Y] getNet] getName] 1
@@ -220,30 +219,31 @@ foreach leaf $leaves {
 set groups {}
 set group_buffers {}
 set stragglers {}
-dict for {interface registers} $interfaces {
-    set movable {}
-    foreach register $registers {
-        set clock_net [[$register findITerm CLK] getNet]
-        if {[dict exists $free_leaf_nets [$clock_net getName]]} {
-            lappend movable $register
-        } else {
-            puts "port register [$register getName] stays behind [$clock_net getName]"
-        }
+set movable {}
+foreach register $port_registers {
+    set clock_net [[$register findITerm CLK] getNet]
+    if {[dict exists $free_leaf_nets [$clock_net getName]]} {
+        lappend movable $register
+    } else {
+        puts "port register [$register getName] stays behind [$clock_net getName]"
     }
-    set index 0
+}
+foreach minimum {8 4} {
     foreach members [split_by_location $movable 24 [expr {30 * $dbu}]] {
-        if {[llength $members] < 8} {
+        if {[llength $members] < $minimum} {
             lappend stragglers {*}$members
             continue
         }
-        set name ${interface}_clock_$index
+        set name port_clock_[dict size $groups]
         dict set groups $name $members
         dict set group_buffers $name [add_clock_buffer $name BUFx6f_ASAP7_75t_L $members \
             [lmap register $members { $register findITerm CLK }]]
-        incr index
     }
-    puts "$interface: [llength $registers] port-path registers, $index groups"
+    set movable $stragglers
+    set stragglers {}
 }
+set stragglers $movable
+puts "port-path register groups: [dict size $groups]"
 puts "port-path registers left for nearby leaves: [llength $stragglers]"
 
 proc remove_empty_leaves {} {
@@ -264,70 +264,74 @@ proc remove_empty_leaves {} {
 }
 puts "tree leaves left without registers and removed: [remove_empty_leaves]"
 
-# BRANCHES
-# Up to six groups of one interface within 40 um share a branch buffer, fed from the tree two levels
-# above its leaves, so that a port register passes as many buffers as one on the tree's own leaves.
-# Its feed candidates are those nets, each offered at its load nearest the groups' centre, within
-# 60 um, or the nearest net alone where none is that close. The branch buffer stands beside that load,
-# so that the feed net gains one input pin and no wire, and the branch buffer drives the wire to its
-# groups. Hung at the groups instead, four branches on one feed net made everything below it 10 ps late.
-set feeds {}
+# BRANCHES AND TRUNKS
+# Up to six groups within 40 um share a branch buffer at their centre, and up to six branches within
+# 80 um share a tap buffer at theirs. Each tap is fed by a trunk buffer that stands beside a tree
+# buffer two or three levels above the leaf buffers and takes that buffer's input, so that the tree
+# net gains one input pin and no wire. Beside a buffer three levels up, a port register passes as many
+# buffers as one on the tree's own leaves. Two levels up adds one, for clusters near the tree's
+# upper buffers, which came early there even at the smallest sizes. The long wire runs from the trunk
+# to the tap alone and carries one load, as the tree's long nets do. A branch buffer that drove a
+# long wire to six groups itself came 10 ps later at FF than at SS.
+set trunk_sites {}
 foreach leaf $leaves {
-    set above [driver_of [[$leaf findITerm A] getNet]]
-    if {$above eq "" || [$above findITerm A] eq "NULL"} continue
-    set feed [[$above findITerm A] getNet]
-    dict set feeds [$feed getName] $feed
-}
-proc feed_choices {x y} {
-    set choices {}
-    set nearest {}
-    dict for {name net} $::feeds {
-        set best {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [[$iterm getInst] getLocation] load_x load_y
-            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 2]} {
-                set best [list $net $iterm $distance]
-            }
-        }
-        if {$best eq ""} continue
-        if {[lindex $best 2] <= 60 * $::dbu} { lappend choices $best }
-        if {$nearest eq "" || [lindex $best 2] < [lindex $nearest 2]} { set nearest $best }
+    set site $leaf
+    for {set level 1} {$level <= 3} {incr level} {
+        set site [driver_of [[$site findITerm A] getNet]]
+        if {$site eq "" || [$site findITerm A] eq "NULL" || [[$site findITerm A] getNet] eq "NULL"} break
+        if {$level >= 2} { dict set trunk_sites [$site getName] $site }
     }
-    expr {[llength $choices] ? $choices : [list $nearest]}
+}
+puts "trunk sites: [dict keys $trunk_sites]"
+
+# Trunk sites with their distance from x y.
+proc trunk_choices {x y} {
+    lmap site [dict values $::trunk_sites] {
+        lassign [$site getLocation] site_x site_y
+        list $site [expr {abs($site_x - $x) + abs($site_y - $y)}]
+    }
+}
+
+proc move_trunk {trunk site} {
+    set input [$trunk findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect [[$site findITerm A] getNet]
+    $trunk setLocation {*}[$site getLocation]
 }
 
 set branches {}
 set branch_buffers {}
-set branch_centres {}
-dict for {interface registers} $interfaces {
-    set buffers [lmap {name buffer} $group_buffers {
-        expr {[string match ${interface}_* $name] ? $buffer : [continue]}
-    }]
-    if {![llength $buffers]} continue
-    set index 0
-    foreach members [split_by_location $buffers 6 [expr {40 * $dbu}]] {
-        set name ${interface}_branch_$index
-        dict set branches $name [lmap buffer $members { string range [$buffer getName] 0 end-7 }]
-        set buffer [add_clock_buffer $name BUFx8_ASAP7_75t_L $members \
-            [lmap member $members { $member findITerm A }]]
-        lassign [lindex [lsort -integer -index 2 [feed_choices {*}[$buffer getLocation]]] 0] net load
-        [$buffer findITerm A] connect $net
-        $buffer setLocation {*}[[$load getInst] getLocation]
-        dict set branch_buffers $name $buffer
-        dict set branch_centres $name [centre $members]
-        incr index
-    }
-    puts "$interface: $index branches"
+set trunks {}
+set tap_buffers {}
+set trunk_buffers {}
+foreach members [split_by_location [dict values $group_buffers] 6 [expr {40 * $dbu}]] {
+    set name port_branch_[dict size $branches]
+    dict set branches $name [lmap buffer $members { string range [$buffer getName] 0 end-7 }]
+    dict set branch_buffers $name [add_clock_buffer $name BUFx8_ASAP7_75t_L $members \
+        [lmap member $members { $member findITerm A }]]
 }
+foreach members [split_by_location [dict values $branch_buffers] 6 [expr {80 * $dbu}]] {
+    set index [dict size $trunks]
+    set name port_trunk_$index
+    dict set trunks $name [lmap buffer $members { string range [$buffer getName] 0 end-7 }]
+    set tap [add_clock_buffer port_tap_$index BUFx12f_ASAP7_75t_L $members [lmap member $members { $member findITerm A }]]
+    set site [lindex [lsort -integer -index 1 [trunk_choices {*}[$tap getLocation]]] 0 0]
+    set trunk [add_clock_buffer $name BUFx12f_ASAP7_75t_L [list $site] [list [$tap findITerm A]]]
+    move_trunk $trunk $site
+    dict set tap_buffers $name $tap
+    dict set trunk_buffers $name $trunk
+}
+puts "port trees: [dict size $branches] branches on [dict size $trunks] trunks"
 
-# FEEDS AND SIZES
-# The delay from each branch buffer's input to its registers is measured on its first feed. The
-# branch then moves to the candidate whose arrival plus that delay lands nearest the mean at both
-# corners, and the choice is made once more on the new feeds. Each branch buffer is then sized a step
-# at a time toward the mean, and each group buffer likewise once its branch is settled. Where a step
-# takes a buffer past the mean, the nearer of its last two sizes stays.
+# SITES AND SIZES
+# Each trunk is tried beside every site, with the trunk and tap buffers at the sizes that put its
+# registers nearest the mean at both corners. It stays at the site with the smallest miss, with
+# 0.1 ps charged for each um between site and tap. Every buffer in turn, from the trunk down, then
+# takes the size that puts its registers nearest the mean at both corners, in two passes. Every size
+# is tried, because the delays of the kit's buffers do not follow their drive strengths (BUFx6f drove
+# a trunk faster than BUFx8), and a lightly loaded large buffer gains less at FF than at SS. Trunk
+# and tap buffers are BUFx4 or larger. The estimate reads long wires short, and a BUFx2 trunk that
+# met the mean on the estimate came 12 to 15 ps late at SS in the extracted layout.
 proc mean_arrival {pins} {
     set late 0.0
     set early 0.0
@@ -338,100 +342,77 @@ proc mean_arrival {pins} {
     return [list [expr {$late / [llength $pins]}] [expr {$early / [llength $pins]}]]
 }
 
-# Offsets from the clock's mean of the registers below the named branches or groups.
-proc offsets {names} {
+# Offsets from the clock's mean of the registers below a trunk, branch or group.
+proc offsets {name} {
+    set group_names [list $name]
+    if {[dict exists $::branches $name]} { set group_names [dict get $::branches $name] }
+    if {[dict exists $::trunks $name]} {
+        set group_names [concat {*}[lmap branch [dict get $::trunks $name] { dict get $::branches $branch }]]
+    }
     set pins {}
-    foreach name $names {
-        set group_names [expr {[dict exists $::branches $name] ? [dict get $::branches $name] : [list $name]}]
-        foreach group $group_names {
-            foreach register [dict get $::groups $group] {
-                lappend pins [sta::db_to_sta_pin [$register findITerm CLK]]
-            }
+    foreach group $group_names {
+        foreach register [dict get $::groups $group] {
+            lappend pins [sta::db_to_sta_pin [$register findITerm CLK]]
         }
     }
     lassign [mean_arrival $pins] late early
     list [expr {$late - $::mean_late}] [expr {$early - $::mean_early}]
 }
 
+set wire_cost [expr {0.1 / $dbu}]
 set register_clock_pins [get_pins [all_registers -clock clk -clock_pins]]
+proc best_size {buffer name sizes} {
+    set best {}
+    foreach size $sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        lassign [offsets $name] late early
+        set miss [expr {max(abs($late), abs($early))}]
+        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $size $miss] }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+}
+
+# Sizes the trunk and tap buffers, and returns the offset of the trunk's registers.
+proc size_trunk {trunk} {
+    best_size [dict get $::trunk_buffers $trunk] $trunk $::trunk_sizes
+    best_size [dict get $::tap_buffers $trunk] $trunk $::trunk_sizes
+    lassign [offsets $trunk] late early
+    expr {max(abs($late), abs($early))}
+}
+
+set trunk_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sizes [concat {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L} $trunk_sizes]
+estimate_parasitics -placement
+lassign [mean_arrival $register_clock_pins] mean_late mean_early
+dict for {trunk buffer} $trunk_buffers {
+    set best {}
+    foreach choice [trunk_choices {*}[[dict get $tap_buffers $trunk] getLocation]] {
+        lassign $choice site distance
+        move_trunk $buffer $site
+        estimate_parasitics -placement
+        set miss [expr {[size_trunk $trunk] + $wire_cost * $distance}]
+        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $site $miss] }
+    }
+    move_trunk $buffer [lindex $best 0]
+    puts [format "%s: beside %s, %.1f ps" $trunk [[lindex $best 0] getName] [lindex $best 1]]
+}
+
 foreach pass {first second} {
     estimate_parasitics -placement
     lassign [mean_arrival $register_clock_pins] mean_late mean_early
-    set moved 0
-    dict for {name buffer} $branch_buffers {
-        set input [$buffer findITerm A]
-        lassign [offsets [list $name]] late early
-        lassign [mean_arrival [list [sta::db_to_sta_pin $input]]] input_late input_early
-        set best {}
-        foreach choice [feed_choices {*}[dict get $branch_centres $name]] {
-            lassign $choice net load
-            lassign [mean_arrival [list [sta::db_to_sta_pin $load]]] feed_late feed_early
-            set miss [expr {max(abs($feed_late - $input_late + $late), abs($feed_early - $input_early + $early))}]
-            if {$best eq "" || $miss < [lindex $best 2]} { set best [list $net $load $miss] }
-        }
-        lassign $best net load
-        if {$net ne [$input getNet]} {
-            $input disconnect
-            $input connect $net
-            $buffer setLocation {*}[[$load getInst] getLocation]
-            incr moved
-        }
-    }
-    puts "$pass choice of feeds: $moved branches moved"
-}
-
-set tolerance 2.0
-set settled {}
-set last_try {}
-proc size_step {buffer offsets sizes} {
-    lassign $offsets late early
-    set name [$buffer getName]
-    set miss [expr {max(abs($late), abs($early))}]
-    set direction [expr {$late + $early > 0 ? 1 : -1}]
-    if {[dict exists $::last_try $name]} {
-        lassign [dict get $::last_try $name] last_miss last_master last_direction
-        if {$direction != $last_direction} {
-            if {$last_miss < $miss} {
-                $buffer swapMaster [[ord::get_db] findMaster $last_master]
+    dict for {trunk branch_names} $trunks {
+        size_trunk $trunk
+        foreach branch $branch_names {
+            best_size [dict get $branch_buffers $branch] $branch $sizes
+            foreach name [dict get $branches $branch] {
+                best_size [dict get $group_buffers $name] $name $sizes
             }
-            dict set ::settled $name 1
-            return 0
         }
     }
-    set size [expr {[lsearch $sizes [[$buffer getMaster] getName]] + $direction}]
-    if {$miss <= $::tolerance || $size < 0 || $size >= [llength $sizes]} {
-        dict set ::settled $name 1
-        return 0
-    }
-    dict set ::last_try $name [list $miss [[$buffer getMaster] getName] $direction]
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
-    return 1
-}
-
-set branch_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set group_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-for {set round 0} {$round < 16} {incr round} {
-    estimate_parasitics -placement
-    lassign [mean_arrival $register_clock_pins] mean_late mean_early
-    set steps 0
-    dict for {branch names} $branches {
-        set buffer [dict get $branch_buffers $branch]
-        if {![dict exists $settled [$buffer getName]]} {
-            incr steps [size_step $buffer [offsets [list $branch]] $branch_sizes]
-            continue
-        }
-        foreach name $names {
-            set buffer [dict get $group_buffers $name]
-            if {[dict exists $settled [$buffer getName]]} continue
-            incr steps [size_step $buffer [offsets [list $name]] $group_sizes]
-        }
-    }
-    puts "sizing round $round: $steps buffers resized"
-    if {$steps == 0} break
 }
 
 # NEARBY LEAVES
-# Each register of a small group joins the leaf within 15 um, of the tree or of a group, whose
+# Each register of a small group joins the leaf within 30 um, of the tree or of a group, whose
 # registers arrive nearest the mean. A leaf gains one register and a short wire, which moves it little.
 estimate_parasitics -placement
 lassign [mean_arrival $register_clock_pins] mean_late mean_early
@@ -453,7 +434,7 @@ foreach register $stragglers {
     dict for {name leaf} $leaf_nets {
         lassign $leaf net driver miss
         lassign [$driver getLocation] driver_x driver_y
-        if {abs($driver_x - $x) + abs($driver_y - $y) > 15 * $dbu} continue
+        if {abs($driver_x - $x) + abs($driver_y - $y) > 30 * $dbu} continue
         if {$miss < [lindex $best 2]} { set best $leaf }
     }
     if {[lindex $best 0] ne [$clock getNet]} {
@@ -468,18 +449,24 @@ proc report_port_window {} {
     estimate_parasitics -placement
     lassign [mean_arrival $::register_clock_pins] ::mean_late ::mean_early
     puts [format "clk mean arrival %.1f ps late at SS, %.1f ps early at FF" $::mean_late $::mean_early]
-    dict for {branch names} $::branches {
-        set buffer [dict get $::branch_buffers $branch]
-        puts [format "%s: %s from %s, %+.1f ps at SS, %+.1f ps at FF" $branch [[$buffer getMaster] getName] \
-            [[[$buffer findITerm A] getNet] getName] {*}[offsets [list $branch]]]
-        foreach name $names {
-            set buffer [dict get $::group_buffers $name]
-            puts [format "  %s: %d registers, %s, %+.1f ps at SS, %+.1f ps at FF" $name \
-                [llength [dict get $::groups $name]] [[$buffer getMaster] getName] {*}[offsets [list $name]]]
+    dict for {trunk branch_names} $::trunks {
+        set buffer [dict get $::trunk_buffers $trunk]
+        puts [format "%s: %s from %s, tap %s, %+.1f ps at SS, %+.1f ps at FF" $trunk [[$buffer getMaster] getName] \
+            [[[$buffer findITerm A] getNet] getName] [[[dict get $::tap_buffers $trunk] getMaster] getName] \
+            {*}[offsets $trunk]]
+        foreach branch $branch_names {
+            set buffer [dict get $::branch_buffers $branch]
+            puts [format "  %s: %s, %+.1f ps at SS, %+.1f ps at FF" $branch [[$buffer getMaster] getName] \
+                {*}[offsets $branch]]
+            foreach name [dict get $::branches $branch] {
+                set buffer [dict get $::group_buffers $name]
+                puts [format "    %s: %d registers, %s, %+.1f ps at SS, %+.1f ps at FF" $name \
+                    [llength [dict get $::groups $name]] [[$buffer getMaster] getName] {*}[offsets $name]]
+            }
         }
     }
     set worst {0 0 none}
-    foreach register [concat {*}[dict values $::interfaces]] {
+    foreach register $::port_registers {
         lassign [mean_arrival [list [sta::db_to_sta_pin [$register findITerm CLK]]]] late early
         set late [expr {$late - $::mean_late}]
         set early [expr {$early - $::mean_early}]
