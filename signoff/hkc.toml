@@ -64,3 +64,29 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 [power]
 workload = "test=workload"
 mode = "func"
+
+# HAND-OFF VIEWS
+# The committed views must equal those that make views builds from the final layout.
+[[rebuilt]]
+committed = "views/hkc.lef"
+built = "$layout/views/hkc.lef"
+
+[[rebuilt]]
+committed = "views/hkc_slow.lib"
+built = "$layout/views/hkc_slow.lib"
+
+[[rebuilt]]
+committed = "views/hkc_typical.lib"
+built = "$layout/views/hkc_typical.lib"
+
+[[rebuilt]]
+committed = "views/hkc_fast.lib"
+built = "$layout/views/hkc_fast.lib"
+
+[[rebuilt]]
+committed = "views/hkc_func.sdc"
+built = "$layout/views/hkc_func.sdc"
+
+[[rebuilt]]
+committed = "views/hkc_shift.sdc"
+built = "$layout/views/hkc_shift.sdc"
