@@ -23,13 +23,16 @@ Run                             Stage         WNS (ps)  TNS (ps)  Hold   Overflo
 ``2026-12-25-signoff-1``        sign-off      +45.3     0.0       +8.5   0         0    24,080 (51.9%)
 ``2026-12-25-regfile-stacks``   final         +42.4     0.0       +9.8   0         0    24,128 (52.0%)
 ``2026-12-25-signoff-2``        sign-off      +53.7     0.0       +8.9   0         0    24,128 (52.0%)
+``2026-12-25-port-trees``       final         +48.5     0.0       +10.0  0         0    24,152 (52.1%)
+``2026-12-25-port-trees``       final         +51.3     0.0       +10.7  0         0    24,146 (52.1%)
 ==============================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
 rows before give the last count that it printed before its last extra pass), and DRC is the router's
 own count after detailed routing. The head route's global-route row is the run before its fixes,
 whose detailed route left the 957 violations; its final row is the run with both fixes. The sign-off
-rows give the sign-off command's own slacks on the rebuilt layout.
+rows give the sign-off command's own slacks on the rebuilt layout. The first port-trees row is the
+layout with port leaves and branches at 4 threads, the second the one with trunks at 8 threads.
 
 Records:
 
@@ -42,5 +45,6 @@ Records:
 - ``2026-12-25-signoff-1.rst``: first full sign-off of a rebuilt layout
 - ``2026-12-25-regfile-stacks.rst``: more via stacks over the register files, SRAM clock buffers moved
   off the balanced tree nets
-- ``2026-12-25-signoff-2.rst``: second full sign-off, SIGNOFF PASS with the recorded figures; its final
-  DEF gives the README's picture
+- ``2026-12-25-signoff-2.rst``: second full sign-off, SIGNOFF PASS with the recorded figures
+- ``2026-12-25-port-trees.rst``: leaf, branch and trunk buffers of their own for the port registers, so
+  that the port window keeps its margin at SS and FF
