@@ -8,9 +8,8 @@ across the notch. The ports, registers and every outcome seen at them are given 
 outline, pin edges and timing limits in Piton-HKC specification. These notes give what the chip gets from us and
 what it must provide.
 
-Figures come from the second full sign-off run (record Second full sign-off), a clean ``make signoff`` on the RTL of
-commit f077ea6 with the layout scripts of commit 5abc700, built in ``build/hkc`` and judged in
-``build/signoff/hkc``. Figures that rest on the SRAMs' typical-only timing and power views are estimates and are
+Figures come from the release run (record Release 1.0 sign-off), a clean ``make signoff`` from a fresh checkout of
+the release commit, on the RTL of commit f077ea6, built in ``build/hkc`` and judged in ``build/signoff/hkc``. Figures that rest on the SRAMs' typical-only timing and power views are estimates and are
 marked so.
 
 Hand-off views
@@ -83,7 +82,7 @@ block's sign-off passed.
 Inside the block each clock has its own tree from its port. The chip balances its own branches against the insertion
 delays below. They are the late arrivals of the rising edge at the register and SRAM clock pins, counted from the
 clock port with the final SPEF and the functional SDC's 5% late derate, as the project's skew script measured them
-in the second sign-off run. The ``clk`` sinks are 12,674 flops and 14 SRAMs.
+in the release run. The ``clk`` sinks are 12,674 flops and 14 SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -97,29 +96,29 @@ in the second sign-off run. The ``clk`` sinks are 12,674 flops and 14 SRAMs.
    * - ``clk``
      - SS
      - 12,688
-     - 291.4 ps
-     - 268.8 ps
-     - 315.1 ps
+     - 294.1 ps
+     - 274.8 ps
+     - 315.9 ps
    * - ``clk``
      - FF
      - 12,688
-     - 170.2 ps
-     - 156.2 ps
-     - 194.1 ps
+     - 172.3 ps
+     - 159.3 ps
+     - 197.3 ps
    * - ``s_axi_aclk``
      - SS
      - 89
-     - 269.0 ps
-     - 267.8 ps
-     - 272.5 ps
+     - 266.4 ps
+     - 265.1 ps
+     - 268.3 ps
    * - ``s_axi_aclk``
      - FF
      - 89
-     - 160.0 ps
-     - 158.5 ps
-     - 162.6 ps
+     - 158.2 ps
+     - 156.7 ps
+     - 159.5 ps
 
-The port budgets count from the mean. The two means differ by 22.4 ps at SS and 10.2 ps at FF. The block's timing
+The port budgets count from the mean. The two means differ by 27.7 ps at SS and 14.1 ps at FF. The block's timing
 already includes that difference, so the 20 ps limit holds at the ports, and the chip must not offset the two ports
 to even out the means.
 
@@ -205,7 +204,7 @@ Scan
 The block has 16 scan chains: chains 0 to 14 are clocked by ``clk`` and chain 15 by ``s_axi_aclk``, with
 ``scan_in[i]`` and ``scan_out[i]`` for chain ``i``. No chain crosses a clock domain. Every scan flop has only an
 inverted output, so a chain inverts at every stage, and whether a whole chain inverts depends on its length and
-buffers. The lengths below are from the stitched netlist of the second sign-off run, where the project's scan shift
+buffers. The lengths below are from the stitched netlist of the release run, where the project's scan shift
 check shifted 256 bits through every chain at 100 MHz and got them back as sent.
 
 .. list-table::
@@ -239,7 +238,7 @@ Power
 
 The block has one supply pair. Each supply pin is the set of M9 straps of its net, which run north to south over
 the L: from y = 0 to 210.87 um west of the notch, and from y = 95.77 to 210.87 um east of it. The positions are from
-the final DEF of the second sign-off run.
+the final DEF of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +266,8 @@ A VSS strap stands 3.328 um east of each VDD strap, and every strap is centred b
 Below the straps the block has M8 straps and the M1 and M2 rails (Piton-HKC specification, section Power grid). The
 chip's grid connects to the M9 straps.
 
-Sign-off's power check gave 125.8 mW at TT (0.70 V) on the testbench's workload run, so each rail carries about
-180 mA. Of this the SRAMs take 103.6 mW: 53.6 mW of their Liberty power on the workload, to which sign-off adds the
+Sign-off's power check gave 126.5 mW at TT (0.70 V) on the testbench's workload run, so each rail carries about
+181 mA. Of this the SRAMs take 103.6 mW: 53.6 mW of their Liberty power on the workload, to which sign-off adds the
 specification's assumed 4 mW for each ``fakeram_256x128`` and 2.5 mW for each ``fakeregfile_128x64``. All these
 figures are estimates.
 
@@ -280,17 +279,17 @@ figures are estimates.
      - Static drop in the block
      - Worst at
    * - ``VDD``
-     - 180 mA (estimate)
+     - 181 mA (estimate)
      - 1.22%, 8.51 mV (estimate)
      - ``u_sketch.u_row_ram0.u_macro``
    * - ``VSS``
-     - 180 mA (estimate)
-     - 1.07%, 7.47 mV (estimate)
+     - 181 mA (estimate)
+     - 1.32%, 9.24 mV (estimate)
      - ``clkbuf_leaf_10_clk``
 
 The drop is measured from the block's M9 pins, taken as ideal sources. The block's drop and the chip's drop down to
 those pins add, and the specification's limit of 2% per rail is shared between the two levels. With the block's
-drop above, the chip's own share is 0.78% (5.5 mV) on VDD and 0.93% (6.5 mV) on VSS.
+drop above, the chip's own share is 0.78% (5.5 mV) on VDD and 0.68% (4.8 mV) on VSS.
 
 Reserved M7 tracks
 ------------------
@@ -317,7 +316,7 @@ of 0.064 um (``TRACKS X 16 DO 4284 STEP 64 LAYER M7`` in the final DEF). Tracks 
 
 The block has no M7 shape on a reserved track: no wire, via landing shape, pin, strap or cell shape. The floorplan
 puts a routing obstruction of one track's width on each, the via stacks of the power grid land between them, and no
-pin stands on one. The reserved-track script found no M7 shape on them in the final layout of the second sign-off
+pin stands on one. The reserved-track script found no M7 shape on them in the final layout of the release
 run.
 
 The block's own wires may use the tracks on either side, so a chip wire on a reserved track must have the M7 minimum
@@ -384,16 +383,41 @@ the chip's M7 grid (section Reserved M7 tracks). A rotated block is a violation.
     special wire or via stack, a pin, fill, or an M7 shape of a cell or macro. A shape that only touches the band's
     edge is allowed. A DEF without any M7 shape makes the script fail.
 
-The second sign-off run gave these lines:
+The release run gave these lines:
 
 ::
 
-    CHECK rule_clock_layers PASS 0 violations, wiring off M6/M7 on 0 of 173 tree nets [6_final.def]
+    CHECK rule_clock_layers PASS 0 violations, wiring off M6/M7 on 0 of 218 tree nets [6_final.def]
     CHECK rule_padding PASS 0 violations on 0 of 27876 cells with 5 or more signal pins [3_place.def]
-    CHECK rule_padding PASS 0 violations on 0 of 27874 cells with 5 or more signal pins [6_final.def]
+    CHECK rule_padding PASS 0 violations on 0 of 27870 cells with 5 or more signal pins [6_final.def]
     CHECK rule_m7_tracks PASS 0 shapes on reserved M7 tracks [6_final.def]
 
 Each script is seen to fail on a bad input that ``tests/cases/checks_bad_inputs/run`` makes from the flow's outputs:
 a 5 um M3 wire added to the ``clk`` port net (``clock_on_m3.py``), an inverter moved against a scan flop in the
 placed DEF (``abut_cell.py``), and M7 wires on and into reserved tracks (``m7_track_wires.py``). The results are in
 Piton-HKC checks, section Failing inputs.
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit named in the README and in the record Release 1.0 sign-off, on which a clean
+``make signoff`` from a fresh checkout gave SIGNOFF PASS with every project check passing, and
+``signoff run signoff/hkc.toml --release`` passed on the same build. It hands over these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Where
+   * - LEF abstract ``hkc.lef``
+     - ``views/``, and built by ``make views``
+   * - Liberty ``hkc_slow.lib``, ``hkc_typical.lib``, ``hkc_fast.lib``
+     - ``views/``, and built by ``make views``
+   * - Constraints ``hkc_func.sdc``, ``hkc_shift.sdc``
+     - ``views/``, and built by ``make views``
+   * - GDS ``hkc.gds``, DEF ``hkc.def``, netlist ``hkc.v``, parasitics ``hkc_<corner>.spef``
+     - built by ``make views`` into ``build/hkc/views/``
+   * - Rule scripts ``rule_clock_layers.py``, ``rule_padding.py``, ``rule_m7_tracks.py``, ``layout_common.py``
+     - ``checks/``
+   * - These notes, Piton-HKC interface and Piton-HKC specification
+     - ``doc/``

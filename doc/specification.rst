@@ -249,6 +249,13 @@ leaf buffers, and the SRAM clock pins are leaves of the same tree as the registe
 next to the AXI slave. The two trees are balanced to each other at the crossings. The skew limits are given under
 Timing budgets, and the project's skew script measures them on the final layout at SS and FF.
 
+The registers on the request, reply and report ports of ``clk`` sit at the die's edges, far from the root, and
+must lie within 30 ps of the mean. They get leaf buffers of their own, in groups of at most 24 within 30 um, under
+branch and tap buffers. Each tap is fed by a trunk buffer beside an upper-tree buffer two or three levels above the
+leaves, so that the long wire to the die's edge carries a single load. The clock tree stage picks each trunk's site
+and every buffer's size from the estimated arrivals at SS and FF together, because wire delay does not scale with
+the corner while cell delay does (record Clock trunks for the port registers).
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -489,8 +496,85 @@ what is left for the chip.
 The first full sign-off run measured 2.22% on VDD, over the limit, and 1.78% on VSS, both peaking at the sketch
 register files, whose supply stripes met each strap through one via stack with a single V5 cut. Each such stack now
 has a copy one reserved-track pitch (0.256 um) to either side (record Register file supply and SRAM clock buffers),
-and the second full sign-off run measured 1.22% on VDD and 1.07% on VSS. Both rest on the assumed SRAM power and are
-estimates.
+and the second full sign-off run measured 1.22% on VDD and 1.07% on VSS. The release run, with the port registers'
+clock trunks, measured 1.22% and 1.32%, the VSS peak at a clock buffer of the upper arm. All rest on the assumed
+SRAM power and are estimates.
+
+Known risks
+~~~~~~~~~~~
+
+The requirements name three risks of this floorplan. The figures below are from the final layout of the
+release run (record Release 1.0 sign-off), measured by the project's path report (``make reports``), which
+times the re-extracted layout at SS in ``func`` as sign-off does. The SRAM paths rest on the typical-only view
+with its 10% derate, so their slacks are estimates.
+
+The 512-bit value path runs from the eight stripe SRAMs in the north row to the reply registers on the east
+arm, under the reserved M7 tracks. The RTL registers the value three times after the SRAMs (value register at
+e4 in each stripe pair's channel, transfer register at e5, reply register at e6), and no stage carries more
+than one 2:1 stripe mux. The bus runs east on the horizontal layers, M4 and M6, and the router keeps its M7 off
+the reserved tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst slack
+     - Logic depth
+     - Wire
+   * - SRAM to value register (e4)
+     - +459.9 ps, 240 ps of it the SRAM's clock-to-output
+     - 1 cell
+     - 28,563 um on 1,536 nets
+   * - Value to transfer register (e5)
+     - +546.0 ps
+     - 1 buffer
+     - 18,776 um on 1,053 nets
+   * - Transfer to reply register (e6)
+     - +501.0 ps
+     - 2 buffers
+     - 17,996 um on 1,094 nets
+   * - Reply register to ``rsp_data`` value bits
+     - +127.5 ps
+     - 2 buffers
+     - 23,819 um on 1,558 nets
+
+The value nets hold 89,154 um of wire: 10.8% on M2, 12.4% on M3, 37.3% on M4, 14.5% on M5, 23.4% on M6 and 1.6%
+on M7. Between x = 66.7 um (the first stripe SRAM) and 271.1 um (the reply registers) there are 3,194 M7 tracks,
+798 of them reserved. The value nets use 1,463 um of M7 on 525 of the 2,396 free tracks and have no shape on a
+reserved one.
+
+The two 128-bit tag compares sit right behind the key SRAM reads. K0 is mirrored to face K1 across a 10 um
+channel, the value SRAMs are read one cycle later, so the compare drives no macro pin, and 312 of its 353 cells
+(88%) stand in the channel (x = 37.8 to 47.8 um). The worst path runs from ``u_key_ram1`` through the compare
+and the hit to the length select, at +103.8 ps with 8 logic cells and 1 buffer. The SRAM's clock-to-output
+takes 240 ps of its 743 ps data path (32%), the logic 422 ps and the wire 26 ps.
+
+Padding takes one site on each side of every cell with five or more signal pins. The XOR-dense hash trees and
+the flop-heavy filter lose the sites below. Density counts every cell in the 10.8 um bins where the region holds
+at least half of the cell area, over their area outside macros and halos. The whole L reads 31.1% on the same
+measure (33.9% with padding), against 52.07% utilization, which counts the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells with 5 or more pins
+     - Sites lost
+     - Local density, with padding
+     - Worst setup
+   * - ``u_hash``
+     - 883 of 1,783
+     - 1,766 (25.7 um\ :sup:`2`)
+     - 47.4%, 51.6%
+     - +79.5 ps
+   * - ``u_filter``
+     - 2,663 of 3,927
+     - 5,326 (77.7 um\ :sup:`2`)
+     - 42.1%, 47.0%
+     - +79.7 ps
+
+The band below the north row has room at 52% utilization, so padding raises the local density of both regions by
+about 4 points, and both keep about 80 ps of setup slack.
 
 Manufacturability rules
 -----------------------
@@ -597,10 +681,10 @@ the 10% derate). The available time is after the derate, and the column after it
      - 808 ps
      - 770 ps
 
-The second full sign-off run, which gave SIGNOFF PASS, met setup and hold in both modes at SS, TT and FF, with a
-worst setup slack of +53.7 ps at SS into the report queue and a worst hold slack of +8.9 ps at FF on a request
-input. Slacks of paths through an SRAM rest on its
-typical-only view and are estimates.
+The release run (record Release 1.0 sign-off), which gave SIGNOFF PASS, met setup and hold in both modes at SS, TT
+and FF, with a worst setup slack of +56.5 ps at SS on a statistics counter and a worst hold slack of +7.1 ps at FF on
+a scan path in the key store. The record gives the worst path of each clock and port group. Slacks of paths through
+an SRAM rest on its typical-only view and are estimates.
 
 Placement showed three paths that the plan had not cut, and each was cut in the RTL: the reset's fan-out (section
 Resets), the register read mux (section Register file) and the report decision into the queue's clock gates
