@@ -46,7 +46,10 @@ each one to the file rebuilt from the final layout (Liberty figures within 1%). 
      - The routed gate-level netlist, scan chains included, without taps and fillers
      - no
    * - ``hkc_slow.spef``, ``hkc_typical.spef``, ``hkc_fast.spef``
-     - The parasitics of the final layout. The kit has one set of extraction rules, so the three files are the same.
+     - The parasitics of the final layout from the layout tool's extraction. The kit has one set of extraction
+       rules, so the three files are the same. They give about 8% more wire capacitance than sign-off's own
+       extraction, and flat timing with them reads +51.4 ps of setup and +10.6 ps of FF hold against sign-off's
+       +56.5 and +7.1 ps, so the Liberty arcs written over them can be a few picoseconds optimistic in hold.
      - no
 
 The build folder also holds the timing report of each Liberty corner (``hkc_<corner>.timing.rpt``) and the logs.

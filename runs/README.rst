@@ -25,6 +25,7 @@ Run                             Stage         WNS (ps)  TNS (ps)  Hold   Overflo
 ``2026-12-25-signoff-2``        sign-off      +53.7     0.0       +8.9   0         0    24,128 (52.0%)
 ``2026-12-25-port-trees``       final         +48.5     0.0       +10.0  0         0    24,152 (52.1%)
 ``2026-12-25-port-trees``       final         +51.3     0.0       +10.7  0         0    24,146 (52.1%)
+``2026-12-25-release-1.0``      sign-off      +56.5     0.0       +7.1   0         0    24,146 (52.1%)
 ==============================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
@@ -48,3 +49,5 @@ Records:
 - ``2026-12-25-signoff-2.rst``: second full sign-off, SIGNOFF PASS with the recorded figures
 - ``2026-12-25-port-trees.rst``: leaf, branch and trunk buffers of their own for the port registers, so
   that the port window keeps its margin at SS and FF
+- ``2026-12-25-release-1.0.rst``: the release run from a fresh checkout, SIGNOFF PASS and the release bars,
+  with the worst paths; its final DEF gives the README's picture

@@ -11,29 +11,37 @@ L-shaped outline whose notch holds the pipeline's DMA block.
 
 ![Routed layout of hkc](doc/layout.png)
 
-The picture is made by the flow's picture recipe from the final DEF of the run named below the table.
+The picture is made by the flow's picture recipe from the final DEF of the release run named below.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit da13563. A clean `make signoff` from a fresh checkout of that commit gave
+`SIGNOFF PASS hkc: 30 passed` (frozen, antenna, levels and faults have nothing to judge) with every one of the
+project's own checks passing, and `signoff run signoff/hkc.toml --release` passed on the same build. The run is
+recorded in `runs/2026-12-25-release-1.0.rst`. The hand-off views are committed in `views/` and listed in the
+integration notes, section Release 1.0.
 
 Targets and results
 -------------------
 
-The figures come from the run recorded in `runs/2026-12-25-signoff-2.rst`: a clean `make signoff` on the RTL of
-commit f077ea6 with the layout scripts of commit 5abc700. Its verdict is `SIGNOFF PASS hkc: 29 passed` (frozen,
-rebuilt, antenna, levels and faults have nothing to judge), and every one of the project's own checks passed.
-Figures that rest on the SRAMs' typical-only timing and power views are estimates.
+The figures come from the release run, on the RTL of commit f077ea6 (RTL freeze) with the layout scripts of
+commit da13563. Figures that rest on the SRAMs' typical-only timing and power views are estimates.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) | setup slack +53.7 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | sign-off slack |
+| Core clock | 941 ps (1.0625 GHz) | setup slack +56.5 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | sign-off slack |
 | AXI4-Lite clock | 1882 ps, aligned with the core clock | met in the same runs | sign-off slack |
-| Hold at SS and FF | at least 0 with 8 ps uncertainty | +25.0 ps at SS, +8.9 ps at FF | sign-off slack |
-| Shift mode at 100 MHz | setup and hold met | setup +5.53 ns, hold +8.9 ps at FF | sign-off slack |
-| Port budgets | request 376 ps in, reply 424 ps out, report 330 ps, AXI4-Lite 941 ps | met; reply output setup +97.9 ps at SS | sign-off slack and sdc |
-| Core-domain skew | at most 80 ps | 46.3 ps at SS, 37.9 ps at FF | `checks/skew.py` |
-| Port registers to their clock's mean | within 30 ps | 23.5 ps at SS and FF | `checks/skew.py` |
+| Hold at SS and FF | at least 0 with 8 ps uncertainty | +35.9 ps at SS, +7.1 ps at FF | sign-off slack |
+| Shift mode at 100 MHz | setup and hold met | setup +5.49 ns, hold +7.1 ps at FF | sign-off slack |
+| Port budgets | request 376 ps in, reply 424 ps out, report 330 ps, AXI4-Lite 941 ps | met; reply output setup +95.8 ps at SS | sign-off slack and sdc, path report |
+| Core-domain skew | at most 80 ps | 41.0 ps at SS, 38.0 ps at FF | `checks/skew.py` |
+| Port registers to their clock's mean | within 30 ps | 14.4 ps at SS, 9.5 ps at FF (sign-off's own port skew 24.3 ps of its 47 ps) | `checks/skew.py`, sign-off clocks |
 | SLVT share | at most 32% of cells | 0% | `checks/vt_ratio.py` |
-| Static IR drop per rail | at most 2% | VDD 1.22%, VSS 1.07% (estimate) | sign-off ir |
-| Utilization over the L | 52% | 52.03% of the 46,375 um2 L core | `checks/utilization.py` |
-| Clock wiring root to leaf buffers on M6 and M7 only | 0 violations | 0 | `checks/rule_clock_layers.py` |
+| Static IR drop per rail | at most 2% | VDD 1.22%, VSS 1.32% (estimate) | sign-off ir |
+| Utilization over the L | 52% | 52.07% of the 46,375 um2 L core | `checks/utilization.py` |
+| Outline | 274.158 x 210.87 um bounding box, fixed at RTL freeze | 57,812 um2 | sign-off goals |
+| Clock wiring root to leaf buffers on M6 and M7 only | 0 violations | 0 on 218 tree nets | `checks/rule_clock_layers.py` |
 | One site of padding beside cells with five or more signal pins | 0 violations | 0 (placed and routed) | `checks/rule_padding.py` |
 | Every fourth M7 track left free | 0 violations | 0 | `checks/rule_m7_tracks.py` |
 | Throughput | one request every two cycles | reply interval 2.0 cycles | bench workload (goal) |
@@ -41,9 +49,10 @@ Figures that rest on the SRAMs' typical-only timing and power views are estimate
 | DRC and LVS | no class of error beyond a stock block's | both pass, 0 router violations | sign-off drc, lvs, routing |
 | Coverage | 90% of lines and branches | 100% of 539 lines and 253 branches | sign-off coverage |
 | Mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
-| Size | about 50,000 placed instances (the specification's size setting: 100,000 synthesized cells) | 50,818 standard cells after placement, 55,192 in the final layout with the clock tree and hold buffers (taps, fill and decap excluded); 45,050 synthesized | flow counts, sign-off placement and size |
+| Size | about 50,000 placed instances (the specification's size setting: 100,000 synthesized cells) | 50,818 standard cells after placement, 55,604 in the final layout with the clock tree and hold buffers (taps, fill and decap excluded); 45,050 synthesized | flow counts, sign-off placement and size |
 | Scan | full scan, 16 chains | 16 chains: 15 on `clk` (844 or 845 flops), 1 on `s_axi_aclk` (89) | `checks/scan_shift.py` |
-| Power | none | 125.8 mW on the workload at TT, 103.6 mW of it in the SRAMs (estimate) | sign-off power |
+| Hand-off views | LEF and Liberty accepted against the final run | committed views equal the rebuilt ones; LEF: 1,219 pins reached and 1,071 reserved tracks routed by the router; Liberty: 1,212 ports within 1% or 1 ps of flat timing at SS, TT and FF | sign-off rebuilt, `checks/abstract_check.tcl`, `checks/liberty_check.py` |
+| Power | none | 126.5 mW on the workload at TT, 103.6 mW of it in the SRAMs (estimate) | sign-off power |
 
 The outline is fixed at RTL freeze from the first synthesis: the die's bounding box is 274.158 x 210.87 um
 (57,812 um2), the notch is 109.674 x 94.77 um, and the L covers 47,418 um2 of die and 46,375 um2 of core.
@@ -51,21 +60,30 @@ The outline is fixed at RTL freeze from the first synthesis: the die's bounding 
 Status
 ------
 
-The block is signed off: one clean `make signoff` gave SIGNOFF PASS at both corners in both modes, the three
-rule checks report no violation on the routed database, and the workload shows one request every two cycles at
-the fixed latency.
+The block is signed off and released: the release run gave SIGNOFF PASS at both corners in both modes and passed
+sign-off's release bars with nothing pending, the three rule checks report no violation on the routed database,
+and the workload shows one request every two cycles at the fixed latency.
 
 RTL freeze was declared at commit f077ea6, which set `FILTER_ENTRIES` to 32 so that the placed design comes
 nearest 50,000 instances (46,538 synthesized cells at 48 entries, 45,064 at 32). From then on an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. None was made.
 
 What is still open or weak:
 
-- The port-register window has 6.5 ps of margin at SS, and it moved between 17 and 24 ps across layouts.
+- Sign-off's own port skew of `clk` at SS is 24.3 ps, against 14.4 ps on our script. Its extraction gives about
+  8% less capacitance than the layout tool's, which the clock trunks are tuned on, so the plan's 30 ps window holds
+  with 10 ps of margin on our script only. Sign-off's own limit (47 ps) is met with 22.8 ps to spare.
+- Hold at FF is +7.1 ps, on a scan path inside the key store.
 - One mutant survives (`rtl/hkc_regs.v` line 109, `commit_waiting` stuck at 0 in the access qualifier). It repeats
   a waiting COMMIT to the busy insertion engine, which ignores it, so no port shows it. The RTL's own command check
   catches it, and the bench's `commit_guard` assertion fails any run in which an access meets a waiting COMMIT.
 - Sign-off's DRC deck sampled 124 of 616 windows of the die. The router's own check of the whole die found nothing.
+- The LEF abstract gives the L on the `OVERLAP` layer, which the kit's technology LEF leaves commented out, so the
+  chip's technology LEF must define it. The abstract was tried in OpenROAD's router only.
+- The hand-off SPEF, and the Liberty views written over it, come from the layout tool's extraction, which gives
+  about 8% more wire capacitance than sign-off's. Flat timing of the final layout with that SPEF gives +51.4 ps of
+  setup slack and +10.6 ps of hold slack at FF, where sign-off gives +56.5 and +7.1 ps, so port arcs of the views
+  can be a few picoseconds optimistic in hold against sign-off's own extraction.
 - The Murphi models ran beside the first cache RTL rather than strictly before it. Their findings went into the
   interface contract before that RTL was integrated, and one RTL change followed from them.
 
@@ -81,8 +99,10 @@ anew by make.
 | `make bench` | Every testbench run in Verilator, as sign-off runs them |
 | `make model` | The Murphi models of the insertion protocol (needs the Debian package rumur; outside CI) |
 | `make place`, `cts`, `route`, `final`, `gds` | The flow, stage by stage, each redone when its inputs' content changes |
-| `make views` | The hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC, under `build/hkc/views/` |
-| `make signoff` | A clean rebuild to GDS and views, the full sign-off run and the project's own checks |
+| `make views` | The hand-off views: GDS, DEF, LEF, Liberty per corner, netlist, SPEF and SDC, under `build/hkc/views/` |
+| `make update-views` | Copies the LEF, Liberty and SDC views into `views/` after a layout change |
+| `make reports` | The worst paths by clock, port group and mode, and the figures of the three known risks |
+| `make signoff` | A clean rebuild to GDS and views, the full sign-off run, the project's own checks and the path reports |
 
 Sign-off is the installed command `signoff`, which the project needs and does not contain. Its configuration is
 `signoff/hkc.toml`, which includes the specification's limits in `signoff/hkc.limits.toml`. The tools that run
