@@ -66,7 +66,7 @@ Figure                           Second sign-off   Port leaves       Trunks     
 Port window SS / FF (ps)         23.5 / 23.5       14.3 / 21.3       14.4 / 9.5        14.4 / 9.5
 Worst register SS                rsp_data[595]     rsp_data[541]     rpt_data[66]      rpt_data[66]
 Skew SS / FF (ps)                46.3 / 37.9       45.1 / 36.6       41.0 / 38.0       41.0 / 38.0
-Sign-off port skew SS (ps)       22.5              15.8              24.3              n/a
+Sign-off port skew SS (ps)       22.5              15.8              24.3              24.3
 Setup SS (ps)                    +53.7             +54.5             +56.5             +56.5
 Hold SS / FF (ps)                +25.0 / +8.9      +33.5 / +8.8      +35.9 / +7.1      +35.9 / +7.1
 Tree nets on M6 and M7 only      173 of 173        191 of 191        218 of 218        218 of 218
@@ -74,8 +74,8 @@ Hold buffers                     3,731             4,031             4,247      
 Placement at 0.56, SS / FF (ps)  n/a               13.0 / 18.5       13.1 / 12.6       n/a
 ===============================  ================  ================  ================  ================
 
-The 8-thread column's setup and hold come from the project's path report (``make reports``), which
-re-extracts the DEF as sign-off does and gave sign-off's figures on the earlier layouts.
+The 8-thread layout is the one of the release run (record Release 1.0 sign-off), whose sign-off gave the
+setup, hold and port skew of the last column.
 
 Open points
 -----------
