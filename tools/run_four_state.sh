@@ -1,10 +1,11 @@
 #!/bin/sh
-# Runs every bench run of design.json in Poppy, the four-state simulator, from the repository root.
+# Runs every bench run of a design file (design.json unless given) in Poppy, the four-state simulator, from the repository root.
 set -u
-OUT=build/bench-four-state
+DESIGN=${1:-design.json}
+OUT=${2:-build/bench-four-state}
 mkdir -p $OUT
-python3 -c 'import json,glob; d=json.load(open("design.json")); print("\n".join(d["bench"]["files"]+d["files"]+sorted(glob.glob("tb/models/*.v"))))' > $OUT/files.f
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $OUT/runs.txt
+python3 -c 'import json,glob,sys; d=json.load(open(sys.argv[1])); print("\n".join(d["bench"]["files"]+d["files"]+sorted(glob.glob("tb/models/*.v"))))' "$DESIGN" > $OUT/files.f
+python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$DESIGN" > $OUT/runs.txt
 passed=0
 failed=0
 while read -r args; do

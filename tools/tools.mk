@@ -83,16 +83,17 @@ define run_early
 	$(SIGNOFF) run signoff/hkc.toml --early $(1)
 endef
 
-# $(1): output folder. The whole run takes about 20 minutes and up to 36 GB.
+# $(1): output folder, $(2): configuration (signoff/hkc.toml if not given). The whole run takes about
+# 20 minutes and up to 36 GB.
 define run_signoff
-	$(SIGNOFF) run signoff/hkc.toml --out $(1) -j $(THREADS)
+	$(SIGNOFF) run $(or $(2),signoff/hkc.toml) --out $(1) -j $(THREADS)
 endef
 
 # The project's own checks, where they exist; the simulator takes a file list and a top module.
-# $(1): the layout's build folder
+# $(1): the layout's build folder, $(2): further settings of checks/run_all
 define run_own_checks
 	if [ -e checks/run_all ]; then \
-		LAYOUT=$(1) THREADS=$(THREADS) OPENROAD=$(OPENROAD) SIMULATE=$(abspath tools/simulate.sh) checks/run_all; \
+		LAYOUT=$(1) THREADS=$(THREADS) OPENROAD=$(OPENROAD) SIMULATE=$(abspath tools/simulate.sh) $(2) checks/run_all; \
 	fi
 endef
 
