@@ -7,23 +7,25 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-OUT = ROOT / "build" / "bench"
 PERIOD = "+period_ns=0.941"
 
 
 def main():
-    design = json.loads((ROOT / "design.json").read_text())
+    # A patched release runs from its own design file and build folder.
+    design_file = sys.argv[1] if len(sys.argv) > 1 else "design.json"
+    out = ROOT / (sys.argv[2] if len(sys.argv) > 2 else "build/bench")
+    design = json.loads((ROOT / design_file).read_text())
     bench = design["bench"]
     models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "models").glob("*.v"))
-    OUT.mkdir(parents=True, exist_ok=True)
+    out.mkdir(parents=True, exist_ok=True)
 
     # BUILD
     build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-WIDTH", "-Wno-ZERODLY", "-j", "4",
-             "--Mdir", str(OUT / "obj"), "--top-module", bench["top"], "-o", "sim"]
+             "--Mdir", str(out / "obj"), "--top-module", bench["top"], "-o", "sim"]
     build += bench["files"] + design["files"] + models
-    with open(OUT / "build.log", "w") as log:
+    with open(out / "build.log", "w") as log:
         if subprocess.run(build, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            print((OUT / "build.log").read_text()[-3000:])
+            print((out / "build.log").read_text()[-3000:])
             print("0 passed, 1 failed")
             return 1
 
@@ -34,12 +36,12 @@ def main():
         name = plusargs.replace("+", "").replace(" ", ",")
         start = time.time()
         try:
-            run = subprocess.run([str(OUT / "obj" / "sim")] + plusargs.split() + [PERIOD], cwd=ROOT,
+            run = subprocess.run([str(out / "obj" / "sim")] + plusargs.split() + [PERIOD], cwd=ROOT,
                                  capture_output=True, text=True, timeout=120)
             output = run.stdout + run.stderr
         except subprocess.TimeoutExpired:
             output = "time-out\n"
-        (OUT / f"{name}.log").write_text(output)
+        (out / f"{name}.log").write_text(output)
         lines = [line for line in output.splitlines() if line.strip()]
         bench_lines = [line for line in lines if line.startswith("BENCH ")]
         ok = bool(bench_lines) and bench_lines[-1] == "BENCH PASS" and "BENCH FAIL" not in output
