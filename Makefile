@@ -13,7 +13,8 @@ export DONT_USE_CELLS
 # Height of the die in um; the width follows at 1.3 times the height.
 DIE_HEIGHT := 211
 
-.PHONY: all synth floorplan place cts route final gds views update-views reports picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE
+.PHONY: all synth floorplan place cts route final gds views update-views reports picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE \
+	eco-rtl eco-synth eco eco-register-check eco-equivalence eco-signoff eco-reports eco-views update-eco-views eco-bench eco-bench-four-state
 all: place
 
 # CONTENT STAMPS
@@ -90,39 +91,50 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds_merge.py
 # views/, and sign-off holds those copies to the ones built here.
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
-VIEW_SDC := $(VIEW_DIR)/hkc_func_views.sdc
 COMMITTED_VIEWS := hkc.lef $(foreach corner,$(VIEW_CORNERS),hkc_$(corner).lib) hkc_func.sdc hkc_shift.sdc
 
+# $(1): the layout's build folder, $(2): its views folder
+define view_inputs
+	$(call stamp,$(1)/6_final.def $(1)/6_final.spef $(1)/6_final.gds $(FLOW_COMMON) $(SDC_SHIFT) flow/views.tcl,$(VIEW_CORNERS))
+endef
+
+define build_views
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(2)/hkc_func_views.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call run_layout,views.tcl,$(2)/liberty_$(corner).log,BUILD_DIR=$(1) VIEW=liberty VIEW_CORNER=$(corner) VIEW_SDC=$(2)/hkc_func_views.sdc)
+	)
+	$(call run_layout,views.tcl,$(2)/abstract.log,BUILD_DIR=$(1) VIEW=abstract VIEW_CORNER=slow VIEW_MODE=func)
+	$(call run_layout,views.tcl,$(2)/sdc_shift.log,BUILD_DIR=$(1) VIEW=sdc VIEW_CORNER=slow VIEW_MODE=shift SDC_FILE=$(SDC_SHIFT))
+	cp $(1)/6_final.gds $(2)/hkc.gds
+	cp $(1)/6_final.def $(2)/hkc.def
+	cp $(1)/6_final.v $(2)/hkc.v
+	$(foreach corner,$(VIEW_CORNERS),cp $(1)/6_final.spef $(2)/hkc_$(corner).spef;)
+	cd $(2) && sha256sum hkc.gds hkc.def hkc.v $(COMMITTED_VIEWS) \
+		$(foreach corner,$(VIEW_CORNERS),hkc_$(corner).spef) > views.stamp
+	cat $(2)/views.stamp
+endef
+
 $(VIEW_DIR)/views.inputs: FORCE $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
-	$(call stamp,$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_final.gds $(FLOW_COMMON) \
-		$(SDC_SHIFT) flow/views.tcl,$(VIEW_CORNERS))
+	$(call view_inputs,$(BUILD_DIR))
 
 views: $(VIEW_DIR)/views.stamp
 $(VIEW_DIR)/views.stamp: $(VIEW_DIR)/views.inputs
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_SDC)
-	$(call run_layout,views.tcl,$(VIEW_DIR)/liberty_slow.log,VIEW=liberty VIEW_CORNER=slow VIEW_SDC=$(VIEW_SDC))
-	$(call run_layout,views.tcl,$(VIEW_DIR)/liberty_typical.log,VIEW=liberty VIEW_CORNER=typical VIEW_SDC=$(VIEW_SDC))
-	$(call run_layout,views.tcl,$(VIEW_DIR)/liberty_fast.log,VIEW=liberty VIEW_CORNER=fast VIEW_SDC=$(VIEW_SDC))
-	$(call run_layout,views.tcl,$(VIEW_DIR)/abstract.log,VIEW=abstract VIEW_CORNER=slow VIEW_MODE=func)
-	$(call run_layout,views.tcl,$(VIEW_DIR)/sdc_shift.log,VIEW=sdc VIEW_CORNER=slow VIEW_MODE=shift SDC_FILE=$(SDC_SHIFT))
-	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/hkc.gds
-	cp $(BUILD_DIR)/6_final.def $(VIEW_DIR)/hkc.def
-	cp $(BUILD_DIR)/6_final.v $(VIEW_DIR)/hkc.v
-	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD_DIR)/6_final.spef $(VIEW_DIR)/hkc_$(corner).spef;)
-	cd $(VIEW_DIR) && sha256sum hkc.gds hkc.def hkc.v $(COMMITTED_VIEWS) \
-		$(foreach corner,$(VIEW_CORNERS),hkc_$(corner).spef) > views.stamp
-	cat $@
+	$(call build_views,$(BUILD_DIR),$(VIEW_DIR))
 
 # The committed copies are renewed by hand after a layout change, and the change is committed with them.
 update-views: views
 	mkdir -p views
 	cd $(VIEW_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
 
+include eco/delete.mk
+
 # PATH AND RISK REPORTS
 # Worst paths by clock, port group and mode, and the figures of the three known risks, from the final
 # layout into $(BUILD_DIR)/reports/paths.txt. The parasitics are extracted again from the final DEF.
 reports: $(BUILD_DIR)/6_final.odb
 	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) flow/report_paths.sh $(BUILD_DIR) $(BUILD_DIR)/reports
+
+eco-reports: $(ECO_DIR)/6_final.odb
+	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) flow/report_paths.sh $(ECO_DIR) $(ECO_DIR)/reports
 
 # PICTURE
 # The README's picture of the final layout, about 800 pixels across the die's 274 um.
@@ -133,14 +145,30 @@ picture: $(BUILD_DIR)/6_final.odb
 # SIGN-OFF
 # Every stage is built again from nothing before the sign-off command, the project's own checks and the
 # path reports run. Each runs whatever the others give, and the target fails if any fails.
+# Release 1.1 follows on the same build: the ECO on release 1.0's routed database, its equivalence proof,
+# its sign-off, the own checks on its layout and its path reports.
 SIGNOFF_OUT := build/signoff/hkc
+ECO_SIGNOFF_OUT := build/signoff/hkc_delete
+ECO_CHECK_SETTINGS := DESIGN=$(ECO_DESIGN) WORK=build/checks-delete PLACED_DEF=$(ECO_DIR)/5_2_route.def
 signoff:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_DIR)
 	$(MAKE) gds views
 	status=0; \
 	$(call run_signoff,$(SIGNOFF_OUT)) || status=1; \
 	$(call run_own_checks,$(BUILD_DIR)) || status=1; \
 	$(MAKE) reports || status=1; \
+	$(MAKE) eco eco-views eco-equivalence || status=1; \
+	$(call run_signoff,$(ECO_SIGNOFF_OUT),signoff/hkc_delete.toml) || status=1; \
+	$(call run_own_checks,$(ECO_DIR),$(ECO_CHECK_SETTINGS)) || status=1; \
+	$(MAKE) eco-reports || status=1; \
+	exit $$status
+
+# Sign-off and own checks of release 1.1 alone, on the layouts already built.
+eco-signoff: eco eco-views eco-equivalence
+	status=0; \
+	$(call run_signoff,$(ECO_SIGNOFF_OUT),signoff/hkc_delete.toml) || status=1; \
+	$(call run_own_checks,$(ECO_DIR),$(ECO_CHECK_SETTINGS)) || status=1; \
+	$(MAKE) eco-reports || status=1; \
 	exit $$status
 
 # CHECKS
@@ -175,17 +203,20 @@ bench-four-state:
 	sh tools/run_four_state.sh
 
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off (coverage from RTL freeze on), the flow through placement with its floorplan and scan check, the
-# equivalence proof of the placed netlist, and the early constraint check on the placed DEF.
+# The function checks of sign-off (coverage from RTL freeze on), the bench of release 1.1 on its patched
+# RTL, the flow through placement with its floorplan and scan check, the equivalence proof of the placed
+# netlist, and the early constraint check on the placed DEF.
 ci:
 	$(SIGNOFF) lock
 	python3 tb/run_bench.py
 	sh tools/run_four_state.sh
 	$(SIGNOFF) run signoff/hkc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
+	$(MAKE) eco-rtl
+	$(SIGNOFF) run signoff/hkc_delete.toml --only lock,design,bench --out build/signoff/ci-delete -j 8
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD_DIR)
