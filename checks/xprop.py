@@ -26,7 +26,7 @@ def main():
 
     try:
         design = json.load(open(args.design))
-        root = os.path.dirname(os.path.abspath(args.design))
+        root = os.path.dirname(HERE)
         files = [os.path.join(root, path) for path in design["files"]]
         files += [os.path.join(os.path.dirname(HERE), path) for path in MODELS]
         files.append(os.path.join(HERE, "xprop_tb.sv"))

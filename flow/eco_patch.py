@@ -615,6 +615,12 @@ def main():
             return None
         return need_one, need_one | need_zero
 
+    def protected(outputs):
+        # Scan, clock and scan-enable pins of registers, clock gates and SRAMs lie outside the compare
+        # points, so no change may reach them: a scan chain that runs through a shared buffer stays as it was.
+        return any(library.kind[old.cells[instance]] in ("flop", "gate", "macro") and (instance, pin) not in point_of_pin
+                   for n in outputs for instance, pin in old_sim.loads.get(n, ()))
+
     def reaches(outputs):
         return [point_of_pin[load] for n in outputs for load in old_sim.loads.get(n, ()) if load in point_of_pin]
 
@@ -744,15 +750,12 @@ def main():
             frontier = following
         feasible = []
         for net in sorted(candidates, key=lambda n: (candidates[n], n)):
-            # A whole net: every load takes the new function. Scan and clock pins are never moved.
-            if any(library.kind[old.cells[instance]] in ("flop", "gate", "macro") and (instance, pin) not in point_of_pin
-                   for instance, pin in old_sim.loads.get(net, ())):
-                pass
-            else:
-                cone = old_sim.fanout_cone(net, options.cone_limit)
-                if cone is not None:
-                    outputs = {net} | {n for instance in cone for p, n in old.pins[instance].items()
-                                       if library.is_output(old.cells[instance], p)}
+            # A whole net: every load takes the new function.
+            cone = old_sim.fanout_cone(net, options.cone_limit)
+            if cone is not None:
+                outputs = {net} | {n for instance in cone for p, n in old.pins[instance].items()
+                                   if library.is_output(old.cells[instance], p)}
+                if not protected(outputs):
                     points = set(reaches(outputs))
                     score = len(points & remaining)
                     if score:
@@ -780,6 +783,8 @@ def main():
             cone = sorted(cone, key=lambda item: old_sim.order.get(item, 0))
             outputs = set(own_outputs) | {n for item in cone for p, n in old.pins[item].items()
                                           if library.is_output(old.cells[item], p)}
+            if protected(outputs):
+                continue
             points = set(reaches(outputs))
             score = len(points & remaining)
             if not score:
