@@ -13,3 +13,17 @@ hkc,setup_slack_ns,0.053737
 hkc,synth_cells,45050
 hkc,timed_endpoints,56532
 hkc,wire_length_um,571142
+hkc_delete,bench_reply_interval_cycles,2
+hkc_delete,bench_reply_latency_cycles,6
+hkc_delete,cell_area_um2,8758.86
+hkc_delete,core_area_um2,56768.7
+hkc_delete,die_area_um2,57811.7
+hkc_delete,excepted_endpoints,0
+hkc_delete,exceptions,2
+hkc_delete,hold_slack_ns,0.007098
+hkc_delete,period_ns,0.941
+hkc_delete,power_mw,126.461
+hkc_delete,setup_slack_ns,0.056531
+hkc_delete,synth_cells,45046
+hkc_delete,timed_endpoints,56532
+hkc_delete,wire_length_um,570786
