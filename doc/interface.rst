@@ -3,7 +3,8 @@ Piton-HKC interface
 
 This note gives everything that is seen at the ports and registers of ``hkc``, fully enough to verify the block
 from. It states the outcome wherever two requests, a request and a register access, or a request and a reset meet on
-one set, key, sketch word or queue. Bit 0 is the least significant bit everywhere.
+one set, key, sketch word or queue. It describes release 1.1, which adds DELETE requests, and says where release
+1.0 behaved differently. Bit 0 is the least significant bit everywhere.
 
 Clock edges are numbered. A request is *sampled* at edge ``n`` when ``req_valid`` is 1 at that rising edge of
 ``clk``. Its pipeline edges are named ``e0`` to ``e6``, with ``e0 = n`` and ``ek = n + k``.
@@ -89,7 +90,7 @@ Request
    * - Bits of ``req_data``
      - Field
    * - 191:190
-     - ``op``: 1 GET, 2 PUT, 0 or 3 other
+     - ``op``: 1 GET, 2 PUT, 3 DELETE, 0 other
    * - 189:62
      - ``key[127:0]``
    * - 61:0
@@ -100,8 +101,16 @@ contract. It is dropped with no reply, counted in ``DROPPED``, and sets ``STATUS
 is judged against the last *accepted* request, so requests at ``n``, ``n+1`` and ``n+2`` give replies for ``n`` and
 ``n+2``. No request is taken while ``rst_n`` is low, and the first request sampled with ``rst_n`` high is accepted.
 
-Requests with ``op`` 0 or 3 are forwarded with no lookup, no sketch update and no report. GET and PUT requests are
-looked up and counted in the sketch.
+GET, PUT and DELETE requests are looked up and counted in the sketch. Requests with ``op`` 0 are forwarded with no
+lookup, no sketch update and no report.
+
+A DELETE is handled exactly as a PUT by the cache, the write filter, the insertion and the sketch. Every rule that
+this note gives for a PUT holds for a DELETE too, including each case in which a PUT meets another request, a commit
+or a register access on one key or set. A DELETE differs from a PUT only in its op class in the status byte.
+
+Release 1.0 treated ``op`` 3 as other, like ``op`` 0. Such a request was forwarded with no lookup, no sketch update
+and no report, with op class 0 in the status byte, and counted in ``OTHERS``, so a DELETE of a cached key left the
+key valid. ``ID`` reads 0x484B4301 in release 1.0.
 
 Reply
 -----
@@ -133,7 +142,7 @@ edge. ``rsp_valid`` is 0 in every other cycle.
    * - Status bit
      - Meaning
    * - 1:0
-     - Op class: 0 other, 1 GET, 2 PUT
+     - Op class: 0 other, 1 GET, 2 PUT, 3 DELETE
    * - 2
      - ``PUT_HIT``: a PUT whose key was valid in the cache at its READ edge
    * - 3
@@ -147,8 +156,9 @@ edge. ``rsp_valid`` is 0 in every other cycle.
    * - 7
      - Zero
 
-A GET hit replies with ``hit`` = 1, the stored 512-bit value and its length. Every other request is forwarded with
-``hit``, ``value`` and ``len`` zero.
+A DELETE sets ``PUT_HIT``, ``WAY`` and ``ARMED_MATCH`` as a PUT does. A GET hit replies with ``hit`` = 1, the
+stored 512-bit value and its length. Every other request, a DELETE included, is forwarded with ``hit``, ``value`` and
+``len`` zero.
 
 Report
 ------
@@ -217,8 +227,8 @@ Cache lookup
 ------------
 
 The cache has 256 sets of 2 ways. Each entry holds a key, a valid bit and a length, and each set has a victim bit.
-All valid bits are 0 after reset. A GET or PUT reads its set at ``e2`` (READ) and hits way ``w`` when ``valid[w]``
-is 1 and the stored key equals its key. The value of a GET hit is read at ``e3``.
+All valid bits are 0 after reset. A GET, PUT or DELETE reads its set at ``e2`` (READ) and hits way ``w`` when
+``valid[w]`` is 1 and the stored key equals its key. The value of a GET hit is read at ``e3``.
 
 At ``e4`` (VALUE):
 
@@ -277,8 +287,8 @@ Guarantee
   every PUT to that key that reached READ before the GET. This holds when the CPU follows the protocol: ARM after
   its last ``KEY`` write, then fetch the value with a GET through the pipeline after the ARM response, then COMMIT
   with that value. It rests on one assumption, that the path from the switch to the server keeps order. Two
-  conditions of the system are taken as given: only a PUT changes a value at the server, and every request for a
-  key passes through the pipeline whose cache may hold that key.
+  conditions of the system are taken as given: only a PUT or a DELETE changes a value at the server, and every
+  request for a key passes through the pipeline whose cache may hold that key.
 
 Note that no request can be at ``e4`` on a write slot ``t``, because it would have read at ``t-2`` and left
 ``t-1`` free for the slot. The install-wins rule at ``t`` and the ``e4`` half of the suppression rule therefore
@@ -307,12 +317,12 @@ word.
    * - 63:60
      - epoch
 
-A GET or PUT sampled at ``n`` updates one counter in each row at ``e4``. Let ``E`` be the value of ``EPOCH`` after
-edge ``n+3``. The word is cleared to zero counters before the increment when its epoch field differs from ``E``, or
-when a reset or an advance to epoch 0 took place at an edge from the word's last write up to ``n+3``, inclusive. An
-advance to epoch 0 on the same edge as a write therefore counts as after that write. The selected counter is then
-incremented, saturating at 32767, and the word is written back with epoch ``E``. A read of a word two cycles behind
-a write to it returns the written word.
+A GET, PUT or DELETE sampled at ``n`` updates one counter in each row at ``e4``. Let ``E`` be the value of
+``EPOCH`` after edge ``n+3``. The word is cleared to zero counters before the increment when its epoch field differs
+from ``E``, or when a reset or an advance to epoch 0 took place at an edge from the word's last write up to ``n+3``,
+inclusive. An advance to epoch 0 on the same edge as a write therefore counts as after that write. The selected
+counter is then incremented, saturating at 32767, and the word is written back with epoch ``E``. A read of a word two
+cycles behind a write to it returns the written word.
 
 The epoch starts at 0 after reset. When ``EPOCH_PERIOD`` is written with ``P`` at edge ``c``, the epoch advances
 by one, modulo 16, at edges ``c + P``, ``c + 2P`` and so on. ``P`` = 0 stops the advance. An advance that was
@@ -321,8 +331,8 @@ due at ``c`` under the old period still takes place at ``c``.
 Reports
 -------
 
-A GET or PUT that did not hit is a report candidate when all of these hold, for ``T`` the value of ``THRESHOLD``
-after edge ``n+4``:
+A GET, PUT or DELETE that did not hit is a report candidate when all of these hold, for ``T`` the value of
+``THRESHOLD`` after edge ``n+4``:
 
 - ``T`` is not zero.
 - Every one of its four updated counters is at least ``T``, that is ``estimate >= T``.
@@ -410,8 +420,8 @@ answers ``SLVERR``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x484B4301
-     - Block identifier and version
+     - 0x484B4311
+     - [31:8] 0x484B43 (``HKC`` in ASCII), [7:4] minor release (1), [3:0] major release (1)
    * - 0x004
      - ``PARAMS``
      - RO
@@ -500,13 +510,13 @@ same edge. Counters wrap at 2^48.
      - GETs forwarded
    * - 0x118
      - ``PUTS``
-     - PUTs
+     - PUTs and DELETEs
    * - 0x120
      - ``PUT_HITS``
-     - PUT hits (invalidations)
+     - PUT and DELETE hits (invalidations)
    * - 0x128
      - ``OTHERS``
-     - requests with op 0 or 3
+     - requests with ``op`` 0
    * - 0x130
      - ``DROPPED``
      - requests dropped for spacing

@@ -166,6 +166,24 @@ Findings
   The filter and overflow flag add refusals but are not needed for the guarantee under the CPU sequence
   above.
 
+Release 1.1
+-----------
+
+Release 1.1 adds DELETE requests, which the block handles exactly as PUTs. A DELETE that hits clears the
+key's valid bit before it is forwarded and enters the filter, and a DELETE of the armed key sets the
+armed-PUT flag, whether it hits or not. To the protocol a DELETE is a PUT, so the models and their findings
+stand for release 1.1 unchanged:
+
+- In the message model a DELETE is a PUT whose new version at the server holds no value. The data property
+  then requires that no GET hit returns the deleted value and that no commit of a value fetched before the
+  DELETE is accepted.
+- In the pipeline model a DELETE takes the PUT's paths through READ, the filter and the armed-PUT flag, and
+  makes every held copy of its key stale, as a PUT does.
+
+The results above are those of the models as written for release 1.0, which release 1.1 does not change.
+Release 1.0 forwarded a DELETE in the other op class with no lookup, which is the failure that
+``OTHER_OP_WRITES`` shows: the server removes the value and the cache keeps answering with it.
+
 What the models leave out
 -------------------------
 
@@ -173,8 +191,8 @@ What the models leave out
 - Signature collisions, the sketch, reports, statistics, resets and the AXI4-Lite handshake.
 - More than one pipeline. The guarantee needs every request to a key to pass through the cache that holds
   it.
-- Requests other than GET and PUT, which are assumed not to change a value at the server
-  (``OTHER_OP_WRITES`` shows the failure otherwise).
+- Requests of the other op class (``op`` 0), which are assumed not to change a value at the server
+  (``OTHER_OP_WRITES`` shows the failure otherwise). A DELETE is taken as a PUT.
 - Longer runs of PUTs than the bounds above, and filter sizes other than 2.
 
 Open points
@@ -182,5 +200,5 @@ Open points
 
 - The specification must give the edge at which a commit consumes the arm (t in these models).
 - The CPU must fetch the value after the ARM, and after the last write to a KEY register.
-- Requests of the other op class are forwarded without invalidation, so any that change a value at the
-  server break the guarantee.
+- Requests of the other op class (``op`` 0 from release 1.1 on) are forwarded without invalidation, so any
+  that change a value at the server break the guarantee.

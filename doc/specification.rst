@@ -1,11 +1,15 @@
 Piton-HKC specification
 =======================
 
-Piton-HKC (``hkc``) is the hot-key cache of one switch pipeline. Every parsed GET or PUT is hashed, counted in a
-count-min sketch and looked up in a 2-way, 256-set cache. A GET that hits is answered in the switch with its 64-byte
-value, and every other request is forwarded unchanged toward the servers. Keys that miss and grow hot are reported
-to the CPU port, and the CPU installs keys and values over AXI4-Lite. A write filter keeps the CPU from installing a
-value that a PUT has made stale.
+Piton-HKC (``hkc``) is the hot-key cache of one switch pipeline. Every parsed GET, PUT or DELETE is hashed, counted
+in a count-min sketch and looked up in a 2-way, 256-set cache. A GET that hits is answered in the switch with its
+64-byte value, and every other request is forwarded unchanged toward the servers. A PUT or DELETE that hits clears
+the cached key before it is forwarded. Keys that miss and grow hot are reported to the CPU port, and the CPU installs
+keys and values over AXI4-Lite. A write filter keeps the CPU from installing a value that a PUT or DELETE has made
+stale.
+
+This is release 1.1, which adds DELETE requests to release 1.0 by a functional ECO on the released layout (section
+Release 1.1).
 
 The block is closed flat in ASAP7 at 1.0625 GHz with 14 SRAM macros, full scan and clock gating, on an L-shaped
 outline. It is one sign-off level, because the block is itself a partition of the chip and about 50,000 instances
@@ -73,6 +77,9 @@ the register that it loads at its edge.
    * - ``e6``
      - OUT
      - Reply output register on the east edge.
+
+A DELETE takes every step that this table gives for a PUT, and every rule below that names a PUT holds for a DELETE
+as well.
 
 Every path is a single-cycle path. The design has no multicycle or false path inside the block.
 
@@ -158,7 +165,8 @@ that a PUT clears only the entry of its own key, that replies keep their order a
 bypass and refusal rule can be switched off in
 the model to show its counterexample, and each counterexample becomes a testbench sequence. The results and what
 the models leave out are in Protocol models. Both models ran without error, and each rule switch gave its
-counterexample.
+counterexample. The models and their findings stand for release 1.1 unchanged, because to the protocol a DELETE is a
+PUT.
 
 Sketch and reports
 ------------------
@@ -784,3 +792,108 @@ placed instance count comes nearest 50,000 (commit f077ea6).
 
 At 48 entries placement came out above 50,000, and fewer entries give fewer cells, so we took the lowest value
 allowed. The placed count of the final run is given in the README.
+
+Release 1.1
+-----------
+
+Release 1.0 forwarded a request with ``op`` 3 as other, with no lookup. The switch's parser marks DELETE requests
+with ``op`` 3, so a DELETE of a cached key left the key valid, and later GETs were answered with the deleted value
+until a PUT to the key passed. In release 1.1 a DELETE is handled as a PUT by the key store, the write filter, the
+insertion engine and the sketch, and is forwarded with op class 3 (Piton-HKC interface, section Request). ``ID``
+gives the release. No port, register, timing or latency changes, and no counter is added.
+
+Release 1.1 is made as a functional ECO on the routed database of release 1.0. The RTL and the flow scripts of
+release 1.0 stay as they are, and make still rebuilds release 1.0 to the same final DEF.
+
+Function change
+~~~~~~~~~~~~~~~
+
+The change is in the op decodes and the ``ID`` constant only:
+
+- key store: the request lookup at READ and the PUT class at TAG take ``op`` 3,
+- insertion engine: the armed-signature match takes ``op`` 3,
+- sketch: ``op`` 3 is counted,
+- egress: the op class of the status byte is the op itself,
+- registers: the ``PUTS`` event takes ``op`` 3 and the ``OTHERS`` event ``op`` 0 alone, and ``ID`` reads
+  0x484B4311.
+
+The RTL, testbench and reference-model changes are one patch, ``eco/delete.patch``, which make applies to a copy of
+the sources under ``build/hkc_delete/src``. The patched RTL is synthesized with the script and constraints of
+release 1.0.
+
+ECO flow
+~~~~~~~~
+
+``make eco`` runs ``flow/eco.tcl`` in ``build/hkc_delete``. It starts from the routed database of release 1.0 before
+fill, because the final database has a filler in every free site and no notch keep-outs (review finding E2). The
+patch itself is worked out by ``flow/eco_patch.py`` between the released netlist and the synthesis of the patched
+RTL, with ``scan_en`` held at 0.
+
+- Registers are paired by their RTL name without the type suffix that synthesis adds, because a register whose
+  next state changes can change its type (review finding E3). The patch step stops if a register would be added
+  or removed. Every released scan flop keeps its chain and clock, and only D inputs and gate inputs are
+  reconnected.
+- The compare points (register D inputs, clock-gate enables and SRAM inputs) of the two netlists are simulated
+  over 6,144 patterns, with the register states, SRAM outputs and ports shared, to find the points that change
+  and, for every net of the new synthesis, the released nets of the same function. The output ports, all driven
+  by registers, must not change.
+- The patch is sought first as a new driver for one released net or one gate input pin behind the changed
+  points, whose new function is a net of the new synthesis's own fan-in of those points, taken from the released
+  netlist where it already exists. So the op decode is changed where it enters the compares, multiplexers and
+  incrementers, which are kept (review finding E1). A point that no such fix mends is rebuilt from the new
+  synthesis, cut at released nets.
+- Every fix is proved before it is kept, and the whole patch again at the end: the changed released logic and the
+  new synthesis must agree at every compare point behind it, by a SAT solver on a miter. A signature match alone
+  is never trusted, since a rare difference can hide from the patterns.
+- Released gates that lose every load are removed. New cells are placed next to their loads under the padding
+  rule while every released cell is locked. A released net that a new cell reads from more than 10 um away feeds it
+  through a buffer placed at the net's driver, so that the released paths through that net keep their timing. The
+  changed nets are routed incrementally.
+- The final stage of release 1.0 then runs unchanged: fill, notch keep-outs taken out, and the final DEF, netlist
+  and parasitics written. The final netlist is proved equal to the patched RTL (``make eco-equivalence``).
+
+The ports, pins, outline, clock tree and scan chains are therefore those of release 1.0. In this synthesis the
+register type of ``xfer_class`` did not change (it is a plain register in both releases), so no register was
+renamed, but the pairing does not rest on that.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has its own sign-off configuration, ``signoff/hkc_delete.toml``, on the patched RTL and the ECO's
+layout. It includes the same locked limits as release 1.0. Its ``[frozen]`` table names the routed database of
+release 1.0 before fill as the start, and holds the ports, pins, pin order, outline, clock tree and placement to it.
+Its goals are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Derived from
+   * - Cells added
+     - at most 60
+     - the decode count below
+   * - Cells removed
+     - at most 60
+     - the decode count below
+   * - Setup slack
+     - at least +46.5 ps
+     - release 1.0's +56.5 ps less 10 ps
+   * - Hold slack
+     - at least +5.1 ps
+     - release 1.0's +7.1 ps less 2 ps
+   * - Reply interval in the workload run
+     - at most 2 cycles
+     - the locked limits, as for release 1.0
+   * - Reply latency in the workload run
+     - at most 10 cycles
+     - the locked limits, as for release 1.0
+
+The ceiling on cells is fixed before the ECO runs, from the places that the function change touches, and not from
+the patch's own count, which would pass a patch that copies whole cones. There are eight such places: the seven op
+decodes listed above (two in the key store, one each in the insertion engine, the sketch and the egress, two in the
+registers) and the one bit of the ``ID`` constant that changes. Each is a few gates, so together they come to a few
+tens of cells, and 60 leaves room for their buffering. The two tag compares alone have 353 cells (section Known
+risks).
+
+The figures of the ECO's run are in the README and in the run record Release 1.1.
