@@ -188,3 +188,21 @@ netlist and SPEF of the same flow run).
    * - Liberty views
      - ``tests/cases/liberty_check/change_arc.py``: 10 ps added to the setup table of ``req_valid`` in the slow view
      - FAIL, ``req_valid`` setup slack 10.00 ps apart
+
+Release 1.1
+-----------
+
+``make signoff`` runs ``checks/run_all`` a second time on the ECO's layout in ``build/hkc_delete``, with the design
+file ``eco/hkc_delete.json`` for the four-state reset run and the folder ``build/checks-delete``. The ECO has no
+placement stage of its own, so the placed padding check reads the ECO's routed DEF before fill
+(``5_2_route.def``), where the new cells are placed and legalized.
+
+The ECO adds two checks of its own in the patch step (``flow/eco_patch.py``), which stop ``make eco``:
+
+- Registers of the released netlist and the new synthesis are paired by RTL name without the type suffix, and
+  the step stops with ``ECO STOPPED: a register would be added or removed`` when the two sets differ.
+  ``make eco-register-check`` applies ``tests/cases/eco_register_check/add_register.patch``, which adds one
+  register, and passes only when the step stops so.
+- The patch is proved by a SAT solver on a miter of the changed released logic and the new synthesis at every
+  compare point that it reaches, and the step stops when the proof does not give unsatisfiable. A fix is kept
+  only once proved. ``make eco-equivalence`` then proves the ECO's final netlist equal to the patched RTL.

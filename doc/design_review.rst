@@ -267,3 +267,99 @@ The benches and the layout found these while the RTL was written and after it. E
      - Passes. A copy of the bench that withdraws the COMMIT's request without an AXI reset fails the contract run
        on ``commit_guard`` (``tests/cases/mutant_guard/run.sh``). A copy of the RTL without the term fails 9 of the
        11 runs on the command check.
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1, which adds DELETE requests by a functional ECO on the released layout, was reviewed in
+the same way, against the requirements and the documents and RTL of release 1.0. DELETE was worked through the
+pipeline beside GETs and PUTs on one key and one set, with an armed insertion, a full filter, spacing drops,
+resets, the status byte and the counters, and the function held in every case. Three faults were shown in the ECO
+method, and the plan was fixed for each (Piton-HKC specification, section Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - The key store's ``tag_hit_put``, ``tag_miss`` and ``tag_way`` combine the op decode with both 128-bit tag
+       compares. Copying whole register cones would rebuild both compares beside the old ones, which
+       ``tag_get_hit`` and ``lookup_way`` keep alive, so every key read-data pin would drive two compares on the
+       +103.8 ps path. The sketch's ``counted`` would copy the stale-flag multiplexers, and the ``PUTS`` and
+       ``OTHERS`` events two 48-bit incrementers. A ceiling taken from the patch's own count would pass all of it.
+     - high
+     - The patch is cut at nets that the released netlist already has, so that only decode gates are new. The
+       ceiling on added cells is fixed in the tens (60) before the ECO runs.
+     - The ECO configuration's goals on cells added and removed. The run record's list of added cells.
+     - Passes: 31 cells added (9 gates of the rebuilt ``ID`` bit multiplexer and 22 tap buffers) and 5
+       removed; no compare, multiplexer or incrementer copied (record ECO for DELETE requests)
+   * - E2
+     - The final database of release 1.0 has a filler in every free site, so a new gate finds no site, and notch
+       keep-outs restored for routing would stay in the database and read as wide metal inside the die.
+     - medium
+     - The ECO starts from the routed database of release 1.0 before fill and then runs the released final stage,
+       which fills the rows and takes the keep-outs out.
+     - Sign-off's frozen placement, drc and routing checks on the ECO's layout.
+     - Passes in release 1.1's sign-off, with 0 released cells moved
+   * - E3
+     - ``xfer_class`` loads ``cache_op`` or 0 in release 1.0, which can synthesize to a register with a
+       synchronous reset, and ``cache_op`` alone in release 1.1, which synthesizes to a plain one with another
+       type suffix.
+       Paired by full name, the ECO would remove two stitched scan flops and add two unscanned ones, and
+       equivalence with ``scan_en`` at 0 would not see it.
+     - medium
+     - Registers are paired by RTL name without the suffix. Every released scan flop is kept on its chain and
+       only its D input is reconnected. The ECO stops on a register that would be added or removed.
+     - The ECO's register check, which must fail on a patch that adds a register. Sign-off's frozen clock tree.
+       The scan shift check through every chain on the ECO's netlist (Piton-HKC checks, section Targets).
+     - Passes. The check stops on ``tests/cases/eco_register_check`` (one register added). In this synthesis no
+       register changed its suffix. The scan shift check found a chain broken by an early patch and passes on the
+       kept one (16 chains)
+
+The testbench of release 1.1 adds one run, delete (``+test=delete``), with the cases below. Each case is also run
+on the RTL of release 1.0 by ``tests/cases/delete_on_release_1_0``, where it must fail. The last column gives what
+release 1.0 does instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Case
+     - Expected in release 1.1
+     - Release 1.0
+   * - DELETE miss
+     - Forwarded unchanged with op class 3 and ``hit``, ``value``, ``len`` and ``PUT_HIT`` zero. Counted in the
+       sketch and in ``PUTS``.
+     - Op class 0, counted in ``OTHERS`` and not in the sketch.
+   * - DELETE hit, then a GET of the key and a GET of the other way's key from two cycles later
+     - The DELETE replies with ``PUT_HIT`` and its way. The GET of the key misses and is forwarded, and the GET
+       of the other way's key hits.
+     - The GET of the deleted key hits and returns the deleted value.
+   * - DELETE of the armed key
+     - The DELETE replies with ``ARMED_MATCH``, and the commit is refused with ``ARMED_PUT``.
+     - The commit installs the value fetched before the DELETE.
+   * - DELETE hit, then ARM and COMMIT of that key
+     - The DELETE enters its signature in the filter, and the commit is refused with ``FILTER``.
+     - The commit is installed.
+   * - DELETEs with the filter full
+     - A DELETE hit with a new signature sets ``FILTER_OVERFLOW``, and commits are refused with ``OVERFLOW`` until
+       the filter is cleared.
+     - The overflow flag stays clear, and the commit is installed.
+   * - Workload with DELETEs mixed in
+     - One request every two cycles, every reply at latency 6 and equal to the reference model's.
+     - Replies differ in op class, and GETs hit deleted keys.
+   * - Status byte, counters and ``ID``
+     - Op class 3 for every DELETE. ``PUTS`` and ``PUT_HITS`` count DELETEs, ``OTHERS`` counts ``op`` 0 alone, and
+       ``ID`` reads 0x484B4311.
+     - ``OTHERS`` counts ``op`` 3, and ``ID`` reads 0x484B4301.
+
+Every case passes on release 1.1's RTL in Verilator and in the four-state simulator, and every case fails on
+release 1.0's RTL (``tests/cases/delete_on_release_1_0/run.sh``). Coverage and mutants on the patched RTL stay at
+100% of lines and branches and 29 of 30 (20 of 20 in control), with the same survivor as release 1.0, now at
+line 110 of ``hkc_regs.v``.
