@@ -424,3 +424,37 @@ Release 1.0 is the commit named in the README and in the record Release 1.0 sign
      - ``checks/``
    * - These notes, Piton-HKC interface and Piton-HKC specification
      - ``doc/``
+
+Release 1.1
+-----------
+
+Release 1.1 adds DELETE requests (Piton-HKC interface, section Request) and changes nothing else that the chip
+sees: the ports, pin shapes and order, outline, notch, reserved tracks, clock tree, scan chains, resets, power pins
+and timing budgets are those of release 1.0. It was made by a functional ECO on release 1.0's routed layout and
+signed off on its own configuration. For the chip this means:
+
+- The LEF abstract is the same file as release 1.0's, so the floorplan, pin access and reserved tracks stay as
+  they are.
+- The Liberty views, SDCs, netlist, SPEF, DEF and GDS are new and replace release 1.0's. The ECO rerouted the
+  changed nets and their neighbours and added tap buffers on a few released nets, so some port arcs differ from
+  release 1.0's. Each Liberty file holds to flat timing of the release 1.1 layout within 1% or 1 ps. The SDC
+  names another port reference register near the same mean clock arrival.
+- Sign-off's figures of the block are unchanged at the signed-off precision: setup +56.5 ps at SS, hold +7.1 ps
+  at FF, skew 41.0 ps at SS and a port window of 14.4 ps at SS and 9.5 ps at FF. The clock insertion delays given
+  above stand.
+- Software tells the releases apart by ``ID``: 0x484B4301 in release 1.0 and 0x484B4311 in release 1.1.
+
+Release 1.1 hands over these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Where
+   * - LEF abstract ``hkc.lef``, Liberty ``hkc_slow.lib``, ``hkc_typical.lib``, ``hkc_fast.lib``, constraints
+       ``hkc_func.sdc``, ``hkc_shift.sdc``
+     - ``views/release-1.1/``, and built by ``make eco-views``
+   * - GDS ``hkc.gds``, DEF ``hkc.def``, netlist ``hkc.v``, parasitics ``hkc_<corner>.spef``
+     - built by ``make eco-views`` into ``build/hkc_delete/views/``
+   * - Rule scripts
+     - ``checks/``, unchanged

@@ -26,6 +26,11 @@ Run                             Stage         WNS (ps)  TNS (ps)  Hold   Overflo
 ``2026-12-25-port-trees``       final         +48.5     0.0       +10.0  0         0    24,152 (52.1%)
 ``2026-12-25-port-trees``       final         +51.3     0.0       +10.7  0         0    24,146 (52.1%)
 ``2026-12-25-release-1.0``      sign-off      +56.5     0.0       +7.1   0         0    24,146 (52.1%)
+``2026-12-26-eco-delete``       ECO final     +21.0     0.0       +10.7  n/a       0    24,146 (52.1%)
+``2026-12-26-eco-delete``       ECO final     +51.3     0.0       +10.7  n/a       0    24,146 (52.1%)
+``2026-12-26-eco-delete``       ECO final     -93.1     -2,556.6  +10.7  n/a       0    n/a
+``2026-12-26-eco-delete``       ECO final     +51.3     0.0       +10.7  n/a       0    24,148 (52.1%)
+``2026-12-26-release-1.1``      sign-off      +56.5     0.0       +7.1   n/a       0    24,148 (52.1%)
 ==============================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
@@ -33,7 +38,9 @@ rows before give the last count that it printed before its last extra pass), and
 own count after detailed routing. The head route's global-route row is the run before its fixes,
 whose detailed route left the 957 violations; its final row is the run with both fixes. The sign-off
 rows give the sign-off command's own slacks on the rebuilt layout. The first port-trees row is the
-layout with port leaves and branches at 4 threads, the second the one with trunks at 8 threads.
+layout with port leaves and branches at 4 threads, the second the one with trunks at 8 threads. The
+eco-delete rows are attempts 2 to 5 of that record, each the ECO stage and release 1.0's final stage on
+release 1.0's routed database; the ECO routes incrementally, so it has no overflow figure.
 
 Records:
 
@@ -51,3 +58,7 @@ Records:
   that the port window keeps its margin at SS and FF
 - ``2026-12-25-release-1.0.rst``: the release run from a fresh checkout, SIGNOFF PASS and the release bars,
   with the worst paths; its final DEF gives the README's picture
+- ``2026-12-26-eco-delete.rst``: the ECO for DELETE requests, from copied cones to proved rewirings, a rebuilt
+  multiplexer and tap buffers
+- ``2026-12-26-release-1.1.rst``: release 1.1 from a fresh checkout, SIGNOFF PASS on both configurations and the
+  release bars on the ECO's

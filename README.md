@@ -2,10 +2,10 @@ Piton-HKC
 =========
 
 Piton-HKC (`hkc`) is the hot-key request cache of one pipeline of a key-value switch. It hashes every parsed
-GET and PUT, counts it in a count-min sketch, looks its 128-bit key up in a 2-way, 256-set cache, answers a GET
-that hits with the cached 64-byte value, and forwards every other request unchanged. Keys that miss and grow hot
-are reported to the CPU port, and the CPU installs keys and values over AXI4-Lite behind a write filter that keeps
-a value made stale by a PUT out of the cache. The block takes one request every two cycles at 1.0625 GHz with a
+GET, PUT and DELETE, counts it in a count-min sketch, looks its 128-bit key up in a 2-way, 256-set cache, answers a
+GET that hits with the cached 64-byte value, and forwards every other request unchanged. Keys that miss and grow
+hot are reported to the CPU port, and the CPU installs keys and values over AXI4-Lite behind a write filter that
+keeps a value made stale by a PUT or DELETE out of the cache. The block takes one request every two cycles at 1.0625 GHz with a
 fixed latency of 6 cycles, and is closed flat in ASAP7 with 14 SRAM macros, full scan and clock gating on an
 L-shaped outline whose notch holds the pipeline's DMA block.
 
@@ -21,6 +21,37 @@ Release 1.0 is commit da13563. A clean `make signoff` from a fresh checkout of t
 project's own checks passing, and `signoff run signoff/hkc.toml --release` passed on the same build. The run is
 recorded in `runs/2026-12-25-release-1.0.rst`. The hand-off views are committed in `views/` and listed in the
 integration notes, section Release 1.0.
+
+Release 1.1
+-----------
+
+Release 1.1 adds DELETE requests (`op` 3), which release 1.0 forwarded as other requests, so that a DELETE of a
+cached key left it valid. A DELETE is now looked up and handled as a PUT by the cache, the write filter, the
+armed insertion and the sketch, and forwarded with op class 3; `ID` reads 0x484B4311. It is made as a functional
+ECO on release 1.0's routed database (`make eco`, `flow/eco.tcl`), with the RTL and bench changes as one patch
+in `eco/`, while `rtl/` and the flow of release 1.0 stay as they were and release 1.0 rebuilds to the same final
+DEF. Its sign-off configuration is `signoff/hkc_delete.toml`, and its hand-off views are in `views/release-1.1/`.
+
+Release 1.1 is commit 2813a5a. A clean `make signoff` from a fresh checkout of that commit, with an empty home
+directory, gave `SIGNOFF PASS hkc: 30 passed` and `SIGNOFF PASS hkc_delete: 31 passed` on one build with every own
+check passing on both layouts, and `signoff run signoff/hkc_delete.toml --release` passed on the same build.
+Release 1.0's final DEF from that build is byte for byte the working tree's. The runs are recorded in
+`runs/2026-12-26-eco-delete.rst` and `runs/2026-12-26-release-1.1.rst`.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Sign-off, and the release bars on the same build | SIGNOFF PASS hkc, 30 passed | SIGNOFF PASS hkc_delete, 31 passed |
+| Setup slack, SS | +56.5 ps | +56.5 ps (goal at least +46.5) |
+| Hold slack, SS / FF | +35.9 / +7.1 ps | +35.9 / +7.1 ps (goal at least +5.1) |
+| Cells added / removed by the ECO | | 31 / 5 (goals at most 60 each): 9 gates, 22 tap buffers |
+| Released cells moved, resized | | 0, 0 |
+| Placed standard cells in the final layout | 55,604 | 55,630 |
+| Skew at SS / FF, port window | 41.0 / 38.0 ps, 14.4 / 9.5 ps | 41.0 / 37.8 ps, 14.4 / 9.5 ps |
+| IR drop, worst rail | 1.32% (estimate) | 1.32% (estimate) |
+| Power on the workload | 126.5 mW (estimate) | 126.5 mW (estimate) |
+| Three rule checks | 0 violations | 0 violations |
+| Coverage, mutants | 100%, 29 of 30 and 20 of 20 | 100%, 29 of 30 and 20 of 20 |
+| LEF abstract | | equal to release 1.0's |
 
 Targets and results
 -------------------
@@ -60,13 +91,14 @@ The outline is fixed at RTL freeze from the first synthesis: the die's bounding 
 Status
 ------
 
-The block is signed off and released: the release run gave SIGNOFF PASS at both corners in both modes and passed
-sign-off's release bars with nothing pending, the three rule checks report no violation on the routed database,
-and the workload shows one request every two cycles at the fixed latency.
+Both releases are signed off and released: each release run gave SIGNOFF PASS at both corners in both modes and
+passed sign-off's release bars with nothing pending, the three rule checks report no violation on either routed
+database, and the workload shows one request every two cycles at the fixed latency.
 
 RTL freeze was declared at commit f077ea6, which set `FILTER_ENTRIES` to 32 so that the placed design comes
 nearest 50,000 instances (46,538 synthesized cells at 48 entries, 45,064 at 32). From then on an RTL change needs a
-reason from a report, a review or a failing test. None was made.
+reason from a report, a review or a failing test. The files in `rtl/` are still those of the freeze, and release
+1.1's change stands as the patch in `eco/`.
 
 What is still open or weak:
 
@@ -84,6 +116,12 @@ What is still open or weak:
   about 8% more wire capacitance than sign-off's. Flat timing of the final layout with that SPEF gives +51.4 ps of
   setup slack and +10.6 ps of hold slack at FF, where sign-off gives +56.5 and +7.1 ps, so port arcs of the views
   can be a few picoseconds optimistic in hold against sign-off's own extraction.
+- Release 1.1's ECO rebuilt the read-data multiplexer of bit 4 for the new `ID` constant (9 gates), because no
+  rewiring and no one-gate fix with a released net was proved there, and 22 released nets feed the new gates
+  through tap buffers at their drivers. Its proofs hold `scan_en` at 0; scan paths are kept out of every fix by rule and checked by
+  the scan shift simulation through every chain.
+- Release 1.1's Liberty files and SDCs differ from release 1.0's and were not compared with them arc by arc; each
+  holds to flat timing of its own layout.
 - The Murphi models ran beside the first cache RTL rather than strictly before it. Their findings went into the
   interface contract before that RTL was integrated, and one RTL change followed from them.
 
@@ -95,17 +133,22 @@ anew by make.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the bench in Verilator and in the four-state simulator, the flow through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and the early constraint check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the bench in Verilator and in the four-state simulator, sign-off's lock, design and bench checks of release 1.1, the flow through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and the early constraint check |
 | `make bench` | Every testbench run in Verilator, as sign-off runs them |
 | `make model` | The Murphi models of the insertion protocol (needs the Debian package rumur; outside CI) |
 | `make place`, `cts`, `route`, `final`, `gds` | The flow, stage by stage, each redone when its inputs' content changes |
 | `make views` | The hand-off views: GDS, DEF, LEF, Liberty per corner, netlist, SPEF and SDC, under `build/hkc/views/` |
 | `make update-views` | Copies the LEF, Liberty and SDC views into `views/` after a layout change |
 | `make reports` | The worst paths by clock, port group and mode, and the figures of the three known risks |
-| `make signoff` | A clean rebuild to GDS and views, the full sign-off run, the project's own checks and the path reports |
+| `make signoff` | A clean rebuild to GDS and views, the full sign-off run, the project's own checks and the path reports, for release 1.0 and then for release 1.1 on the same build |
+| `make eco-rtl`, `eco-bench` | Release 1.1's patch applied to a copy of the sources in `build/hkc_delete/src`, and its bench in Verilator |
+| `make eco`, `eco-views`, `eco-equivalence` | The ECO on release 1.0's routed database, release 1.1's views, and the proof of its final netlist against the patched RTL |
+| `make eco-register-check` | Shows the ECO stopping on a patch that adds a register |
+| `make update-eco-views` | Copies release 1.1's LEF, Liberty and SDC views into `views/release-1.1/` |
 
 Sign-off is the installed command `signoff`, which the project needs and does not contain. Its configuration is
-`signoff/hkc.toml`, which includes the specification's limits in `signoff/hkc.limits.toml`. The tools that run
+`signoff/hkc.toml`, and release 1.1's is `signoff/hkc_delete.toml`; both include the specification's limits in
+`signoff/hkc.limits.toml`. The ECO's patch step also needs the SAT solver `z3`, which the machine provides. The tools that run
 synthesis, layout, four-state simulation and equivalence, their versions and the step each runs are listed in
 `tools/README.rst`.
 
