@@ -2,12 +2,12 @@ ECO for DELETE requests
 =======================
 
 Release 1.1 makes ``op`` 3 a DELETE, handled as a PUT, by a functional ECO on release 1.0's routed database
-before fill (``build/hkc/5_2_route.odb``). The patched RTL synthesizes to 45,046 cells against release 1.0's 45,050,
-with the same 12,763 registers. Paired by RTL name, 155 of the 14,821 compare points change: the two 48-bit
+before fill (``build/hkc/5_2_route.odb``). The patched RTL synthesizes to 45,046 cells against release 1.0's
+45,050, with the same 12,763 registers. Paired by RTL name, 155 of the 14,821 compare points change: the two 48-bit
 counters of ``PUTS`` and ``OTHERS`` (96 registers), the sketch's word addresses, counter selects, stale and bypass
-registers and read enables (51 points, all behind ``counted``), the key store's ``tag_hit_put``, ``tag_miss`` and
-``tag_way`` and the key SRAMs' chip enables, the insertion's two armed-match registers, ``xfer_class`` and bit 4 of
-the sampled read data (the ``ID`` constant). No register changed its type suffix in this synthesis.
+registers and read enables (49 points, all behind ``counted``), the key SRAMs' chip enables, the key store's
+``tag_hit_put``, ``tag_miss`` and ``tag_way``, the insertion's two armed-match registers, ``xfer_class`` and bit 4
+of the sampled read data (the ``ID`` constant). No register changed its type suffix in this synthesis.
 
 We ran the patch step (``flow/eco_patch.py``) five times on this pair of netlists before it was kept. Each attempt
 below ran the ECO stage and release 1.0's final stage in a scratch folder, and the timing is the layout tool's
@@ -20,12 +20,13 @@ Attempts
    removed. As the review foresaw (finding E1), the 48-bit incrementers and much of the sketch update came
    along, because the new synthesis builds them in another order and few of their inner nets exist in the
    released netlist.
-2. A new driver for one released net, taken from the new synthesis, where it mends every compare point behind
-   that net. The counters and the sketch each needed one such net (97 and 51 points), and the rest was copied:
-   13 cells added and 20 removed. After routing, setup fell to +3.6 ps on the ``ID`` bit's register, whose new
-   gate had been placed at the middle of all its nets and moved 15.7 um to a free site (155 ps slew on its
-   output). With new cells placed at their loads it was +21.0 ps, because the copied gates of the key store hung
-   loads on the partial tag-compare nets (``_055194_`` drove 12.3 fF at a 158.6 ps slew).
+2. A new driver for one released net, taken from the new synthesis, where it mends every compare point behind that
+   net. The counters and the sketch each needed one such net (97 and 51 points, the second with the key SRAMs'
+   chip enables), and the rest was copied: 13 cells added and 20 removed. After routing, setup fell to +3.6 ps on
+   the ``ID`` bit's register, whose new gate had been placed at the middle of all its nets and moved 15.7 um to a
+   free site (155 ps slew on its output). With new cells placed at their loads it was +21.0 ps, because the copied
+   gates of the key store hung loads on the partial tag-compare nets (``_055194_`` drove 12.3 fF at a 158.6 ps
+   slew).
 3. Single gate input pins as well as whole nets. Every point was then mended by rewiring: no cell added, one
    removed, and timing equal to release 1.0. The equivalence proof of the final netlist failed at
    ``s_axi_rdata[4]``: the pin chosen for the ``ID`` bit took a released net that agreed with the new function on
