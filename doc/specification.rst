@@ -862,7 +862,8 @@ Sign-off configuration
 Release 1.1 has its own sign-off configuration, ``signoff/hkc_delete.toml``, on the patched RTL and the ECO's
 layout. It includes the same locked limits as release 1.0. Its ``[frozen]`` table names the routed database of
 release 1.0 before fill as the start, and holds the ports, pins, pin order, outline, clock tree and placement to it.
-Its goals are these:
+The five cells that the ECO removes are listed as exceptions with their reason. Fill needs no entry, because the
+start has none and sign-off does not count the fill that the final stage adds. Its goals are these:
 
 .. list-table::
    :header-rows: 1
