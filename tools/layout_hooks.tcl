@@ -22,3 +22,10 @@ proc report_failing_registers {file} {
 proc time_inputs_separately {} {
     set_joint_inputs 0
 }
+
+# Setup repair of a routed layout, confined to the failing paths and to sizing and buffering, so that
+# every changed connection touches a new or resized cell.
+proc repair_failing_paths {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells -skip_cell_moves -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -skip_remap
+}

@@ -3,7 +3,7 @@
 # keeps off screen.
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {L R} {
+foreach vt {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram_256x128.lef
