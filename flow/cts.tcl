@@ -479,6 +479,13 @@ proc report_port_window {} {
 detailed_placement
 report_port_window
 
+# A layout that must keep given insertion delays trims them here, before timing repair.
+if {[info exists ::env(CLOCK_INSERTION)]} {
+    source [file dirname [info script]]/clock_insertion.tcl
+    detailed_placement
+    report_port_window
+}
+
 # TIMING REPAIR
 # Port delays count from the tree's mean arrival, so the constraints are read again over the built tree.
 read_constraints_over {estimate_parasitics -placement}
@@ -494,6 +501,16 @@ repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
+
+# A layout that allows SLVT gives it to the paths that still fail, and hold is repaired again behind it.
+if {[info exists ::env(CTS_SLVT_MARGIN)]} {
+    source [file dirname [info script]]/vt_swap.tcl
+    estimate_parasitics -placement
+    swap_failing_to_slvt $::env(CTS_SLVT_MARGIN)
+    repair_timing -hold -hold_margin 10
+    detailed_placement
+    check_placement
+}
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -1,6 +1,11 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $build_dir/5_2_route.odb
+# A layout with a timing ECO starts from the ECO's database (FINAL_START).
+set start 5_2_route.odb
+if {[info exists ::env(FINAL_START)]} {
+    set start $::env(FINAL_START)
+}
+read_db $build_dir/$start
 set ::clock_tree_built 1
 read_constraints
 set report_dir $build_dir/reports
@@ -9,7 +14,12 @@ file mkdir $report_dir
 # FILL
 # Every gap in the rows gets a filler. Decaps are left out because, placed after routing, they can
 # break the spacing to wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# A filler takes the threshold implant of its row's cells, so a layout with SLVT needs SLVT fillers too.
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+if {"SL" in $vt_flavors} {
+    lappend fillers FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+filler_placement $fillers
 global_connect
 check_placement
 

@@ -12,6 +12,12 @@ lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7
         "fakeram_256x128.lef", "fakeregfile_128x64.lef"]
 cell_layouts = ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds"]
 
+# A layout with SLVT cells reads their library too.
+with open(def_file) as design:
+    if "_ASAP7_75t_SL " in design.read():
+        lefs.insert(3, "asap7sc7p5t_28_SL_1x_220121a.lef")
+        cell_layouts.append("asap7sc7p5t_28_SL_220121a.gds")
+
 # The SRAMs of the kit have no layout and stay as their LEF abstracts.
 allowed_empty = re.compile(r"^(fakeram_256x128|fakeregfile_128x64)$")
 

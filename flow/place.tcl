@@ -19,10 +19,19 @@ global_placement -density $placement_density -skip_io
 source [file dirname [info script]]/scan_stitch.tcl
 global_placement -timing_driven -density $placement_density -incremental
 
+# A layout that carries spare cells gets them here, before repair and legalization.
+if {[info exists ::env(SPARE_AREA_PCT)]} {
+    source [file dirname [info script]]/spares.tcl
+}
+
 # REPAIR
 # Every port that switches gets a buffer of its own, so that the chip sees one cell at each pin.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
+source [file dirname [info script]]/report_groups.tcl
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_groups $report_dir/3_place_groups_before_repair.rpt
 repair_design
 repair_timing -setup
 detailed_placement
@@ -39,9 +48,8 @@ write_def $build_dir/3_place.def
 write_verilog -remove_cells {TAPCELL*} $build_dir/3_place.v
 
 # REPORTS
-set report_dir $build_dir/reports
-file mkdir $report_dir
 estimate_parasitics -placement
+report_groups $report_dir/3_place_groups.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins} -digits 1 > $report_dir/3_place_setup.rpt
 report_worst_slack -max -digits 1
 report_tns -digits 1

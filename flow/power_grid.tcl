@@ -192,3 +192,109 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "stacks added over register files: $added_stacks"
+
+# RAIL FEEDS
+# A layout that sets RAIL_FEEDS gives each rail a second feed between the M9 straps of its own net. Every
+# stack column of one net gains a stack, up to M8, on each rail of the other net that it crosses, and an
+# M8 strap over every rail carries the current from the M9 crossings of its own net to these stacks. The
+# rails are fed every 3.3 um in place of 6.7 um. The new stacks stand in columns that the other net's
+# stacks already take on the vertical layers, so they close few routing tracks, and M8 carries no signal.
+if {[info exists ::env(RAIL_FEEDS)]} {
+    set rail_pitch [um $row_height]
+    set rail_strap_half [um [expr {$m8_width / 2}]]
+
+    # Rails by net: M2 followpin boxes, keyed by their centre line.
+    set rails {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M2" || [$box getDY] > [um 0.05]} continue
+                dict lappend rails $net_name [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    proc on_rail {rails_of_net x y} {
+        foreach rail $rails_of_net {
+            lassign $rail rail_y x_min x_max
+            if {$rail_y == $y && $x > $x_min + [um 0.3] && $x < $x_max - [um 0.3]} { return 1 }
+        }
+        return 0
+    }
+
+    # Stacks from a rail to M9, by net and spot, with their boxes.
+    set rail_stacks {}
+    foreach net_name {VDD VSS} {
+        set spots {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    lassign [$box getViaXY] x y
+                } elseif {[$box getDX] < $stack_reach && [$box getDY] < $stack_reach} {
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                } else {
+                    continue
+                }
+                dict lappend spots "$x $y" $box
+            }
+        }
+        dict for {spot boxes} $spots {
+            set layers [lmap box $boxes { expr {[$box isVia] ? [[[via_of $box] getBottomLayer] getName] : [continue]} }]
+            if {"M2" in $layers && "M8" in $layers} { dict set rail_stacks $net_name $spot $boxes }
+        }
+    }
+
+    # A stack of the same net already near the spot would leave its metal patches too close to the new ones.
+    set stack_rows {}
+    dict for {net_name stacks} $rail_stacks {
+        foreach spot [dict keys $stacks] {
+            lassign $spot x y
+            dict lappend stack_rows "$net_name $y" $x
+        }
+    }
+    proc stack_near {net_name x y} {
+        if {![dict exists $::stack_rows "$net_name $y"]} { return 0 }
+        foreach stack_x [dict get $::stack_rows "$net_name $y"] {
+            if {abs($stack_x - $x) < [um 0.6]} { return 1 }
+        }
+        return 0
+    }
+
+    set fed 0
+    foreach {net_name other} {VDD VSS VSS VDD} {
+        set swire [lindex [[$block findNet $net_name] getSWires] 0]
+        dict for {spot boxes} [dict get $rail_stacks $other] {
+            lassign $spot x y
+            foreach step [list [expr {-$rail_pitch}] $rail_pitch] {
+                set rail_y [expr {$y + $step}]
+                if {![on_rail [dict get $rails $net_name] $x $rail_y]} continue
+                if {[stack_near $net_name $x $rail_y]} continue
+                foreach box $boxes {
+                    if {[$box isVia]} {
+                        set via [via_of $box]
+                        if {[[$via getBottomLayer] getName] eq "M8"} continue
+                        odb::dbSBox_create $swire $via $x $rail_y STRIPE
+                    } elseif {[[$box getTechLayer] getName] ni {M8 M9}} {
+                        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $step}] \
+                            [$box xMax] [expr {[$box yMax] + $step}] DRCFILL
+                    }
+                }
+                dict lappend stack_rows "$net_name $rail_y" $x
+                incr fed
+            }
+        }
+    }
+
+    set m8 [$tech findLayer M8]
+    set straps 0
+    foreach net_name {VDD VSS} {
+        set swire [lindex [[$block findNet $net_name] getSWires] 0]
+        foreach rail [dict get $rails $net_name] {
+            lassign $rail rail_y x_min x_max
+            odb::dbSBox_create $swire $m8 $x_min [expr {$rail_y - $rail_strap_half}] $x_max \
+                [expr {$rail_y + $rail_strap_half}] STRIPE
+            incr straps
+        }
+    }
+    puts "rail feeds: $fed stacks to M8, $straps M8 straps over the rails"
+}

@@ -60,6 +60,10 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 repair_timing -setup
+if {[info exists ::env(ROUTE_SLVT_MARGIN)]} {
+    source [file dirname [info script]]/vt_swap.tcl
+    swap_failing_to_slvt $::env(ROUTE_SLVT_MARGIN)
+}
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -6,8 +6,12 @@ set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # Setup is repaired at the slow corner and hold at the fast one. The SRAMs have one typical view,
-# which serves both corners with the derates of the constraints.
+# which serves both corners with the derates of the constraints. A layout that may use SLVT reads it
+# too (VT_FLAVORS), and DONT_USE_CELLS keeps it from repair.
 set vt_flavors {L R}
+if {[info exists ::env(VT_FLAVORS)]} {
+    set vt_flavors $::env(VT_FLAVORS)
+}
 set corner_tags {slow SS fast FF}
 
 # A session that writes a timing view reads its own corner alone, since with several loaded a view can

@@ -1,0 +1,144 @@
+source [file dirname [info script]]/setup.tcl
+
+# TIMING ECO
+# Mends the last setup and hold misses on the routed database before fill, over extracted parasitics,
+# and the final stage runs behind it unchanged. Setup misses take SLVT first, which needs no new wire,
+# and then sizing and buffering confined to the failing paths. Hold misses get RVT buffers. Only the
+# nets of changed cells are routed again. TIMING_ECO_ENDPOINTS names the endpoints to mend; without it,
+# every endpoint under TIMING_ECO_MARGIN ps is taken.
+read_db $build_dir/5_2_route.odb
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set margin [expr {[info exists ::env(TIMING_ECO_MARGIN)] ? $::env(TIMING_ECO_MARGIN) : 0}]
+
+proc extract {} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/5_3_timing_eco.spef
+    read_constraints_over [list read_spef $::build_dir/5_3_timing_eco.spef]
+}
+
+proc report_state {label} {
+    puts "timing eco, $label:"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+}
+
+extract
+report_state "start"
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+    > $report_dir/5_3_timing_eco_before.rpt
+
+# Every cell's master and place, so that the cells that the repairs change can be found afterwards.
+proc snapshot {} {
+    set state {}
+    foreach inst [$::block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $state
+}
+set before [snapshot]
+
+# SETUP: VT
+source [file dirname [info script]]/vt_swap.tcl
+if {[info exists ::env(TIMING_ECO_ENDPOINTS)]} {
+    set named {}
+    foreach endpoint $::env(TIMING_ECO_ENDPOINTS) {
+        set pins [get_pins -quiet $endpoint]
+        if {![llength $pins]} { set pins [get_ports -quiet $endpoint] }
+        if {![llength $pins]} { error "timing eco: no endpoint $endpoint" }
+        lappend named {*}$pins
+    }
+    swap_failing_to_slvt $margin 6 $named
+} else {
+    swap_failing_to_slvt $margin
+}
+report_state "after SLVT"
+
+# SETUP: SIZING AND BUFFERING ON FAILING PATHS
+# Only if Vt was not enough. No buffer is removed and no pin swapped, so every changed connection
+# touches a new or resized cell, whose nets are routed again. Unchanged cells are locked so that only
+# new and resized cells move.
+if {[sta::worst_slack_cmd max] < $margin} {
+    repair_failing_paths $margin
+}
+
+# HOLD
+# Hold buffers are RVT.
+if {[sta::worst_slack_cmd min] < 0} {
+    set_dont_use {BUF*_ASAP7_75t_L}
+    repair_timing -hold -hold_margin 5
+    unset_dont_use {BUF*_ASAP7_75t_L}
+}
+
+# CHANGED CELLS
+set after [snapshot]
+set changed {}
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    dict set changed $name 1
+}
+set removed [llength [lmap name [dict keys $before] { expr {[dict exists $after $name] ? [continue] : $name} }]]
+set resized 0
+set added 0
+set rerouted {}
+foreach name [dict keys $changed] {
+    set inst [$block findInst $name]
+    if {![dict exists $before $name]} {
+        incr added
+    } else {
+        lassign [dict get $before $name] old_master
+        set old [[ord::get_db] findMaster $old_master]
+        set new [$inst getMaster]
+        # A change of Vt alone keeps the footprint and the pins, and needs no new wire.
+        if {[$old getWidth] == [$new getWidth] && [regsub {_ASAP7_75t_\w+$} $old_master {} ] eq [regsub {_ASAP7_75t_\w+$} [$new getName] {}]} continue
+        incr resized
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend rerouted [$net getName] }
+    }
+}
+set rerouted [lsort -unique $rerouted]
+puts "timing eco: [dict size $changed] cells changed, $added added, $resized resized, $removed removed, [llength $rerouted] nets to route"
+
+if {[llength $rerouted] || $removed} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    pad_wide_cells
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    global_route -start_incremental
+    foreach name $rerouted {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/5_3_timing_eco_congestion.rpt
+    detailed_route -output_drc $report_dir/5_3_timing_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    check_antennas -report_file $report_dir/5_3_timing_eco_antennas.rpt
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/5_3_timing_eco.odb
+write_def $build_dir/5_3_timing_eco.def
+
+extract
+report_state "end"
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+    > $report_dir/5_3_timing_eco_after.rpt
