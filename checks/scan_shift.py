@@ -188,10 +188,19 @@ def trace_chains(instances, driver):
         if not members:
             raise TraceError(f"chain {chain} holds no flop")
         chains.append((list(reversed(members)), inversions % 2))
-    stray = flops - seen
+    # A spare flop has its clock held by a tie cell and stands on no chain.
+    spares = {name for name in flops - seen if is_spare(name, driver, instances)}
+    stray = flops - seen - spares
     if stray:
         raise TraceError(f"{len(stray)} scan flops are on no chain, such as {sorted(stray)[0]}")
-    return chains
+    return chains, len(spares)
+
+
+def is_spare(flop, driver, instances):
+    net = instances[flop][1].get("CLK")
+    if net not in driver or driver[net][0] in ("port", "alias"):
+        return False
+    return instances[driver[net][0]][0].startswith("TIELO")
 
 
 def clock_root(flop, driver, instances):
@@ -297,7 +306,9 @@ def main():
             if port not in ports:
                 raise TraceError(f"the netlist has no port {port}")
         driver = drivers_of(ports, instances, aliases)
-        chains = trace_chains(instances, driver)
+        chains, spares = trace_chains(instances, driver)
+        if spares:
+            print(f"spare flops with their clock tied low, on no chain: {spares}")
 
         # CLOCK OF EACH CHAIN
         for chain, (members, _) in enumerate(chains):
@@ -335,7 +346,7 @@ def main():
             print(f"CHECK scan_shift FAIL chains {missing} not shifted right (simulator exit {result.returncode}, "
                   f"log {work}/simulation.log); lengths {lengths}")
             return 1
-        print(f"CHECK scan_shift PASS {CHAINS} chains shift, lengths {lengths}")
+        print(f"CHECK scan_shift PASS {CHAINS} chains shift, lengths {lengths}" + (f", {spares} spare flops" if spares else ""))
         return 0
     except TraceError as error:
         print(f"CHECK scan_shift FAIL {error}")

@@ -44,10 +44,21 @@ def main():
     parser.add_argument("--clocks", default=CLOCKS)
     parser.add_argument("--port-inputs", default=PORT_INPUTS)
     parser.add_argument("--port-outputs", default=PORT_OUTPUTS)
+    parser.add_argument("--insertion", action="append", default=[], metavar="CLOCK=SS/FF",
+                        help="mean insertion delay in ps that a clock must keep at SS and FF")
+    parser.add_argument("--insertion-tolerance", type=float, default=10.0)
     args = parser.parse_args()
+    targets = {}
+    for item in args.insertion:
+        found = re.fullmatch(r"(\w+)=([\d.]+)/([\d.]+)", item)
+        if not found:
+            print(f"CHECK skew FAIL cannot run: unparsed --insertion {item}")
+            return 2
+        targets[found.group(1)] = {"SS": float(found.group(2)), "FF": float(found.group(3))}
     os.makedirs(args.work, exist_ok=True)
 
     figures = []
+    figures_insertion = []
     passed = True
     try:
         for corner in ("slow", "fast"):
@@ -64,8 +75,18 @@ def main():
                 raise RuntimeError(f"not every register is clocked by {args.clocks} at {corner}: "
                                    f"{counted.group(0) if counted else 'no count'}")
             skew = next(float(c[5]) for c in clocks if c[0] == args.core_clock)
+            corner = header.group(1)
             for name, count, mean, low, high, spread in clocks:
                 print(f"  {name}: {count} registers, arrival {low} to {high} ps, mean {mean} ps, skew {spread} ps")
+                if name in targets:
+                    if corner not in targets[name]:
+                        raise RuntimeError(f"no insertion target for corner {corner}")
+                    change = float(mean) - targets[name][corner]
+                    inside = abs(change) <= args.insertion_tolerance
+                    passed = passed and inside
+                    print(f"    insertion {float(mean):.1f} ps against {targets[name][corner]:.1f} ps, "
+                          f"{change:+.1f} ps ({'within' if inside else 'beyond'} {args.insertion_tolerance:.0f} ps)")
+                    figures_insertion.append(f"{name} {corner} {change:+.1f}")
                 for edge in ("earliest", "latest"):
                     found = re.search(rf"^{edge} {re.escape(name)} (\S+)$", text, re.M)
                     print(f"    {edge} at {found.group(1) if found else '?'}")
@@ -83,6 +104,13 @@ def main():
         print(f"CHECK skew FAIL cannot run: {error}")
         return 2
     limits = f"limits {SKEW_LIMIT:.0f} and {WINDOW_LIMIT:.0f} ps"
+    if targets:
+        missing = [name for name in targets if not any(item.startswith(name + " ") for item in figures_insertion)]
+        if missing:
+            print(f"CHECK skew FAIL cannot run: no figures for the insertion of {', '.join(missing)}")
+            return 2
+        figures.append("insertion " + ", ".join(figures_insertion) + " ps")
+        limits += f", insertion within {args.insertion_tolerance:.0f} ps"
     print(f"CHECK skew {'PASS' if passed else 'FAIL'} {'; '.join(figures)} ({limits})")
     return 0 if passed else 1
 

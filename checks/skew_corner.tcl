@@ -27,12 +27,15 @@ foreach pin $reached {
 }
 set port_registers [lsort -unique $port_registers]
 
-# Every register must be clocked by one of the clocks, or it would drop out of the figures unseen.
+# Every register must be clocked by one of the clocks, or it would drop out of the figures unseen. Spare
+# flops (spare_*) have their clock tied low and are counted apart.
 set clocked 0
 foreach clock $::env(CLOCKS) {
     incr clocked [llength [all_registers -clock $clock]]
 }
-puts "registers [llength [all_registers]] clocked $clocked"
+set spares [llength [lsearch -all -glob [lmap register [all_registers] { get_full_name $register }] spare_*]]
+puts "spare registers $spares"
+puts "registers [expr {[llength [all_registers]] - $spares}] clocked $clocked"
 
 foreach clock $::env(CLOCKS) {
     set arrival [arrivals $clock]
