@@ -14,6 +14,7 @@ export DONT_USE_CELLS
 DIE_HEIGHT := 211
 
 .PHONY: all synth floorplan place cts route final gds views update-views reports picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE \
+	release-1.1-layout release-1.2-layout fast-reports \
 	eco-rtl eco-synth eco eco-register-check eco-equivalence eco-signoff eco-reports eco-views update-eco-views eco-bench eco-bench-four-state
 all: place
 
@@ -35,7 +36,7 @@ $(BUILD_DIR)/floorplan.stamp: FORCE $(BUILD_DIR)/synth.v
 	$(call stamp,$(BUILD_DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl,$(DIE_HEIGHT))
 
 $(BUILD_DIR)/place.stamp: FORCE $(BUILD_DIR)/2_floorplan.odb
-	$(call stamp,$(BUILD_DIR)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,)
+	$(call stamp,$(BUILD_DIR)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_groups.tcl,)
 
 $(BUILD_DIR)/cts.stamp: FORCE $(BUILD_DIR)/3_place.odb
 	$(call stamp,$(BUILD_DIR)/3_place.def $(FLOW_COMMON) flow/cts.tcl,)
@@ -126,6 +127,7 @@ update-views: views
 	cd $(VIEW_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
 
 include eco/delete.mk
+include fast/fast.mk
 
 # PATH AND RISK REPORTS
 # Worst paths by clock, port group and mode, and the figures of the three known risks, from the final
@@ -136,6 +138,9 @@ reports: $(BUILD_DIR)/6_final.odb
 eco-reports: $(ECO_DIR)/6_final.odb
 	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) flow/report_paths.sh $(ECO_DIR) $(ECO_DIR)/reports
 
+fast-reports: $(FAST_DIR)/6_final.odb
+	CLK_PERIOD=$(FAST_PERIOD) OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) flow/report_paths.sh $(FAST_DIR) $(FAST_DIR)/reports
+
 # PICTURE
 # The README's picture of the final layout, about 800 pixels across the die's 274 um.
 picture: $(BUILD_DIR)/6_final.odb
@@ -143,25 +148,34 @@ picture: $(BUILD_DIR)/6_final.odb
 	cp $(BUILD_DIR)/layout.png doc/layout.png
 
 # SIGN-OFF
-# Every stage is built again from nothing before the sign-off command, the project's own checks and the
-# path reports run. Each runs whatever the others give, and the target fails if any fails.
-# Release 1.1 follows on the same build: the ECO on release 1.0's routed database, its equivalence proof,
-# its sign-off, the own checks on its layout and its path reports.
+# Every stage of the three releases is built again from nothing before the sign-off command, the
+# project's own checks and the path reports run. Each runs whatever the others give, and the target fails
+# if any fails. Release 1.1 is the ECO on release 1.0's routed database, with its equivalence proofs and
+# the ECO's own register check; release 1.2 is the 1.25 GHz grade, laid out anew. The layouts of 1.1 and
+# 1.2 are built side by side, and the sign-off runs follow one at a time, since each takes up to 36 GB.
 SIGNOFF_OUT := build/signoff/hkc
 ECO_SIGNOFF_OUT := build/signoff/hkc_delete
+FAST_SIGNOFF_OUT := build/signoff/hkc_fast
 ECO_CHECK_SETTINGS := DESIGN=$(ECO_DESIGN) WORK=build/checks-delete PLACED_DEF=$(ECO_DIR)/5_2_route.def
 signoff:
-	rm -rf $(BUILD_DIR) $(ECO_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(FAST_DIR)
 	$(MAKE) gds views
+	$(MAKE) -j 2 release-1.1-layout release-1.2-layout
 	status=0; \
 	$(call run_signoff,$(SIGNOFF_OUT)) || status=1; \
 	$(call run_own_checks,$(BUILD_DIR)) || status=1; \
 	$(MAKE) reports || status=1; \
-	$(MAKE) eco eco-views eco-equivalence || status=1; \
+	$(MAKE) eco-equivalence eco-register-check eco-scan-equivalence eco-scan-equivalence-check || status=1; \
 	$(call run_signoff,$(ECO_SIGNOFF_OUT),signoff/hkc_delete.toml) || status=1; \
 	$(call run_own_checks,$(ECO_DIR),$(ECO_CHECK_SETTINGS)) || status=1; \
 	$(MAKE) eco-reports || status=1; \
+	$(call run_signoff,$(FAST_SIGNOFF_OUT),signoff/hkc_fast.toml) || status=1; \
+	$(call run_own_checks,$(FAST_DIR),$(FAST_CHECK_SETTINGS)) || status=1; \
+	$(MAKE) fast-reports || status=1; \
 	exit $$status
+
+release-1.1-layout: eco eco-views
+release-1.2-layout: fast fast-views
 
 # Sign-off and own checks of release 1.1 alone, on the layouts already built.
 eco-signoff: eco eco-views eco-equivalence
@@ -204,8 +218,8 @@ bench-four-state:
 
 # CONTINUOUS INTEGRATION
 # The function checks of sign-off (coverage from RTL freeze on), the bench of release 1.1 on its patched
-# RTL, the flow through placement with its floorplan and scan check, the equivalence proof of the placed
-# netlist, and the early constraint check on the placed DEF.
+# RTL and of release 1.2 at its 800 ps period, the flow through placement with its floorplan and scan
+# check, the equivalence proof of the placed netlist, and the early constraint check on the placed DEF.
 ci:
 	$(SIGNOFF) lock
 	python3 tb/run_bench.py
@@ -213,10 +227,11 @@ ci:
 	$(SIGNOFF) run signoff/hkc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 	$(MAKE) eco-rtl
 	$(SIGNOFF) run signoff/hkc_delete.toml --only lock,design,bench --out build/signoff/ci-delete -j 8
+	$(SIGNOFF) run signoff/hkc_fast.toml --only lock,design,bench --out build/signoff/ci-fast -j 8
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD_DIR)

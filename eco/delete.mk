@@ -85,3 +85,35 @@ eco-bench: $(ECO_SRC)/patched
 
 eco-bench-four-state: $(ECO_SRC)/patched
 	sh tools/run_four_state.sh $(ECO_DESIGN) build/bench-delete-four-state
+
+# SCAN-MODE EQUIVALENCE
+# The ECO's proofs and the equivalence proof hold scan_en low, so the two releases' final netlists are
+# also compared with scan_en held high, registers paired by instance name.
+.PHONY: eco-scan-equivalence eco-scan-equivalence-check
+SCAN_EQ_LIBS := $(SYNTH_LIBS) $(foreach lib,$(SYNTH_LIBS),$(if $(findstring _RVT_,$(lib)),$(subst _RVT_,_SLVT_,$(lib))))
+
+# The DELETE decode reaches the key SRAMs' chip enables and the sketch SRAMs' read enables, which scan_en
+# does not gate. These six macro pins therefore differ in shift too, and the check requires that they do.
+SCAN_EQ_EXPECTED := u_keystore.u_key_ram0.u_macro/ce_in u_keystore.u_key_ram1.u_macro/ce_in \
+	$(foreach row,0 1 2 3,u_sketch.u_row_ram$(row).u_macro/ren_in)
+
+# $(1): revised netlist, $(2): work folder
+define run_scan_equivalence
+	python3 checks/scan_equivalence.py --reference $(BUILD_DIR)/6_final.v --revised $(1) \
+		$(foreach lib,$(SCAN_EQ_LIBS),--lib $(lib)) --hold scan_en=1 \
+		$(foreach point,$(SCAN_EQ_EXPECTED),--expect-different $(point)) --threads $(THREADS) --work $(2)
+endef
+
+eco-scan-equivalence: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb
+	rm -rf $(ECO_DIR)/scan_equivalence
+	$(call run_scan_equivalence,$(ECO_DIR)/6_final.v,$(ECO_DIR)/scan_equivalence)
+
+# The check must fail, naming the register, on release 1.1's netlist with one scan chain link moved.
+ECO_SCAN_LINK_DIR := build/eco-scan-link
+eco-scan-equivalence-check: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.odb
+	rm -rf $(ECO_SCAN_LINK_DIR) && mkdir -p $(ECO_SCAN_LINK_DIR)
+	python3 tests/cases/scan_link_moved/move_link.py $(ECO_DIR)/6_final.v $(ECO_SCAN_LINK_DIR)/6_final.v \
+		> $(ECO_SCAN_LINK_DIR)/moved_register.txt
+	status=0; $(call run_scan_equivalence,$(ECO_SCAN_LINK_DIR)/6_final.v,$(ECO_SCAN_LINK_DIR)/work) \
+		> $(ECO_SCAN_LINK_DIR)/check.log || status=$$?; tail -1 $(ECO_SCAN_LINK_DIR)/check.log; test $$status -eq 1
+	grep -qF "FAIL differing 1: register $$(cat $(ECO_SCAN_LINK_DIR)/moved_register.txt);" $(ECO_SCAN_LINK_DIR)/check.log
