@@ -145,10 +145,13 @@ def arcs(path):
     units = (library.get("time_unit"), library.get("capacitive_load_unit") and
              tuple(library.all("capacitive_load_unit")[0]))
     templates = {}
+    variables = {}
     for group in library.children:
         if group.kind == "lu_table_template":
+            axes = [axis for axis in (1, 2, 3) if group.get(f"index_{axis}")]
             templates[group.arguments[0]] = [numbers(group.get(f"index_{axis}")[0], f"{path}: {group.arguments[0]}")
-                                             for axis in (1, 2, 3) if group.get(f"index_{axis}")]
+                                             for axis in axes]
+            variables[group.arguments[0]] = [group.get(f"variable_{axis}") for axis in axes]
     cells = [group for group in library.children if group.kind == "cell"]
     if len(cells) != 1:
         raise ParseError(f"{path}: {len(cells)} cells, one expected")
@@ -163,6 +166,8 @@ def arcs(path):
 
     entries = {}
     directions = {}
+    loads = {}
+    clocks = {pin.arguments[0] for pin in pins if pin.get("clock") == "true"}
 
     def add(key, value):
         # The same arc twice in one file is paired by its order of appearance.
@@ -177,13 +182,14 @@ def arcs(path):
         if direction not in ("input", "output", "inout"):
             raise ParseError(f"{path}: pin {name} has direction {direction}")
         directions[name] = direction
+        loads[name] = float(pin.get("capacitance", 0))
         for attribute in ("capacitance", "rise_capacitance", "fall_capacitance"):
             if pin.get(attribute) is not None:
                 kind = "input capacitance" if direction == "input" else "output capacitance"
-                add((name, kind, "", "", "", "", attribute), ([], [float(pin.get(attribute))]))
+                add((name, kind, "", "", "", "", attribute), ([], [float(pin.get(attribute))], []))
         for attribute in ("max_transition", "max_capacitance"):
             if pin.get(attribute) is not None:
-                add((name, "pin limits", "", "", "", "", attribute), ([], [float(pin.get(attribute))]))
+                add((name, "pin limits", "", "", "", "", attribute), ([], [float(pin.get(attribute))], []))
         for timing in pin.children:
             if timing.kind != "timing":
                 continue
@@ -204,6 +210,10 @@ def arcs(path):
                         while len(indexes) < axis:
                             indexes.append(None)
                         indexes[axis - 1] = numbers(table.get(f"index_{axis}")[0], where)
+                related = timing.get("related_pin", name)
+                roles = [role_of(variable, name, related, clocks)
+                         for variable in variables.get(template, [])]
+                roles += [None] * (len(indexes) - len(roles))
                 rows = [numbers(row, where) for row in table.get("values")]
                 values = [value for row in rows for value in row]
                 expected = 1
@@ -211,8 +221,20 @@ def arcs(path):
                     expected *= len(index)
                 if len(values) != expected:
                     raise ParseError(f"{where}: {len(values)} values for indexes of {expected}")
-                add((name,) + (kind_of(timing_type, table.kind),) + arc + (table.kind,), (indexes, values))
-    return entries, directions, units, library.arguments[0]
+                add((name,) + (kind_of(timing_type, table.kind),) + arc + (table.kind,), (indexes, values, roles))
+    return entries, directions, loads, units, library.arguments[0]
+
+
+# An axis of a table reads the clock transition, the data transition or the load, as its variable and
+# the pins that it names decide.
+def role_of(variable, pin, related, clocks):
+    if variable == "total_output_net_capacitance":
+        return "load"
+    if variable == "constrained_pin_transition":
+        return "clock" if pin in clocks else "data"
+    if variable in ("related_pin_transition", "input_net_transition"):
+        return "clock" if related in clocks else "data"
+    return None
 
 
 def kind_of(timing_type, table):
@@ -261,8 +283,8 @@ def lookup(indexes, values, point):
 
 
 def change(reference, revised):
-    reference_indexes, reference_values = reference
-    revised_indexes, revised_values = revised
+    reference_indexes, reference_values = reference[:2]
+    revised_indexes, revised_values = revised[:2]
     if reference_indexes == revised_indexes:
         pairs = zip(reference_values, revised_values)
         how = "same"
@@ -288,13 +310,45 @@ def change(reference, revised):
     return worst, how
 
 
+# OPERATING POINT
+# Each table is read at one point: the clock and data transitions at the pins, and on an output the load
+# of the constraints plus the pin's own capacitance, which the timer adds to the net as well.
+def at_point(table, point, pin_load):
+    indexes, values, roles = table
+    coordinates = []
+    for role in roles:
+        if role is None:
+            raise ParseError("a table index with no known variable")
+        coordinates.append(point[role] + pin_load if role == "load" else point[role])
+    outside = any(len(axis) > 1 and not axis[0] <= value <= axis[-1] for axis, value in zip(indexes, coordinates))
+    return lookup(indexes, values, coordinates), outside
+
+
+def read_at(point, path, tables, loads, key):
+    try:
+        return at_point(tables[key], point, loads[key[0][0]])
+    except ParseError as error:
+        raise ParseError(f"{path}: {describe(key)}: {error}")
+
+
 def corner_name(library):
     return library.rsplit("_", 1)[-1] if "_" in library else library
 
 
-def compare(reference_path, revised_path):
-    reference, reference_directions, reference_units, library = arcs(reference_path)
-    revised, revised_directions, revised_units, _ = arcs(revised_path)
+def point_of(corner, operating):
+    load, clock_transitions, data_transitions = operating
+    point = {"load": load}
+    for role, transitions in (("clock", clock_transitions), ("data", data_transitions)):
+        if corner not in transitions and "" not in transitions:
+            raise ParseError(f"no {role} transition given for the {corner} corner")
+        point[role] = transitions.get(corner, transitions.get(""))
+    return point
+
+
+def compare(reference_path, revised_path, operating=None):
+    reference, reference_directions, reference_loads, reference_units, library = arcs(reference_path)
+    revised, revised_directions, revised_loads, revised_units, _ = arcs(revised_path)
+    point = point_of(corner_name(library), operating) if operating else None
     problems = []
     if reference_units != revised_units:
         problems.append(f"units differ: {reference_units} and {revised_units}")
@@ -316,7 +370,14 @@ def compare(reference_path, revised_path):
     for key in sorted(set(reference) & set(revised)):
         pin, kind = key[0][0], key[0][1]
         group = group_of(pin)
-        value, how = change(reference[key], revised[key])
+        old = new = None
+        if point:
+            old, old_outside = read_at(point, reference_path, reference, reference_loads, key)
+            new, new_outside = read_at(point, revised_path, revised, revised_loads, key)
+            value = new - old
+            how = "extrapolated" if old_outside or new_outside else "same"
+        else:
+            value, how = change(reference[key], revised[key])
         if value is None:
             problems.append(f"table dimensions differ: {describe(key)}")
             continue
@@ -325,8 +386,8 @@ def compare(reference_path, revised_path):
         if how != "same":
             reindexed[(group, kind)][how] += 1
         if (group, kind) not in worst or abs(value) > abs(worst[(group, kind)][0]):
-            worst[(group, kind)] = (value, key)
-    return corner_name(library), worst, counts, pins, reindexed, problems
+            worst[(group, kind)] = (value, key, old, new)
+    return corner_name(library), point, worst, counts, pins, reindexed, problems
 
 
 def describe(key):
@@ -353,17 +414,30 @@ def figure(value, unit):
     return f"{value:+.2f}"
 
 
-def text_table(corner, reference_path, revised_path, worst, counts, reindexed):
-    lines = [f"{corner}: {revised_path} against {reference_path} (revised less reference)",
-             f"{'port group':<18} {'arc':<30} {'tables':>6} {'worst change':>13}  where"]
+def describe_point(point):
+    return (f"the operating point: {point['load']:g} fF load, {point['clock']:g} ps clock transition, "
+            f"{point['data']:g} ps data transition")
+
+
+def text_table(corner, reference_path, revised_path, point, worst, counts, reindexed):
+    title = f"{corner}: {revised_path} against {reference_path} (revised less reference)"
+    if point:
+        title += f" at {describe_point(point)}"
+    lines = [title, f"{'port group':<18} {'arc':<30} {'tables':>6} {'worst change':>13}  where"]
     for group, _ in GROUPS:
         for kind, unit in KINDS:
             if (group, kind) not in counts:
                 continue
-            value, key = worst[(group, kind)]
-            note = "".join(f"; {count} tables with other indexes, compared at {how}"
-                           for how, count in sorted(reindexed[(group, kind)].items()))
+            value, key, old, new = worst[(group, kind)]
+            if point:
+                note = "".join(f"; {count} tables read past an end of an index"
+                               for how, count in reindexed[(group, kind)].items() if how == "extrapolated")
+            else:
+                note = "".join(f"; {count} tables with other indexes, compared at {how}"
+                               for how, count in sorted(reindexed[(group, kind)].items()))
             where = describe(key) if value else "no table changed"
+            if point and value:
+                where += f", {figure(old, unit).lstrip('+')} to {figure(new, unit).lstrip('+')}"
             lines.append(f"{group:<18} {kind:<30} {counts[(group, kind)]:>6} "
                          f"{figure(value, unit) + ' ' + unit:>13}  {where}{note}")
     return lines
@@ -375,45 +449,93 @@ DOCUMENT_KINDS = [(kind, unit) for kind, unit in KINDS
                   if kind not in ("pin limits", "output capacitance", "clock pulse width and period")]
 
 
+def caption(results):
+    if not results[0][1]:
+        return "Worst change over every table entry at the index points that both views share"
+    corners = [result[0] for result in results]
+    clock_figures = "/".join(f"{result[1]['clock']:g}" for result in results)
+    data_figures = "/".join(f"{result[1]['data']:g}" for result in results)
+    return (f"Change at the operating point of {results[0][1]['load']:g} fF on each output, with clock and data "
+            f"transitions of {clock_figures} ps and {data_figures} ps at the {'/'.join(corners)} corner"
+            f"{'s' if len(corners) > 1 else ''}")
+
+
 def rst_table(results):
     corners = [result[0] for result in results]
-    lines = [".. list-table::", "   :header-rows: 1", "", "   * - Port group", "     - Arc", "     - Pins"]
+    lines = [f".. list-table:: {caption(results)}", "   :header-rows: 1", "",
+             "   * - Port group", "     - Arc", "     - Pins"]
     lines += [f"     - {corner.capitalize()}" for corner in corners]
     for group, _ in GROUPS:
         for kind, unit in DOCUMENT_KINDS:
-            present = [result for result in results if (group, kind) in result[2]]
+            present = [result for result in results if (group, kind) in result[3]]
             if not present:
                 continue
-            numbers_of_pins = sorted({len(result[3].get((group, kind), ())) for result in results})
+            numbers_of_pins = sorted({len(result[4].get((group, kind), ())) for result in results})
             label = kind[0].upper() + kind[1:] + (f" ({unit})" if unit else "")
             lines += [f"   * - {group}", f"     - {label}", f"     - {'/'.join(str(n) for n in numbers_of_pins)}"]
             for result in results:
-                if (group, kind) in result[1]:
-                    lines.append(f"     - {figure(result[1][(group, kind)][0], unit)}")
+                if (group, kind) in result[2]:
+                    lines.append(f"     - {figure(result[2][(group, kind)][0], unit)}")
                 else:
                     lines.append("     - none")
     return lines
+
+
+# Default transitions at the pins in ps, rounded from what the timer gives with the constraints' driver
+# (BUFx4_ASAP7_75t_R into 10 fF and the pin) on the release 1.1 views. The views carry no input transition.
+# The clock's is its rising transition, since every arc of the block starts at a rising clock edge, and the
+# data figure is the mean of rise and fall.
+CLOCK_TRANSITIONS = "slow=55,typical=35,fast=24"
+DATA_TRANSITIONS = "slow=44,typical=28,fast=20"
+
+
+def per_corner(text, option):
+    values = {}
+    for item in text.split(","):
+        corner, _, number = item.strip().rpartition("=")
+        try:
+            values[corner] = float(number)
+        except ValueError:
+            raise ParseError(f"{option}: '{item}' is neither a number nor CORNER=NUMBER")
+    return values
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("files", nargs="+", help="reference and revised Liberty file, one pair per corner")
     parser.add_argument("--rst", help="also write the worst changes as an RST table")
+    parser.add_argument("--operating-point", action="store_true",
+                        help="compare every table at one load and one clock and data transition instead of at "
+                             "every entry")
+    parser.add_argument("--load-ff", type=float, help="load on every output pin, in fF (default 10)")
+    parser.add_argument("--clock-transition-ps",
+                        help=f"transition at the clock pins, one figure or CORNER=PS,... (default {CLOCK_TRANSITIONS})")
+    parser.add_argument("--data-transition-ps",
+                        help=f"transition at the data input pins, as above (default {DATA_TRANSITIONS})")
     options = parser.parse_args()
     if len(options.files) % 2:
         print(f"CHECK {NAME} FAIL cannot run: files must come in pairs of reference and revised")
+        return 2
+    point_options = (options.load_ff, options.clock_transition_ps, options.data_transition_ps)
+    if not options.operating_point and any(value is not None for value in point_options):
+        print(f"CHECK {NAME} FAIL cannot run: --load-ff and the transitions need --operating-point")
         return 2
 
     results = []
     failures = []
     try:
+        operating = None
+        if options.operating_point:
+            operating = (10.0 if options.load_ff is None else options.load_ff,
+                         per_corner(options.clock_transition_ps or CLOCK_TRANSITIONS, "--clock-transition-ps"),
+                         per_corner(options.data_transition_ps or DATA_TRANSITIONS, "--data-transition-ps"))
         for reference_path, revised_path in zip(options.files[0::2], options.files[1::2]):
-            corner, worst, counts, pins, reindexed, problems = compare(reference_path, revised_path)
-            print("\n".join(text_table(corner, reference_path, revised_path, worst, counts, reindexed)))
+            corner, point, worst, counts, pins, reindexed, problems = compare(reference_path, revised_path, operating)
+            print("\n".join(text_table(corner, reference_path, revised_path, point, worst, counts, reindexed)))
             for problem in problems:
                 print(f"UNPAIRED {corner}: {problem}")
             failures += [f"{corner}: {problem}" for problem in problems]
-            results.append((corner, worst, counts, pins))
+            results.append((corner, point, worst, counts, pins))
             print()
     except (ParseError, OSError, UnicodeDecodeError, ValueError, IndexError) as error:
         print(f"CHECK {NAME} FAIL cannot run: {error}")
@@ -422,13 +544,14 @@ def main():
     if options.rst:
         with open(options.rst, "w") as out:
             out.write("\n".join(rst_table(results)) + "\n")
-    arcs_compared = sum(sum(result[2].values()) for result in results)
+    arcs_compared = sum(sum(result[3].values()) for result in results)
     corners = ", ".join(result[0] for result in results)
     if failures:
         print(f"CHECK {NAME} FAIL {len(failures)} arcs or pins unpaired ({failures[0]}), "
               f"{arcs_compared} paired at {corners}")
         return 1
-    print(f"CHECK {NAME} PASS every arc paired, {arcs_compared} tables and figures compared at {corners}")
+    where = "the operating point of " if operating else ""
+    print(f"CHECK {NAME} PASS every arc paired, {arcs_compared} tables and figures compared at {where}{corners}")
     return 0
 
 
