@@ -25,7 +25,7 @@ FAST_LAYOUT := BUILD_DIR=$(FAST_DIR) CLK_PERIOD=$(FAST_PERIOD) VT_FLAVORS="L R S
 	RAIL_FEEDS=1 SPARE_AREA_PCT=1 CLOCK_INSERTION="$(FAST_INSERTION)" CTS_SLVT_MARGIN=20 ROUTE_SLVT_MARGIN=0
 FAST_COMMON := $(FLOW_COMMON)
 
-.PHONY: fast-synth fast-floorplan fast-place fast-cts fast-route fast-timing-eco fast-final fast fast-views update-fast-views fast-checks
+.PHONY: fast-synth fast-floorplan fast-place fast-cts fast-route fast-timing-eco fast-final fast fast-views update-fast-views fast-checks liberty-compare
 
 $(FAST_DIR)/synth.stamp: FORCE $(ECO_SRC)/patched
 	$(call stamp,$(FAST_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT),$(DONT_USE_CELLS) $(SYNTH_LIBS) $(FAST_PERIOD))
@@ -75,7 +75,7 @@ $(FAST_DIR)/5_2_route.odb: $(FAST_DIR)/route.stamp
 FAST_ECO := TIMING_ECO_MARGIN=5
 
 $(FAST_DIR)/timing_eco.stamp: FORCE $(FAST_DIR)/5_2_route.odb
-	$(call stamp,$(FAST_DIR)/5_2_route.def $(FAST_COMMON) flow/timing_eco.tcl flow/vt_swap.tcl,$(FAST_LAYOUT) $(FAST_ECO))
+	$(call stamp,$(FAST_DIR)/5_2_route.def $(FAST_COMMON) flow/timing_eco.tcl flow/vt_swap.tcl flow/clock_insertion.tcl,$(FAST_LAYOUT) $(FAST_ECO))
 
 fast-timing-eco: $(FAST_DIR)/5_3_timing_eco.odb
 $(FAST_DIR)/5_3_timing_eco.odb: $(FAST_DIR)/timing_eco.stamp
@@ -119,3 +119,22 @@ FAST_CHECK_SETTINGS := DESIGN=$(FAST_DESIGN) WORK=build/checks-fast CLK_PERIOD=$
 
 fast-checks: $(FAST_DIR)/6_final.odb
 	$(call run_own_checks,$(FAST_DIR),$(FAST_CHECK_SETTINGS))
+
+# LIBERTY ARCS BETWEEN RELEASES
+# The worst change of each port group's arcs, from release 1.0 to 1.1 and from 1.1 to 1.2, over the
+# committed views, for the integration notes: over every table entry, and at the operating point of the
+# constraints (10 fF on each output, the transitions of their driving cell).
+LIBERTY_COMPARE_DIR := build/liberty-compare
+define compare_views
+	python3 checks/liberty_compare.py $(foreach corner,$(VIEW_CORNERS),$(1)/hkc_$(corner).lib $(2)/hkc_$(corner).lib) \
+		--rst $(LIBERTY_COMPARE_DIR)/$(3).rst > $(LIBERTY_COMPARE_DIR)/$(3).txt
+	tail -1 $(LIBERTY_COMPARE_DIR)/$(3).txt
+	python3 checks/liberty_compare.py $(foreach corner,$(VIEW_CORNERS),$(1)/hkc_$(corner).lib $(2)/hkc_$(corner).lib) \
+		--operating-point --rst $(LIBERTY_COMPARE_DIR)/$(3)-operating-point.rst > $(LIBERTY_COMPARE_DIR)/$(3)-operating-point.txt
+	tail -1 $(LIBERTY_COMPARE_DIR)/$(3)-operating-point.txt
+endef
+
+liberty-compare:
+	mkdir -p $(LIBERTY_COMPARE_DIR)
+	$(call compare_views,views,views/release-1.1,release-1.0-to-1.1)
+	$(call compare_views,views/release-1.1,$(FAST_COMMITTED_VIEW_DIR),release-1.1-to-1.2)

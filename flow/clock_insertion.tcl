@@ -1,14 +1,17 @@
 # CLOCK INSERTION
-# Sourced by cts.tcl when CLOCK_INSERTION is set, as CLOCK=SS/FF pairs of mean insertion delays in ps. A
-# layout that takes another's place in the chip keeps that layout's insertion delays, because the chip
-# balances its clock branches to them and every port budget counts from them. A clock that comes early
-# gets a chain of buffers behind its root buffer, and one that comes late gets larger root buffers. Each
-# change moves every register of the clock alike, so skew and the port window stay as built. The step
-# aims at the mean late arrival at SS on the placement estimate. The FF figure follows, since the chain's
-# buffers scale between corners as the tree's do, and the skew check measures both after extraction.
+# Sourced by cts.tcl, and by timing_eco.tcl on extracted parasitics, when CLOCK_INSERTION is set, as
+# CLOCK=SS/FF pairs of mean insertion delays in ps. A layout that takes another's place in the chip keeps
+# that layout's insertion delays, because the chip balances its clock branches to them and every port
+# budget counts from them. At the clock tree, a clock that comes early gets a chain of buffers behind its
+# root buffer, and one that comes late gets larger root buffers. Each change moves every register of the
+# clock alike, so skew and the port window stay as built. The step aims at the mean late arrival at SS.
+# The FF figure follows, since the chain's buffers scale between corners as the tree's do, and the skew
+# check measures both after extraction. The placement estimate reads a new chain long: in the second
+# layout of the grade it gave 264.3 ps where extraction gave 230.7 ps. So the timing ECO, on extracted
+# parasitics, sizes the chain's buffers again (trim_insertion_routed).
 
 proc mean_late_arrival {clock} {
-    estimate_parasitics -placement
+    if {!$::insertion_routed} { estimate_parasitics -placement }
     set pins [get_pins [all_registers -clock $clock -clock_pins]]
     set sum 0.0
     foreach pin $pins {
@@ -28,7 +31,7 @@ proc root_buffer {clock} {
 proc add_chain_buffer {clock index master} {
     set root [root_buffer $clock]
     set root_net [[$root findITerm Y] getNet]
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${clock}_insertion_$index]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${clock}_insertion_buffer_$index]
     set net [odb::dbNet_create $::block ${clock}_insertion_$index]
     $net setSigType CLOCK
     foreach iterm [$root_net getITerms] {
@@ -57,32 +60,72 @@ proc best_of {inst sizes clock target} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
 }
 
-foreach item $::env(CLOCK_INSERTION) {
-    if {![regexp {^(\w+)=([\d.]+)/([\d.]+)$} $item -> clock target target_fast]} {
-        error "clock insertion: cannot read $item"
-    }
-    set before [mean_late_arrival $clock]
-    set added 0
-    if {$before < $target} {
-        # Buffers of the middle size go in while the mean stays short by more than half a stage, and the
-        # last one then takes the size that comes nearest.
-        set stage 0.0
-        while {$added < 12} {
-            set now [mean_late_arrival $clock]
-            if {$added > 0} { set stage [expr {($now - $before) / $added}] }
-            if {$target - $now <= max($stage / 2, 2.0)} break
-            set last [add_chain_buffer $clock $added BUFx8_ASAP7_75t_L]
-            incr added
+proc insertion_targets {} {
+    set targets {}
+    foreach item $::env(CLOCK_INSERTION) {
+        if {![regexp {^(\w+)=([\d.]+)/([\d.]+)$} $item -> clock target target_fast]} {
+            error "clock insertion: cannot read $item"
         }
-        if {$added > 0} { best_of $last $chain_sizes $clock $target }
-    } else {
-        set root [root_buffer $clock]
-        best_of $root $root_sizes $clock $target
-        set below [lmap iterm [[[$root findITerm Y] getNet] getITerms] {
-            expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
-        }]
-        if {[llength $below] == 1} { best_of [lindex $below 0] $root_sizes $clock $target }
+        lappend targets [list $clock $target $target_fast]
     }
-    puts [format "clock insertion %s: %.1f ps at SS before, %.1f ps after, aim %.1f ps (FF %.1f ps), %d buffers added" \
-        $clock $before [mean_late_arrival $clock] $target $target_fast $added]
+    return $targets
+}
+
+# At the clock tree, on the placement estimate.
+proc trim_insertion {} {
+    set ::insertion_routed 0
+    foreach item [insertion_targets] {
+        lassign $item clock target target_fast
+        set before [mean_late_arrival $clock]
+        set added 0
+        if {$before < $target} {
+            # Buffers of the middle size go in while the mean stays short by more than half a stage, and
+            # the last one then takes the size that comes nearest.
+            set stage 0.0
+            while {$added < 12} {
+                set now [mean_late_arrival $clock]
+                if {$added > 0} { set stage [expr {($now - $before) / $added}] }
+                if {$target - $now <= max($stage / 2, 2.0)} break
+                set last [add_chain_buffer $clock $added BUFx8_ASAP7_75t_L]
+                incr added
+            }
+            if {$added > 0} { best_of $last $::chain_sizes $clock $target }
+        } else {
+            trim_root $clock $target
+        }
+        puts [format "clock insertion %s: %.1f ps at SS before, %.1f ps after, aim %.1f ps (FF %.1f ps), %d buffers added" \
+            $clock $before [mean_late_arrival $clock] $target $target_fast $added]
+    }
+}
+
+proc trim_root {clock target} {
+    set root [root_buffer $clock]
+    best_of $root $::root_sizes $clock $target
+    set below [lmap iterm [[[$root findITerm Y] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $below] == 1} { best_of [lindex $below 0] $::root_sizes $clock $target }
+}
+
+# On the routed layout, over extracted parasitics. Only sizes change, so the wires stay and the timer's
+# figures hold until the changed cells are routed again. The chain's buffers are sized in turn, twice,
+# since the kit's buffer delays do not follow their drive strengths.
+proc trim_insertion_routed {} {
+    set ::insertion_routed 1
+    foreach item [insertion_targets] {
+        lassign $item clock target target_fast
+        set before [mean_late_arrival $clock]
+        set chain [lsort [lmap inst [$::block getInsts] {
+            expr {[string match ${clock}_insertion_buffer_* [$inst getName]] ? $inst : [continue]}
+        }]]
+        if {[llength $chain]} {
+            foreach pass {first second} {
+                foreach buffer $chain { best_of $buffer [concat $::chain_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}] $clock $target }
+            }
+        } elseif {$before > $target} {
+            trim_root $clock $target
+        }
+        puts [format "clock insertion %s on the routed layout: %.1f ps at SS before, %.1f ps after, aim %.1f ps (FF %.1f ps)" \
+            $clock $before [mean_late_arrival $clock] $target $target_fast]
+    }
 }

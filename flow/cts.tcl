@@ -482,6 +482,7 @@ report_port_window
 # A layout that must keep given insertion delays trims them here, before timing repair.
 if {[info exists ::env(CLOCK_INSERTION)]} {
     source [file dirname [info script]]/clock_insertion.tcl
+    trim_insertion
     detailed_placement
     report_port_window
 }

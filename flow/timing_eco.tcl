@@ -1,11 +1,13 @@
 source [file dirname [info script]]/setup.tcl
 
 # TIMING ECO
-# Mends the last setup and hold misses on the routed database before fill, over extracted parasitics,
-# and the final stage runs behind it unchanged. Setup misses take SLVT first, which needs no new wire,
-# and then sizing and buffering confined to the failing paths. Hold misses get RVT buffers. Only the
-# nets of changed cells are routed again. TIMING_ECO_ENDPOINTS names the endpoints to mend; without it,
-# every endpoint under TIMING_ECO_MARGIN ps is taken.
+# Mends the last misses on the routed database before fill, over extracted parasitics, and the final
+# stage runs behind it unchanged. A clock with insertion targets has its chain sized again first. Slews
+# and loads keep 5% of their limits in hand, since sign-off's extraction differs from the layout tool's.
+# Setup misses take SLVT first, which needs no new wire, and then sizing and buffering confined to the
+# failing paths. Hold misses get RVT buffers. Only the nets of changed cells are routed again.
+# TIMING_ECO_ENDPOINTS names the endpoints to mend; without it, every endpoint under TIMING_ECO_MARGIN ps
+# is taken.
 read_db $build_dir/5_2_route.odb
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -40,6 +42,15 @@ proc snapshot {} {
     return $state
 }
 set before [snapshot]
+
+# CLOCK INSERTION
+if {[info exists ::env(CLOCK_INSERTION)]} {
+    source [file dirname [info script]]/clock_insertion.tcl
+    trim_insertion_routed
+}
+
+# SLEW AND LOAD
+repair_design -slew_margin 5 -cap_margin 5
 
 # SETUP: VT
 source [file dirname [info script]]/vt_swap.tcl
@@ -98,7 +109,7 @@ foreach name [dict keys $changed] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend rerouted [$net getName] }
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend rerouted [$net getName] }
     }
 }
 set rerouted [lsort -unique $rerouted]
@@ -119,7 +130,22 @@ if {[llength $rerouted] || $removed} {
     }
     check_placement
 
+    # Clock nets that feed a buffer are tree nets above the leaf level, held to M6 and M7 by the rule.
     set_routing_layers -signal M2-M7 -clock M6-M7
+    set tree_nets {}
+    foreach name $rerouted {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend tree_nets $name
+                break
+            }
+        }
+    }
+    if {[llength $tree_nets]} {
+        hold_nets_to_layers [get_nets $tree_nets] M6-M7
+    }
     global_route -start_incremental
     foreach name $rerouted {
         set net [$block findNet $name]
