@@ -27,3 +27,18 @@ hkc_delete,setup_slack_ns,0.056531
 hkc_delete,synth_cells,45046
 hkc_delete,timed_endpoints,56532
 hkc_delete,wire_length_um,570786
+hkc_fast,bench_reply_interval_cycles,2
+hkc_fast,bench_reply_latency_cycles,6
+hkc_fast,cell_area_um2,8889.67
+hkc_fast,core_area_um2,56768.7
+hkc_fast,die_area_um2,57811.7
+hkc_fast,excepted_endpoints,0
+hkc_fast,exceptions,2
+hkc_fast,hold_slack_ns,0.006935
+hkc_fast,period_ns,0.8
+hkc_fast,power_mw,148.678
+hkc_fast,setup_slack_ns,0.029828
+hkc_fast,synth_cells,45512
+hkc_fast,throughput_mrps,625
+hkc_fast,timed_endpoints,56532
+hkc_fast,wire_length_um,574862
