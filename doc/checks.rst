@@ -206,3 +206,40 @@ The ECO adds two checks of its own in the patch step (``flow/eco_patch.py``), wh
 - The patch is proved by a SAT solver on a miter of the changed released logic and the new synthesis at every
   compare point that it reaches, and the step stops when the proof does not give unsatisfiable. A fix is kept
   only once proved. ``make eco-equivalence`` then proves the ECO's final netlist equal to the patched RTL.
+
+The scan-mode comparison (``scan_equivalence.py``) covers what the ECO's proofs leave out. It reads release 1.0's
+and release 1.1's final netlists with the cells' Liberty functions and holds ``scan_en`` at 1. Registers and
+SRAMs are paired by instance name, and an unpaired one fails the check. The compared points are every register's
+next state (with SE at 1, its SI through the scan flop's own function), every clock-gate enable, every SRAM input
+pin and every output port, each a function of the primary inputs, register outputs and SRAM outputs. Clock pins
+are not compared. Each point is proved by a SAT miter of its own cone in Z3, and only an unsatisfiable miter counts
+as equal; an undecided point, a time-out or an unread file fails. ``make eco-scan-equivalence`` runs it with six
+points listed as expected to differ: the chip enables of the two key SRAMs and the read enables of the four
+sketch SRAMs, which the DELETE decode drives and ``scan_en`` does not gate, so they differ in shift too. A listed
+point that does not differ fails the check. ``make eco-scan-equivalence-check`` moves one chain link in a copy of
+release 1.1's netlist (``tests/cases/scan_link_moved/move_link.py``, the scan input of one flop taken from the flop
+two places up) and passes only when the check fails and names that register. Both run in ``make signoff``, with
+``make eco-register-check``.
+
+Release 1.2
+-----------
+
+``make signoff`` runs ``checks/run_all`` a third time on the grade's layout in ``build/hkc_fast``, with the design
+file ``fast/hkc_fast.json``, ``CLK_PERIOD`` at 800 for every check that reads the functional constraints, and the
+folder ``build/checks-fast`` (``make fast-checks`` runs the same alone). Three checks change for it:
+
+- The skew check takes the insertion targets of release 1.1 (``--insertion clk=294.1/172.3
+  --insertion s_axi_aclk=266.4/158.2``, mean late arrival in ps at SS and FF) and fails where a clock's mean at
+  either corner lies more than 10 ps from its target. It failed so on the grade's second layout, which had no
+  insertion step: ``s_axi_aclk`` came 108.6 ps early at SS and 62.8 ps at FF.
+- The skew check counts spare registers (``spare_*``, whose clock a tie cell holds low) apart from the clocked
+  ones, and the scan shift check leaves a scan flop off the chains only when a tie cell drives its clock pin.
+- The SLVT share is measured on the grade's final netlist, where the flow's Vt step has placed SLVT; in releases
+  1.0 and 1.1 it is zero.
+
+``checks/liberty_compare.py`` gives, for each port group (request, reply, report, AXI4-Lite, scan, clocks and
+resets), the worst change of each kind of Liberty arc between two releases at each corner: setup and hold,
+clock-to-output, output transition, pin capacitance and limits. Tables are compared entry by entry on the
+index points that both files share. It fails on a file that it cannot read and on an arc or pin that does not
+pair; there is no limit on the figures, which go into Piton-HKC integration notes. It failed so on a truncated
+Liberty file and on a copy without the setup arc of ``req_valid``.

@@ -363,3 +363,64 @@ Every case passes on release 1.1's RTL in Verilator and in the four-state simula
 release 1.0's RTL (``tests/cases/delete_on_release_1_0/run.sh``). Coverage and mutants on the patched RTL stay at
 100% of lines and branches and 29 of 30 (20 of 20 in control), with the same survivor as release 1.0, now at
 line 110 of ``hkc_regs.v``.
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2, the 1.25 GHz grade of release 1.1's function on release 1.1's outline and pins, was
+reviewed in the same way, against the requirements and the records of the released layouts. The worst paths,
+port budgets, clock arrivals, IR drop and area were worked through the new period, and the period, power and
+throughput arithmetic held. Five faults were shown, and the plan and the grade's limits were fixed for each
+(Piton-HKC specification, section Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - F1
+     - The path table took the plan's first estimate for the tag path and left out the hash and the filter.
+       From the released slacks less 141 ps, the tag path goes to -37.2 ps, ``u_hash`` to -61.5 ps and
+       ``u_filter`` to -61.3 ps, in the two densest padded regions.
+     - high
+     - The table is filled from measured slacks with a remedy for each, a retimed length select among them.
+     - The first placement's worst path and failing endpoints per group, recorded before routing (record First
+       placement at 800 ps).
+     - Done. Synthesis at 800 ps closes every group on placement (key compare +6.7 ps, statistics carry
+       +9.6 ps, hash +25.4 ps, filter +40.4 ps), so no RTL remedy was needed
+   * - F2
+     - At 1.18 times the current the drop goes from 1.22/1.32% to about 1.43/1.55%, while the integration notes
+       left the chip 0.78/0.68% of the 2%.
+     - high
+     - The grade aims at no more than release 1.1's worst rail (1.32%), below M9 so that the M9 pins stay, or
+       records the trade and the chip's new share.
+     - Sign-off's ir figures per rail beside release 1.1's.
+     - Missed by 0.11 points: rail feeds took VDD from 1.75% to 1.43% and VSS from 1.27% to 0.91% (record
+       Layouts of the 1.25 GHz grade). VDD now peaks at a sketch register file, which the feeds do not reach. The
+       chip's new shares (0.57% and 1.09%) are in the integration notes
+   * - F3
+     - Faster clock buffers cut 40 ps of insertion at SS, which moves the ports about 23 ps at FF, a hold
+       failure at the deparser in four pipelines.
+     - high
+     - Each clock's mean insertion at SS and FF stays within 10 ps of release 1.1's.
+     - The skew check's insertion figures against release 1.1's (Piton-HKC checks, section Release 1.2).
+     - Passes: ``clk`` +9.5 and +4.7 ps, ``s_axi_aclk`` +4.6 and +4.2 ps at SS and FF. Without the trim,
+       ``s_axi_aclk`` came 108.6 ps early at SS and the check failed
+   * - F4
+     - Budgets scaled by the period would take 56 ps from the parser, 64 from the deparser, 50 from the DMA block
+       and 141 from the AXI master, while the block needed time only at the reply.
+     - medium
+     - The budgets stay 376, 424, 330 and 941 ps, in the locked limits.
+     - Sign-off's sdc and slack checks in ``func`` at SS and FF.
+     - Passes
+   * - F5
+     - Upsizing, reply buffers, hold buffers and carry flops all land in the same L at 52.07%, with no bound.
+     - medium
+     - At most 54%, the band of the floorplan check, with each remedy's area counted from the first placement.
+     - The utilization check at placement and on the final layout.
+     - Passes: 51.5% placed, 52.35% final

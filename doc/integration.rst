@@ -442,6 +442,52 @@ signed off on its own configuration. For the chip this means:
 - Sign-off's figures of the block are unchanged at the signed-off precision: setup +56.5 ps at SS, hold +7.1 ps
   at FF, skew 41.0 ps at SS and a port window of 14.4 ps at SS and 9.5 ps at FF. The clock insertion delays given
   above stand.
+- The port arcs moved by a few picoseconds at most, in the reply outputs and request inputs that the ECO's
+  rerouting touched. The table gives the worst change of each kind of arc by port group, release 1.1 less
+  release 1.0, at the operating point of the constraints (10 fF on each output, the transitions of a BUFx4 driver),
+  rise and fall together (``make liberty-compare``, from the committed views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - Request in
+     - setup, hold
+     - +1.4, -1.2 ps
+     - +1.0, -0.8 ps
+     - +0.8, -0.7 ps
+   * - Reply out
+     - clock to output, output transition
+     - +5.7, +0.1 ps
+     - +3.8, 0.0 ps
+     - +3.3, 0.0 ps
+   * - Report in and out
+     - setup, hold, clock to output
+     - 0.0, 0.0, 0.0 ps
+     - 0.0, 0.0, 0.0 ps
+     - 0.0, 0.0, -0.1 ps
+   * - AXI4-Lite in and out
+     - setup, hold, clock to output
+     - +0.4, -0.3, 0.0 ps
+     - +0.2, -0.2, 0.0 ps
+     - +0.2, -0.2, 0.0 ps
+   * - Scan in and out
+     - setup, hold, clock to output
+     - -0.2, +0.2, -0.1 ps
+     - -0.1, +0.1, 0.0 ps
+     - -0.1, +0.1, 0.0 ps
+   * - Clocks and resets
+     - setup, hold, insertion
+     - 0.0, 0.0, 0.0 ps
+     - 0.0, 0.0, 0.0 ps
+     - 0.0, 0.0, 0.0 ps
+
+Pin capacitances and limits are unchanged. Over every table entry rather than at the operating point, the worst
+changes are the same within 0.1 ps.
 - Software tells the releases apart by ``ID``: 0x484B4301 in release 1.0 and 0x484B4311 in release 1.1.
 
 Release 1.1 hands over these files:
@@ -456,5 +502,171 @@ Release 1.1 hands over these files:
      - ``views/release-1.1/``, and built by ``make eco-views``
    * - GDS ``hkc.gds``, DEF ``hkc.def``, netlist ``hkc.v``, parasitics ``hkc_<corner>.spef``
      - built by ``make eco-views`` into ``build/hkc_delete/views/``
+   * - Rule scripts
+     - ``checks/``, unchanged
+
+Release 1.2
+-----------
+
+Release 1.2 is the block for the chip's 1.25 GHz bin, with release 1.1's function cycle for cycle (Piton-HKC
+specification, section Release 1.2). The chip swaps it for release 1.1 with no floorplan or clock change: the die,
+notch, pin shapes, layers and order, reserved tracks and power pins are release 1.1's, and its LEF abstract is the
+same file. What changes for the chip is below. The figures are from the grade's signed-off layout and its own
+checks, the timing views from ``views/release-1.2``.
+
+Clocks. ``clk`` runs at 800 ps and ``s_axi_aclk`` at 1600 ps, divided by two with aligned rising edges. The 20 ps
+limit on the offset between the two ports stands. The insertion delays stay within 10 ps of release 1.1's, so the
+chip's clock branches need no change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 1.1 mean
+     - Release 1.2 mean
+     - Earliest, latest
+   * - ``clk``
+     - SS
+     - 294.1 ps
+     - 303.6 ps (+9.5)
+     - 283.5, 325.7 ps
+   * - ``clk``
+     - FF
+     - 172.3 ps
+     - 177.0 ps (+4.7)
+     - 163.6, 194.9 ps
+   * - ``s_axi_aclk``
+     - SS
+     - 266.4 ps
+     - 271.0 ps (+4.6)
+     - 269.9, 272.2 ps
+   * - ``s_axi_aclk``
+     - FF
+     - 158.2 ps
+     - 162.4 ps (+4.2)
+     - 161.0, 163.3 ps
+
+The tree of ``s_axi_aclk`` holds a chain of five buffers behind its root, which keeps it at release 1.1's delay.
+The two means differ by 32.6 ps at SS and 14.6 ps at FF, against 27.7 and 14.1 ps in release 1.1.
+
+Port budgets. The budgets keep their absolute values (request 376 ps, reply 424 ps, report 330 ps, AXI4-Lite
+941 ps), now out of 800 and 1600 ps, so the neighbours keep the time that they had. Every port meets them in
+sign-off at SS and FF.
+
+Liberty arcs. The grade is a new layout, so its port arcs differ from release 1.1's by more than an ECO's. The table
+gives the worst change of each kind, release 1.2 less release 1.1, at the operating point of the constraints, rise
+and fall together (``make liberty-compare``). A negative setup change gives the chip time, and a positive hold
+change takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - Request in
+     - setup, hold
+     - -46.7, +42.0 ps
+     - -28.8, +24.9 ps
+     - -19.2, +16.8 ps
+   * - Reply out
+     - clock to output, output transition
+     - -192.4, -90.3 ps
+     - -123.3, -57.4 ps
+     - -82.8, -40.4 ps
+   * - Report in
+     - setup, hold
+     - -60.5, +19.7 ps
+     - -44.9, +14.4 ps
+     - -33.7, +10.6 ps
+   * - Report out
+     - clock to output, output transition
+     - -162.9, -14.2 ps
+     - -104.6, -6.9 ps
+     - -71.2, -3.3 ps
+   * - AXI4-Lite in
+     - setup, hold
+     - +108.2, -95.4 ps
+     - +65.8, -58.5 ps
+     - +44.1, -39.1 ps
+   * - AXI4-Lite out
+     - clock to output
+     - -37.7 ps
+     - +22.2 ps
+     - +16.8 ps
+   * - Scan in
+     - setup, hold
+     - -82.0, +75.1 ps
+     - -54.1, +50.8 ps
+     - -42.5, +40.1 ps
+   * - Scan out
+     - clock to output
+     - +113.5 ps
+     - +68.2 ps
+     - +43.3 ps
+   * - Clocks and resets
+     - setup, hold
+     - -71.0, -60.3 ps
+     - -44.1, -38.8 ps
+     - -27.1, -26.9 ps
+
+The reply and report outputs leave far earlier than in release 1.1, and the requests may arrive later, since the
+grade's port paths were repaired against the same budgets in a shorter period. The chip's own hold check must be run again at the request and report
+inputs, whose hold requirement rises by up to 16.8 and 10.6 ps at FF, and at the scan inputs (40.1 ps). The AXI4-Lite
+inputs need their data up to 108 ps earlier at SS, within a budget of 941 ps of 1600. Over every table entry the
+changes are larger (reply clock to output -336 ps at SS), at loads and slews far from the chip's.
+
+Power. Sign-off's power check gave 148.7 mW at TT on the workload, against 126.5 mW for release 1.1. The SRAMs take
+121.6 mW of it (62.8 mW of Liberty power and the specification's 4.71 and 2.94 mW a macro at 1.25 GHz), and the
+standard cells 27.1 mW. Leakage in the whole power run is 1.8 mW. All are estimates. The flow gave SLVT to 2 of the 56,506 cells
+(0.0%); they leak 14.3 nW at TT in the power run, about 13 nW more than their LVT twins would.
+
+IR drop. With the SRAM power of the grade's limits, sign-off's IR check gave the drops below, from the M9 pins taken as
+ideal sources. The grade's grid feeds every rail twice as often as release 1.1's (Piton-HKC specification, section
+Release 1.2), which took VSS well below release 1.1's figure, but VDD peaks at a sketch register file that the rail
+feeds do not reach, 0.11 points above release 1.1's worst rail. The chip's share of the 2% therefore shrinks on
+VDD and grows on VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Release 1.1 drop, chip's share
+     - Release 1.2 drop
+     - Worst at
+     - Chip's share in release 1.2
+   * - ``VDD``
+     - 1.22%, 0.78%
+     - 1.43%, 9.99 mV (estimate)
+     - ``u_sketch.u_row_ram0.u_macro``
+     - 0.57% (4.0 mV)
+   * - ``VSS``
+     - 1.32%, 0.68%
+     - 0.91%, 6.38 mV (estimate)
+     - ``u_sketch.u_row_ram1.u_macro``
+     - 1.09% (7.6 mV)
+
+Spare cells. The grade carries 56 sets of spare cells for a later metal-only fix, on a lattice of about 21 um over
+the rows, clear of the macros. Each set is ``spare_N_`` followed by the cell's kind: ``INVx2``, ``BUFx4``,
+``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AO21x1``, ``AOI22x1``, ``OAI22x1`` and ``SDFHx1`` (all
+RVT), with ``spare_N_tie`` (TIELOx1) driving every input through the net ``spare_N_low``. The flop's clock is tied low
+too, so it is on no chain and no clock tree. Their outputs are open. They take 82.5 um2, 1.0% of the cell area, and
+count in the utilization of 52.35%.
+
+Release 1.2 hands over these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Where
+   * - LEF abstract ``hkc.lef`` (release 1.1's), Liberty ``hkc_slow.lib``, ``hkc_typical.lib``, ``hkc_fast.lib``,
+       constraints ``hkc_func.sdc``, ``hkc_shift.sdc``
+     - ``views/release-1.2/``, and built by ``make fast-views``
+   * - GDS ``hkc.gds``, DEF ``hkc.def``, netlist ``hkc.v``, parasitics ``hkc_<corner>.spef``
+     - built by ``make fast-views`` into ``build/hkc_fast/views/``
    * - Rule scripts
      - ``checks/``, unchanged

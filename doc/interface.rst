@@ -4,7 +4,7 @@ Piton-HKC interface
 This note gives everything that is seen at the ports and registers of ``hkc``, fully enough to verify the block
 from. It states the outcome wherever two requests, a request and a register access, or a request and a reset meet on
 one set, key, sketch word or queue. It describes release 1.1, which adds DELETE requests, and says where release
-1.0 behaved differently. Bit 0 is the least significant bit everywhere.
+1.0 behaved differently. Release 1.2 behaves exactly as release 1.1, cycle for cycle, with the shorter clock period. Bit 0 is the least significant bit everywhere.
 
 Clock edges are numbered. A request is *sampled* at edge ``n`` when ``req_valid`` is 1 at that rising edge of
 ``clk``. Its pipeline edges are named ``e0`` to ``e6``, with ``e0 = n`` and ``ek = n + k``.
@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 941 ps
+     - Core clock, 941 ps (800 ps in release 1.2)
    * - ``rst_n``
      - in
      - 1

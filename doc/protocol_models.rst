@@ -181,6 +181,7 @@ stand for release 1.1 unchanged:
   makes every held copy of its key stale, as a PUT does.
 
 The results above are those of the models as written for release 1.0, which release 1.1 does not change.
+Release 1.2 has release 1.1's RTL at a shorter period, so they stand for it too.
 Release 1.0 forwarded a DELETE in the other op class with no lookup, which is the failure that
 ``OTHER_OP_WRITES`` shows: the server removes the value and the cache keeps answering with it.
 

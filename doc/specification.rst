@@ -8,8 +8,9 @@ the cached key before it is forwarded. Keys that miss and grow hot are reported 
 keys and values over AXI4-Lite. A write filter keeps the CPU from installing a value that a PUT or DELETE has made
 stale.
 
-This is release 1.1, which adds DELETE requests to release 1.0 by a functional ECO on the released layout (section
-Release 1.1).
+Release 1.1 adds DELETE requests to release 1.0 by a functional ECO on the released layout (section Release 1.1).
+Release 1.2 is the same function at 1.25 GHz, laid out anew on release 1.1's outline and pins for the chip's faster
+bin (section Release 1.2).
 
 The block is closed flat in ASAP7 at 1.0625 GHz with 14 SRAM macros, full scan and clock gating, on an L-shaped
 outline. It is one sign-off level, because the block is itself a partition of the chip and about 50,000 instances
@@ -898,3 +899,62 @@ tens of cells, and 60 leaves room for their buffering. The two tag compares alon
 risks).
 
 The figures of the ECO's run are in the README and in the run record Release 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 is the block for the chip's faster bin, which runs the switch pipelines at 1.25 GHz. It has release
+1.1's function cycle for cycle, one request every two cycles (625 M requests/s) at a latency of 6 cycles (4.8 ns),
+and is closed at an 800 ps core period on release 1.1's die, notch, pins, reserved tracks, port budgets and clock
+insertion delays, so that the chip swaps it in with no floorplan or clock change. It is a new layout from
+synthesis on, in ``build/hkc_fast`` (``fast/fast.mk``), beside releases 1.0 and 1.1, which stay as they are.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` has an 800 ps period and ``s_axi_aclk`` 1600 ps, divided by two outside the block with aligned rising
+edges. The uncertainties stay 28 ps for setup and 8 ps for hold, with the 20 ps port offset on top between the
+clocks, because jitter and the chip's offset do not scale with the period. The port budgets keep their absolute
+values (request 376 ps, reply 424 ps, report 330 ps in and out, AXI4-Lite 941 ps), because the neighbours' side of
+each port is a register, its buffers and the chip's wire. The functional constraints are release 1.0's file, read
+with ``CLK_PERIOD`` at 800. The idle scan ports get half a period, 400 ps; the core reset keeps the request's
+376 ps. The shift mode is unchanged.
+
+The RTL is release 1.1's (the frozen ``rtl/`` with ``eco/delete.patch``), with no patch of its own, and the bench is
+release 1.1's, run at 800 and 1600 ps.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Synthesis uses the script, libraries (LVT and RVT) and dont-use list of release 1.0 at the 800 ps target. Every
+stage runs release 1.0's script with the grade's settings (Piton-HKC layout flow, section Release 1.2), so the
+outline, pins, macros, rows, taps, reserved tracks, scan chains and clock topology are built as for release 1.0.
+No macro moved.
+
+- Threshold voltage. Repair keeps to LVT and RVT. SLVT is given only by the flow's Vt step to cells of paths that
+  still fail: after the clock tree's repair, to paths under 20 ps on the tree's estimate (the first layout's
+  estimate read about 20 ps better than extraction), after global-route repair to failing paths, and in the timing
+  ECO to paths under 5 ps on extracted parasitics. Hold is repaired with RVT buffers.
+- Spare cells. 56 sets of ten gates and a scan flop, with a tie cell each, about 1% of the cell area (82.5 um2),
+  counted in utilization. The integration notes list them.
+- Clock insertion. Each clock's mean insertion delay at SS and FF stays within 10 ps of release 1.1's (``clk``
+  294.1 and 172.3 ps, ``s_axi_aclk`` 266.4 and 158.2 ps), because the chip balances its branches to them (review
+  finding F3). The tree builder made a shorter ``s_axi_aclk`` tree at the new period (157.8 ps at SS), so a chain
+  of five buffers behind its root buffer brings it back. Faster clock buffers are not used to cut insertion.
+- Power grid. The same M9 straps (the pins), M8 straps and stacks, with rail feeds: every stack column also feeds
+  the rails of the other net up to M8, and M8 straps over the rails join them, so that every rail is fed every
+  3.3 um in place of 6.7 um (review finding F2).
+- Timing ECO. A scripted stage on the routed database before fill sizes the insertion chain again on extracted
+  parasitics, repairs slew and load with 5% of the limits in hand, and gives SLVT, then sizing and buffering, to
+  paths under 5 ps, and RVT buffers to hold misses. Only the nets of changed cells are routed again.
+
+Utilization over the L stays at most 54%, the band of the floorplan check (review finding F5).
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hkc_fast.toml`` includes the grade's locked limits (``signoff/hkc_fast.limits.toml``), runs the bench of
+release 1.1 on the patched RTL at 800 and 1600 ps, and gives ``CLK_PERIOD`` to the functional mode. Its ``[frozen]``
+table holds the ports, pins, pin order and outline to release 1.1's final DEF. Its goals are the locked ones:
+reply interval and latency, throughput (at least 624.9 M requests/s from the interval and the period) and the die
+area of release 1.1. The committed views of the grade are in ``views/release-1.2``.

@@ -31,6 +31,13 @@ Run                             Stage         WNS (ps)  TNS (ps)  Hold   Overflo
 ``2026-12-26-eco-delete``       ECO final     -93.1     -2,556.6  +10.7  n/a       0    n/a
 ``2026-12-26-eco-delete``       ECO final     +51.3     0.0       +10.7  n/a       0    24,148 (52.1%)
 ``2026-12-26-release-1.1``      sign-off      +56.5     0.0       +7.1   n/a       0    24,148 (52.1%)
+``2026-12-26-fast-first-place`` placement     +6.7      0.0       n/a    n/a       n/a  23,892 (51.5%)
+``2026-12-26-fast-layouts``     final         -10.7     -11.0     +10.0  0         0    24,149 (52.1%)
+``2026-12-26-fast-timing-eco``  ECO final     +5.9      0.0       +10.0  n/a       0    n/a
+``2026-12-26-fast-layouts``     final         +5.4      0.0       +9.8   0         0    24,407 (52.6%)
+``2026-12-26-fast-layouts``     sign-off      +17.2     0.0       +9.5   0         0    24,407 (52.6%)
+``2026-12-26-fast-layouts``     final         +20.8     0.0       +8.2   7 edges   0    24,279 (52.4%)
+``2026-12-26-fast-layouts``     sign-off      +29.8     0.0       +6.9   7 edges   0    24,279 (52.4%)
 ==============================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
@@ -40,7 +47,10 @@ whose detailed route left the 957 violations; its final row is the run with both
 rows give the sign-off command's own slacks on the rebuilt layout. The first port-trees row is the
 layout with port leaves and branches at 4 threads, the second the one with trunks at 8 threads. The
 eco-delete rows are attempts 2 to 5 of that record, each the ECO stage and release 1.0's final stage on
-release 1.0's routed database; the ECO routes incrementally, so it has no overflow figure.
+release 1.0's routed database; the ECO routes incrementally, so it has no overflow figure. The rows from
+fast-first-place on are the 1.25 GHz grade at an 800 ps period: its first placement (after repair), then layouts
+1, 2 and 4 of the layouts record with sign-off's figures where it ran, and the timing ECO on layout 1. Their
+overflow is what global routing left before detailed routing.
 
 Records:
 
@@ -62,3 +72,9 @@ Records:
   multiplexer and tap buffers
 - ``2026-12-26-release-1.1.rst``: release 1.1 from a fresh checkout, SIGNOFF PASS on both configurations and the
   release bars on the ECO's
+- ``2026-12-26-fast-first-place.rst``: the first placement at 800 ps, by the plan's path groups, and the
+  remedies that followed
+- ``2026-12-26-fast-layouts.rst``: four layouts of the grade and a trial of the rail feeds, from a reply path and
+  the clock insertion to the kept flow
+- ``2026-12-26-fast-timing-eco.rst``: the timing ECO stage on the first and the kept layout, and how far its steps
+  reach

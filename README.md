@@ -7,7 +7,8 @@ GET that hits with the cached 64-byte value, and forwards every other request un
 hot are reported to the CPU port, and the CPU installs keys and values over AXI4-Lite behind a write filter that
 keeps a value made stale by a PUT or DELETE out of the cache. The block takes one request every two cycles at 1.0625 GHz with a
 fixed latency of 6 cycles, and is closed flat in ASAP7 with 14 SRAM macros, full scan and clock gating on an
-L-shaped outline whose notch holds the pipeline's DMA block.
+L-shaped outline whose notch holds the pipeline's DMA block. Release 1.2 is the same block closed at 1.25 GHz for
+the chip's faster bin, on the same outline and pins.
 
 ![Routed layout of hkc](doc/layout.png)
 
@@ -52,6 +53,37 @@ Release 1.0's final DEF from that build is byte for byte the working tree's. The
 | Three rule checks | 0 violations | 0 violations |
 | Coverage, mutants | 100%, 29 of 30 and 20 of 20 | 100%, 29 of 30 and 20 of 20 |
 | LEF abstract | | equal to release 1.0's |
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.25 GHz speed grade: release 1.1's function, cycle for cycle, laid out anew from synthesis at
+an 800 ps core period on release 1.1's die, notch, pins, reserved tracks, port budgets and clock insertion delays,
+so that the chip swaps it in with no floorplan or clock change. It needs no RTL change of its own. The stage scripts
+are release 1.0's, with the grade's settings in `fast/fast.mk`: rail feeds in the power grid, spare cells, a trim
+of each clock's insertion delay to release 1.1's, SLVT only on paths that still fail after repair, and a timing
+ECO stage on the routed database. Its sign-off configuration is `signoff/hkc_fast.toml`, with the locked limits in
+`signoff/hkc_fast.limits.toml`, and its hand-off views are in `views/release-1.2/`. Releases 1.0 and 1.1 rebuild
+to their released final DEFs beside it.
+
+The grade's fourth layout passed sign-off in the working tree with every own check (record Layouts of the
+1.25 GHz grade), and its hand-off views were committed from it.
+
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| Core clock, AXI4-Lite clock | 941, 1882 ps | 941, 1882 ps | 800, 1600 ps |
+| Throughput, latency | 531 M requests/s, 6 cycles | 531 M requests/s, 6 cycles | 625 M requests/s, 6 cycles (4.8 ns) |
+| Sign-off | SIGNOFF PASS hkc, 30 passed | SIGNOFF PASS hkc_delete, 31 passed | SIGNOFF PASS hkc_fast, 30 passed |
+| Setup slack, SS | +56.5 ps | +56.5 ps | +29.8 ps |
+| Hold slack, FF | +7.1 ps | +7.1 ps | +6.9 ps |
+| Skew at SS / FF, port window | 41.0 / 38.0 ps, 14.4 / 9.5 ps | 41.0 / 37.8 ps, 14.4 / 9.5 ps | 42.3 / 31.3 ps, 11.2 / 11.5 ps |
+| Mean insertion of `clk`, `s_axi_aclk` at SS / FF | 294.1 / 172.3 ps, 266.4 / 158.2 ps | the same | 303.6 / 177.0 ps, 271.0 / 162.4 ps (goal within 10 ps of release 1.1's) |
+| SLVT share | 0% | 0% | 0.0% (2 of 56,506 cells) |
+| Utilization over the L | 52.07% | 52.07% | 52.35% (at most 54%), spare cells included |
+| IR drop, VDD / VSS | 1.22 / 1.32% (estimate) | 1.22 / 1.32% (estimate) | 1.43 / 0.91% (estimate; aim 1.32%) |
+| Power on the workload at TT | 126.5 mW (estimate) | 126.5 mW (estimate) | 148.7 mW (estimate) |
+| Three rule checks | 0 violations | 0 violations | 0 violations |
+| LEF abstract | | equal to release 1.0's | equal to release 1.1's |
 
 Targets and results
 -------------------
@@ -118,10 +150,22 @@ What is still open or weak:
   can be a few picoseconds optimistic in hold against sign-off's own extraction.
 - Release 1.1's ECO rebuilt the read-data multiplexer of bit 4 for the new `ID` constant (9 gates), because no
   rewiring and no one-gate fix with a released net was proved there, and 22 released nets feed the new gates
-  through tap buffers at their drivers. Its proofs hold `scan_en` at 0; scan paths are kept out of every fix by rule and checked by
-  the scan shift simulation through every chain.
-- Release 1.1's Liberty files and SDCs differ from release 1.0's and were not compared with them arc by arc; each
-  holds to flat timing of its own layout.
+  through tap buffers at their drivers. Its proofs hold `scan_en` at 0. With `scan_en` at 1, release 1.1's final
+  netlist is proved equal to release 1.0's at every register, clock-gate enable, SRAM input and output port but six
+  SRAM enables (the key SRAMs' chip enables and the sketch SRAMs' read enables), which the DELETE decode drives in
+  shift too (`make eco-scan-equivalence`); the proof fails on a copy with one chain link moved.
+- Release 1.2's IR drop on VDD is 1.43%, 0.11 points above release 1.1's worst rail, which the grade aimed not to
+  exceed. The rail feeds took it from 1.75% and VSS from 1.27% to 0.91%, but the peak is at a sketch register file,
+  whose M4 supply stripes the feeds do not reach. The limit of 2% is met; the chip's share on VDD falls from 0.78%
+  to 0.57% (integration notes, section Release 1.2).
+- Release 1.2's mean insertion of `clk` at SS is 9.5 ps above release 1.1's, within the 10 ps that the chip allows
+  but with 0.5 ps to spare. The insertion trim took 2.4 ps off it by resizing the root buffer; more would need a
+  shallower tree, which the tree builder was not asked for.
+- Release 1.2's timing ECO has run its SLVT step, its insertion trim and its slew repair on real layouts; its
+  sizing and buffering of failing paths, and the rerouting behind them, have not yet changed a layout (record
+  Timing ECO of the 1.25 GHz grade).
+- Hold at FF in release 1.2 is +6.9 ps, and release 1.2's hold buffers are RVT but for ten that setup repair later
+  made LVT.
 - The Murphi models ran beside the first cache RTL rather than strictly before it. Their findings went into the
   interface contract before that RTL was integrated, and one RTL change followed from them.
 
@@ -133,22 +177,27 @@ anew by make.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the bench in Verilator and in the four-state simulator, sign-off's lock, design and bench checks of release 1.1, the flow through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and the early constraint check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the bench in Verilator and in the four-state simulator, sign-off's lock, design and bench checks of releases 1.1 and 1.2, the flow through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and the early constraint check |
 | `make bench` | Every testbench run in Verilator, as sign-off runs them |
 | `make model` | The Murphi models of the insertion protocol (needs the Debian package rumur; outside CI) |
 | `make place`, `cts`, `route`, `final`, `gds` | The flow, stage by stage, each redone when its inputs' content changes |
 | `make views` | The hand-off views: GDS, DEF, LEF, Liberty per corner, netlist, SPEF and SDC, under `build/hkc/views/` |
 | `make update-views` | Copies the LEF, Liberty and SDC views into `views/` after a layout change |
 | `make reports` | The worst paths by clock, port group and mode, and the figures of the three known risks |
-| `make signoff` | A clean rebuild to GDS and views, the full sign-off run, the project's own checks and the path reports, for release 1.0 and then for release 1.1 on the same build |
+| `make signoff` | A clean rebuild to GDS and views of releases 1.0, 1.1 and 1.2, the ECO's own checks and proofs, then for each release the full sign-off run, the project's own checks and the path reports |
 | `make eco-rtl`, `eco-bench` | Release 1.1's patch applied to a copy of the sources in `build/hkc_delete/src`, and its bench in Verilator |
 | `make eco`, `eco-views`, `eco-equivalence` | The ECO on release 1.0's routed database, release 1.1's views, and the proof of its final netlist against the patched RTL |
 | `make eco-register-check` | Shows the ECO stopping on a patch that adds a register |
 | `make update-eco-views` | Copies release 1.1's LEF, Liberty and SDC views into `views/release-1.1/` |
+| `make eco-scan-equivalence`, `eco-scan-equivalence-check` | Release 1.1's final netlist against release 1.0's with `scan_en` at 1, and the same check failing on a moved chain link |
+| `make fast`, `fast-views`, `fast-checks` | Release 1.2: the grade's layout from synthesis to GDS in `build/hkc_fast`, its views, and the own checks on it |
+| `make update-fast-views` | Copies release 1.2's LEF, Liberty and SDC views into `views/release-1.2/` |
+| `make liberty-compare` | The worst change of each port group's Liberty arcs from release 1.0 to 1.1 and from 1.1 to 1.2 |
 
 Sign-off is the installed command `signoff`, which the project needs and does not contain. Its configuration is
 `signoff/hkc.toml`, and release 1.1's is `signoff/hkc_delete.toml`; both include the specification's limits in
-`signoff/hkc.limits.toml`. The ECO's patch step also needs the SAT solver `z3`, which the machine provides. The tools that run
+`signoff/hkc.limits.toml`. Release 1.2's is `signoff/hkc_fast.toml`, with the grade's limits in
+`signoff/hkc_fast.limits.toml`. The ECO's patch step also needs the SAT solver `z3`, which the machine provides. The tools that run
 synthesis, layout, four-state simulation and equivalence, their versions and the step each runs are listed in
 `tools/README.rst`.
 
