@@ -25,7 +25,7 @@ FAST_LAYOUT := BUILD_DIR=$(FAST_DIR) CLK_PERIOD=$(FAST_PERIOD) VT_FLAVORS="L R S
 	RAIL_FEEDS=1 SPARE_AREA_PCT=1 CLOCK_INSERTION="$(FAST_INSERTION)" CTS_SLVT_MARGIN=20 ROUTE_SLVT_MARGIN=0
 FAST_COMMON := $(FLOW_COMMON)
 
-.PHONY: fast-synth fast-floorplan fast-place fast-cts fast-route fast-timing-eco fast-final fast fast-views update-fast-views fast-checks liberty-compare
+.PHONY: fast-synth fast-floorplan fast-place fast-cts fast-route fast-timing-eco fast-final fast fast-views update-fast-views fast-checks liberty-compare fast-picture
 
 $(FAST_DIR)/synth.stamp: FORCE $(ECO_SRC)/patched
 	$(call stamp,$(FAST_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT),$(DONT_USE_CELLS) $(SYNTH_LIBS) $(FAST_PERIOD))
@@ -138,3 +138,9 @@ liberty-compare:
 	mkdir -p $(LIBERTY_COMPARE_DIR)
 	$(call compare_views,views,views/release-1.1,release-1.0-to-1.1)
 	$(call compare_views,views/release-1.1,$(FAST_COMMITTED_VIEW_DIR),release-1.1-to-1.2)
+
+# PICTURE
+# The grade's final layout, at the scale of the README's picture of release 1.0.
+fast-picture: $(FAST_DIR)/6_final.odb
+	$(call save_picture,$(FAST_DIR)/6_final.def,$(FAST_DIR)/layout.png,0.37)
+	cp $(FAST_DIR)/layout.png doc/layout-release-1.2.png

@@ -66,7 +66,8 @@ ECO stage on the routed database. Its sign-off configuration is `signoff/hkc_fas
 `signoff/hkc_fast.limits.toml`, and its hand-off views are in `views/release-1.2/`. Releases 1.0 and 1.1 rebuild
 to their released final DEFs beside it.
 
-The grade's fourth layout passed sign-off in the working tree with every own check (record Layouts of the
+`doc/layout-release-1.2.png` is the grade's final layout, drawn by `make fast-picture`. The grade's fourth layout
+passed sign-off in the working tree with every own check (record Layouts of the
 1.25 GHz grade), and its hand-off views were committed from it.
 
 | Figure | Release 1.0 | Release 1.1 | Release 1.2 |
