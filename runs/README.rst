@@ -38,6 +38,7 @@ Run                             Stage         WNS (ps)  TNS (ps)  Hold   Overflo
 ``2026-12-26-fast-layouts``     sign-off      +17.2     0.0       +9.5   0         0    24,407 (52.6%)
 ``2026-12-26-fast-layouts``     final         +20.8     0.0       +8.2   7 edges   0    24,279 (52.4%)
 ``2026-12-26-fast-layouts``     sign-off      +29.8     0.0       +6.9   7 edges   0    24,279 (52.4%)
+``2026-12-26-release-1.2``      sign-off      +29.8     0.0       +6.9   7 edges   0    24,279 (52.4%)
 ==============================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
@@ -49,8 +50,8 @@ layout with port leaves and branches at 4 threads, the second the one with trunk
 eco-delete rows are attempts 2 to 5 of that record, each the ECO stage and release 1.0's final stage on
 release 1.0's routed database; the ECO routes incrementally, so it has no overflow figure. The rows from
 fast-first-place on are the 1.25 GHz grade at an 800 ps period: its first placement (after repair), then layouts
-1, 2 and 4 of the layouts record with sign-off's figures where it ran, and the timing ECO on layout 1. Their
-overflow is what global routing left before detailed routing.
+1, 2 and 4 of the layouts record with sign-off's figures where it ran, the timing ECO on layout 1, and the release
+run. Their overflow is what global routing left before detailed routing.
 
 Records:
 
@@ -78,3 +79,5 @@ Records:
   the clock insertion to the kept flow
 - ``2026-12-26-fast-timing-eco.rst``: the timing ECO stage on the first and the kept layout, and how far its steps
   reach
+- ``2026-12-26-release-1.2.rst``: the three releases from a fresh checkout, SIGNOFF PASS on each configuration and
+  the release bars on the grade's

@@ -66,15 +66,19 @@ ECO stage on the routed database. Its sign-off configuration is `signoff/hkc_fas
 `signoff/hkc_fast.limits.toml`, and its hand-off views are in `views/release-1.2/`. Releases 1.0 and 1.1 rebuild
 to their released final DEFs beside it.
 
-`doc/layout-release-1.2.png` is the grade's final layout, drawn by `make fast-picture`. The grade's fourth layout
-passed sign-off in the working tree with every own check (record Layouts of the
-1.25 GHz grade), and its hand-off views were committed from it.
+Release 1.2 is commit 7241224. A clean `make signoff` from a fresh checkout of that commit, with an empty home
+directory, gave `SIGNOFF PASS hkc: 30 passed`, `SIGNOFF PASS hkc_delete: 31 passed` and `SIGNOFF PASS hkc_fast: 31
+passed` on one build in 117 minutes, with every own check passing on the three layouts, and `signoff run signoff/hkc_fast.toml --release` passed on the same build. The
+final DEFs of releases 1.0 and 1.1 from that build are the released ones, byte for byte. The runs are recorded in
+`runs/2026-12-26-fast-first-place.rst`, `runs/2026-12-26-fast-layouts.rst`, `runs/2026-12-26-fast-timing-eco.rst`
+and `runs/2026-12-26-release-1.2.rst`. `doc/layout-release-1.2.png` is the grade's final layout, drawn by
+`make fast-picture`.
 
 | Figure | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|
 | Core clock, AXI4-Lite clock | 941, 1882 ps | 941, 1882 ps | 800, 1600 ps |
 | Throughput, latency | 531 M requests/s, 6 cycles | 531 M requests/s, 6 cycles | 625 M requests/s, 6 cycles (4.8 ns) |
-| Sign-off | SIGNOFF PASS hkc, 30 passed | SIGNOFF PASS hkc_delete, 31 passed | SIGNOFF PASS hkc_fast, 30 passed |
+| Sign-off in the release run | SIGNOFF PASS hkc, 30 passed | SIGNOFF PASS hkc_delete, 31 passed | SIGNOFF PASS hkc_fast, 31 passed |
 | Setup slack, SS | +56.5 ps | +56.5 ps | +29.8 ps |
 | Hold slack, FF | +7.1 ps | +7.1 ps | +6.9 ps |
 | Skew at SS / FF, port window | 41.0 / 38.0 ps, 14.4 / 9.5 ps | 41.0 / 37.8 ps, 14.4 / 9.5 ps | 42.3 / 31.3 ps, 11.2 / 11.5 ps |
@@ -124,9 +128,10 @@ The outline is fixed at RTL freeze from the first synthesis: the die's bounding 
 Status
 ------
 
-Both releases are signed off and released: each release run gave SIGNOFF PASS at both corners in both modes and
-passed sign-off's release bars with nothing pending, the three rule checks report no violation on either routed
-database, and the workload shows one request every two cycles at the fixed latency.
+The three releases are signed off and released: each release run gave SIGNOFF PASS at both corners in both modes
+and passed sign-off's release bars with nothing pending, the three rule checks report no violation on any of the
+three routed databases, and the workload shows one request every two cycles at the fixed latency, at 1.0625 GHz
+in releases 1.0 and 1.1 and at 1.25 GHz in release 1.2.
 
 RTL freeze was declared at commit f077ea6, which set `FILTER_ENTRIES` to 32 so that the placed design comes
 nearest 50,000 instances (46,538 synthesized cells at 48 entries, 45,064 at 32). From then on an RTL change needs a
@@ -135,10 +140,11 @@ reason from a report, a review or a failing test. The files in `rtl/` are still 
 
 What is still open or weak:
 
-- Sign-off's own port skew of `clk` at SS is 24.3 ps, against 14.4 ps on our script. Its extraction gives about
+- In releases 1.0 and 1.1, sign-off's own port skew of `clk` at SS is 24.3 ps, against 14.4 ps on our script. Its extraction gives about
   8% less capacitance than the layout tool's, which the clock trunks are tuned on, so the plan's 30 ps window holds
-  with 10 ps of margin on our script only. Sign-off's own limit (47 ps) is met with 22.8 ps to spare.
-- Hold at FF is +7.1 ps, on a scan path inside the key store.
+  with 10 ps of margin on our script only. Sign-off's own limit (47 ps) is met with 22.8 ps to spare. In release
+  1.2 sign-off's own port skew of `clk` is 14.1 ps at SS of its 40 ps, and ours 11.2 ps.
+- Hold at FF in releases 1.0 and 1.1 is +7.1 ps, on a scan path inside the key store.
 - One mutant survives (`rtl/hkc_regs.v` line 109, `commit_waiting` stuck at 0 in the access qualifier). It repeats
   a waiting COMMIT to the busy insertion engine, which ignores it, so no port shows it. The RTL's own command check
   catches it, and the bench's `commit_guard` assertion fails any run in which an access meets a waiting COMMIT.
