@@ -6,8 +6,8 @@ it on release 1.1's floorplan with ``make fast-place`` at 8 threads: scan flops 
 in, 5% OCV and 28 ps of setup uncertainty, the port budgets of release 1.1 and the spare cells of the grade. Clocks
 are ideal at this stage. The slacks below are the layout tool's on the placement estimate at SS, by the groups of
 the plan's path table (``flow/report_groups.tcl``, written by the placement stage before and after repair).
-Synthesis reported 45,512 cells, 12,763 of them registers, and an area of 21,817 um2 (release 1.1: 45,046 cells,
-21,767 um2), so the tighter target cost 0.2% of area there.
+Synthesis gave 45,512 cells by sign-off's count, 12,763 of them registers, and an area of 21,817 um2 (release 1.1:
+45,046 cells, 21,761 um2), so the tighter target cost 0.3% of area there.
 
 Slack by group
 --------------
