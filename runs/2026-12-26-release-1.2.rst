@@ -119,4 +119,5 @@ Wire length                       570,720 um          574,860 um
 
 Power and IR drop rest on the SRAMs' assumed power and are estimates. What was not run here: CI, which ran on
 commit 808b6e2 in a fresh clone with an empty home directory (``ci: 9 passed``, 15 minutes with other load on the
-machine), and the models, which did not change.
+machine) and again on commit fef1c8e, which records this run (``ci: 9 passed``, 12 minutes), and the models, which
+did not change.
