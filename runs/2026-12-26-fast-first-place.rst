@@ -67,7 +67,7 @@ unit of the endpoint. "Under 50" counts endpoints within 50 ps of failing.
      - +21.8 ps, 0, 1 (from ``rst_n``)
      - +146.0 ps
 
-Before repair 60 endpoints failed, and repair found 58 (``RSZ-0094``). After repair none fails, and the worst
+Before repair 60 endpoints failed, and repair counted 58 at its start. After repair none fails, and the worst
 endpoint is the key compare at +6.7 ps::
 
     group                        worst ps  failing      <50  worst path

@@ -52,7 +52,7 @@ The own skew check, with release 1.1's insertion delays as targets, failed::
       insertion 157.8 ps against 266.4 ps, -108.6 ps (beyond 10 ps)
 
 In release 1.0 the tree builder had delayed the ``s_axi_aclk`` tree by five buffers to spare hold buffers on the
-crossings (its message CTS-0957). At 800 ps it did not (CTS-0930), and built a tree of two levels. The grade
+crossings, as its log said. At 800 ps it did not, saying that no hold check ran on a path from outside the tree, and built a tree of two levels. The grade
 therefore gets an insertion step of its own.
 
 Rail feeds, tried at 4 threads

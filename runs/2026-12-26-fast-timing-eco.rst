@@ -27,13 +27,11 @@ gain covered the miss, and four cells on the two paths took their SLVT twins, wi
     worst slack max 5.9
 
 On layout 4 nothing was under the margin. The stage's clock insertion trim sized the five chain buffers of
-``s_axi_aclk`` again on extracted parasitics (276.8 to 266.1 ps at SS, aim 266.4 ps), and the slew repair with
-5% in hand resized two cells. These four cells are the only change, and their seven nets were routed again with
-the chain's nets on M6 and M7::
+``s_axi_aclk`` again on extracted parasitics (276.8 to 266.1 ps at SS, aim 266.4 ps), and the slew repair with 5%
+in hand found two slew misses and resized their drivers. These four cells are the only change, and their seven
+nets were routed again with the chain's nets on M6 and M7::
 
     clock insertion s_axi_aclk on the routed layout: 276.8 ps at SS before, 266.1 ps after, aim 266.4 ps
-    [INFO RSZ-0034] Found 2 slew violations.
-    [INFO RSZ-0039] Resized 2 instances.
     timing eco: 4 cells changed, 0 added, 4 resized, 0 removed, 7 nets to route
 
 The router's count went 8, 15, 7, 4, 4, 0 and 0 over its passes. Sign-off then gave the layout +29.8 ps of setup
