@@ -28,7 +28,7 @@ gain covered the miss, and four cells on the two paths took their SLVT twins, wi
 
 On layout 4 nothing was under the margin. The stage's clock insertion trim sized the five chain buffers of
 ``s_axi_aclk`` again on extracted parasitics (276.8 to 266.1 ps at SS, aim 266.4 ps), and the slew repair with 5%
-in hand found two slew misses and resized their drivers. These four cells are the only change, and their seven
+in hand found two slew misses and resized their drivers. Two chain buffers and the two drivers are the only change, and their seven
 nets were routed again with the chain's nets on M6 and M7::
 
     clock insertion s_axi_aclk on the routed layout: 276.8 ps at SS before, 266.1 ps after, aim 266.4 ps
