@@ -50,6 +50,13 @@ define run_layout
 	$(LAYPNR) -exit flow/$(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
+# The same run with the tool's status left to the caller, for checks that a stage stops.
+define try_layout
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_FUNC) \
+	DIE_HEIGHT=$(DIE_HEIGHT) DONT_USE_CELLS="$(DONT_USE_CELLS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) \
+	$(LAYPNR) -exit flow/$(1) > $(2) 2>&1
+endef
+
 # A layout run that read a constraint matching nothing, or left the supply open, fails here.
 define check_layout_log
 	tools/check_log.sh $(1)
@@ -98,7 +105,8 @@ define run_own_checks
 endef
 
 # EQUIVALENCE
-# $(1): netlist, $(2): RTL files, $(3): the synthesis stages, which guide the search.
+# $(1): netlist, $(2): RTL files, $(3): the synthesis stages, which guide the search, $(4): the
+# libraries of the netlist's cells, if they are more than synthesis's.
 # The proof runs in a real folder with its inputs one folder below. Scan outputs leave both designs and
 # scan_en is held low; with two clocks the pulse rule is off, so glitches and crossings go unchecked.
 EQCHECK_WALL_S ?= 1800
@@ -109,6 +117,6 @@ define run_equivalence
 		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/strip_scan_out.py $(1) $(EQ_DIR)/in/net.v
 	cp -r $(3) $(EQ_DIR)/in/stages
-	tools/eqcheck_job.sh $(EQ_DIR) "$(SYNTH_LIBS)" $(EQCHECK_WALL_S) > $(EQ_DIR)/job.yaml
+	tools/eqcheck_job.sh $(EQ_DIR) "$(if $(4),$(4),$(SYNTH_LIBS))" $(EQCHECK_WALL_S) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status
 endef
