@@ -3,8 +3,11 @@ Piton-HKC interface
 
 This note gives everything that is seen at the ports and registers of ``hkc``, fully enough to verify the block
 from. It states the outcome wherever two requests, a request and a register access, or a request and a reset meet on
-one set, key, sketch word or queue. It describes release 1.1, which adds DELETE requests, and says where release
-1.0 behaved differently. Release 1.2 behaves exactly as release 1.1, cycle for cycle, with the shorter clock period. Bit 0 is the least significant bit everywhere.
+one set, key, sketch word or queue. It describes release 1.3, which adds ``STATUS.REPORT_DROPPED`` to release 1.2,
+and says where earlier releases behaved differently. Release 1.1 added DELETE requests to release 1.0. Release 1.2
+behaves exactly as release 1.1, cycle for cycle, with the shorter clock period, and release 1.3 exactly as release
+1.2 except for ``STATUS`` bit 2 and the ``ID`` value (section Status flags). Bit 0 is the least significant bit
+everywhere.
 
 Clock edges are numbered. A request is *sampled* at edge ``n`` when ``req_valid`` is 1 at that rising edge of
 ``clk``. Its pipeline edges are named ``e0`` to ``e6``, with ``e0 = n`` and ``ek = n + k``.
@@ -350,6 +353,34 @@ The output register takes the oldest queued report at every edge where it is emp
 report pushed at ``e5`` into an empty queue is on ``rpt_data`` from edge ``e6`` on. At most nine reports wait: eight
 in the queue and one on ``rpt_data``.
 
+Status flags
+------------
+
+``STATUS.SPACING_ERROR`` (bit 0) and ``STATUS.REPORT_DROPPED`` (bit 2) are sticky flags, cleared by a write of 1 to
+their bit and by ``rst_n``. A write clears a flag only when byte strobe 0 is 1; a write of 0 to a bit, or a write with
+byte strobe 0 at 0, leaves it as it is. The two bits are independent: a write of 1 to one bit leaves the other.
+
+``REPORT_DROPPED`` is set by every report candidate that finds the queue full, that is by every candidate counted in
+``REPORT_DROPS`` (section Reports). For a candidate dropped at ``e5`` of its request, a read performed at edge ``c``
+returns bit 2 as 1 when ``c >= e6`` of that request and no clearing write was performed at an edge ``w`` with
+``e6 < w < c``. A read performed at ``c = e6`` therefore sees the drop, as ``REPORT_DROPS`` counts it at the same
+edge, and a read at ``c = e5`` does not.
+
+A clearing write performed at ``w`` clears the flag at ``w``, unless a candidate has ``e6 = w``: such a drop leaves
+the flag set (the set wins), so that no counted drop goes unflagged. A read performed after ``w`` then returns 0 for
+bit 2 until the next drop, which it sees from that drop's ``e6`` on.
+
+``SPACING_ERROR`` works the other way round at the edge of a clearing write: a request dropped for spacing whose drop
+would set the flag at the edge of the clearing write is counted in ``DROPPED`` but leaves the flag clear (the clear
+wins). A read returns bit 0 as 1 from the same edge at which ``DROPPED`` counts the drop, as for bit 2.
+
+``rst_n`` clears both flags with every register of the map (section Resets); a read performed after the reset
+returns 0 for both bits until the next drop. A drop pulse that is under way when ``rst_n`` falls may be counted and
+flagged before the reset clears both.
+
+Releases 1.0 to 1.2 have no bit 2: it reads 0 and a write of 1 to it does nothing. ``ID`` reads 0x484B4311 in
+releases 1.1 and 1.2.
+
 Register access timing
 ----------------------
 
@@ -420,8 +451,8 @@ answers ``SLVERR``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x484B4311
-     - [31:8] 0x484B43 (``HKC`` in ASCII), [7:4] minor release (1), [3:0] major release (1)
+     - 0x484B4331
+     - [31:8] 0x484B43 (``HKC`` in ASCII), [7:4] minor release (3), [3:0] major release (1)
    * - 0x004
      - ``PARAMS``
      - RO
@@ -432,7 +463,8 @@ answers ``SLVERR``.
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] ``SPACING_ERROR`` (sticky, write 1 to clear), [1] ``FILTER_OVERFLOW``, [14:8] filter entries in use
+     - [0] ``SPACING_ERROR`` (sticky, write 1 to clear), [1] ``FILTER_OVERFLOW``, [2] ``REPORT_DROPPED`` (sticky,
+       write 1 to clear), [14:8] filter entries in use
    * - 0x00C
      - ``CONTROL``
      - WO

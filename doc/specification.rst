@@ -10,7 +10,8 @@ stale.
 
 Release 1.1 adds DELETE requests to release 1.0 by a functional ECO on the released layout (section Release 1.1).
 Release 1.2 is the same function at 1.25 GHz, laid out anew on release 1.1's outline and pins for the chip's faster
-bin (section Release 1.2).
+bin (section Release 1.2). Release 1.3 adds ``STATUS.REPORT_DROPPED`` and a new ``ID`` to release 1.2 in metal alone,
+with release 1.2's spare cells (section Release 1.3).
 
 The block is closed flat in ASAP7 at 1.0625 GHz with 14 SRAM macros, full scan and clock gating, on an L-shaped
 outline. It is one sign-off level, because the block is itself a partition of the chip and about 50,000 instances
@@ -958,3 +959,69 @@ release 1.1 on the patched RTL at 800 and 1600 ps, and gives ``CLK_PERIOD`` to t
 table holds the ports, pins, pin order and outline to release 1.1's final DEF. Its goals are the locked ones:
 reply interval and latency, throughput (at least 624.9 M requests/s from the interval and the period) and the die
 area of release 1.1. The committed views of the grade are in ``views/release-1.2``.
+
+Release 1.3
+-----------
+
+Release 1.3 tells the CPU in one read of ``STATUS`` that the report queue lost a hot key, where it had to read the
+48-bit ``REPORT_DROPS`` counter twice and compare, and reads a new ``ID`` so that software can tell the releases
+apart. It is made on the 1.25 GHz part, as a metal-only change of release 1.2's final layout with the spare cells
+that release 1.2 placed for it, so that the respin keeps release 1.2's base masks. Releases 1.0, 1.1 and 1.2 stay
+as they are.
+
+Function
+~~~~~~~~
+
+- ``STATUS[2]`` ``REPORT_DROPPED`` is sticky: set by the registered drop pulse that ``REPORT_DROPS`` counts
+  (``report_dropped``), cleared by a write of 1 to bit 2 with byte strobe 0 and by ``rst_n``. A read returns the
+  flag together with a drop that is counted at the read's own edge, as bit 0 does for spacing drops, so the two
+  bits see their drops at the same edge. A drop at the edge of a clearing write leaves the flag set: the set wins,
+  unlike bit 0, so that no counted drop goes unflagged. Piton-HKC interface, section Status flags, gives the edges.
+- ``ID`` reads 0x484B4331. Ports, cycle behaviour, latency, throughput and the reply's status byte are release
+  1.2's.
+
+The RTL, bench and reference-model changes are one patch, ``eco/report_dropped.patch``, applied after the DELETE
+patch to a copy of ``rtl/`` and ``tb/``, since release 1.2 has no patch of its own; ``rtl/``, the locked bench
+and the DELETE patch stay as they are.
+
+The register's next state is ``reset_n & (report_dropped | (flag & ~clear2))``, where ``clear2`` is the STATUS
+write decode with byte strobe 0 and ``axi_wdata[2]``. The read adds ``STATUS`` bit 2 and ``ID`` bit 5 to the misc
+group in the read's second step, where the response multiplexer picks the group one edge after the sample,
+ahead of ``core_rdata``'s load and hold selection. No write is performed at a read's sampling edge and the local
+reset is high there, so the flag's state after that edge is the flag or the drop pulse as that edge saw them,
+the value with which bit 0 is read; and the address holds from the sample until the response is given. A
+response that waits is therefore never changed, and bits 0 and 2 read their drops at the same edge (review
+findings G1 and G2).
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change is made in metal alone on release 1.2's final database (``build/hkc_fast_drop``, ``eco/drop.mk``).
+Every cell of release 1.2, fill and taps included, keeps its master and place, and the power grid (V7, M8, V8,
+M9) keeps every shape. Only wires and vias from M1 to M7 change.
+
+- The netlist change is written in ``eco/report_dropped.change``: the spare pins that leave their tie nets, the
+  nets that they tap and the two input pins of the response multiplexer that move to new nets. It was fixed after
+  timing each candidate on release 1.2's routed database with the spares at their places (record Release 1.3
+  metal-only ECO).
+- The flag is the scan flop of spare set 51, on the west edge beside chain 0, the only chain of 844 flops. It
+  keeps its instance name, ``spare_51_SDFHx1``, and holds the flag inverted at ``QN``. Its clock is the ungated
+  ``clk`` leaf of the RVT flop after which it joins the chain, and a spare ``BUFx4`` carries its state east.
+- The word decode, the clear and the next state use spare sets 47 and 50 beside the AXI address registers, and the
+  read terms use set 55 beside the response multiplexer of ``core_rdata``. Each late AXI-side signal meets one
+  spare gate before the flop or the multiplexer, and each tap is a buffered net with slack (review finding G3).
+- Scan: the flop takes ``SI`` from the link that fed the next flop and gives that flop its ``QN``, so chain 0
+  grows to 845 flops and the longest chain stays at 845 (review findings G4 and G6).
+- Routing: the touched nets are routed in a session in which every other wire is held as fixed shapes, so that no
+  other net is routed again, and their wires are spliced into release 1.2's final DEF.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hkc_fast_drop.toml`` includes the grade's locked limits (``signoff/hkc_fast.limits.toml``), runs the bench
+on the patched RTL, and holds, with ``[frozen]`` on release 1.2's final DEF, the base layers, ports, pins, pin
+order and outline, and the layers V7, M8, V8 and M9. Its goals were fixed before the first layout run: no cell
+added, removed, moved or resized; at most 74 nets routed again, twice the 37 nets that the change touches;
+setup at least +19.8 ps and hold at least +4.9 ps (release 1.2's +29.8 and +6.9 ps less 10 and 2 ps); and the
+grade's locked goals. The LEF abstract is release 1.2's file; the Liberty and SDC views of the release are in
+``views/release-1.3``.
