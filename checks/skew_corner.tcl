@@ -28,12 +28,19 @@ foreach pin $reached {
 set port_registers [lsort -unique $port_registers]
 
 # Every register must be clocked by one of the clocks, or it would drop out of the figures unseen. Spare
-# flops (spare_*) have their clock tied low and are counted apart.
+# flops (spare_*) that are still unused have their clock tied low and are counted apart; a spare that a
+# metal fix has put to use is clocked and counts as a register.
 set clocked 0
+set clocked_names {}
 foreach clock $::env(CLOCKS) {
-    incr clocked [llength [all_registers -clock $clock]]
+    set registers [all_registers -clock $clock]
+    incr clocked [llength $registers]
+    lappend clocked_names {*}[lmap register $registers { get_full_name $register }]
 }
-set spares [llength [lsearch -all -glob [lmap register [all_registers] { get_full_name $register }] spare_*]]
+set spares 0
+foreach name [lsearch -all -inline -glob [lmap register [all_registers] { get_full_name $register }] spare_*] {
+    if {$name ni $clocked_names} { incr spares }
+}
 puts "spare registers $spares"
 puts "registers [expr {[llength [all_registers]] - $spares}] clocked $clocked"
 
