@@ -120,3 +120,13 @@ define run_equivalence
 	tools/eqcheck_job.sh $(EQ_DIR) "$(if $(4),$(4),$(SYNTH_LIBS))" $(EQCHECK_WALL_S) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status
 endef
+
+# $(1): netlist, $(2): the synthesized netlist that it must equal, $(3): libraries. Registers pair by name,
+# one to one; scan outputs leave both and scan_en is held low.
+define run_netlist_equivalence
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	python3 tools/strip_scan_out.py $(2) $(EQ_DIR)/in/ref.v
+	python3 tools/strip_scan_out.py $(1) $(EQ_DIR)/in/net.v
+	tools/eqcheck_job.sh $(EQ_DIR) "$(3)" $(EQCHECK_WALL_S) netlists > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
+endef
