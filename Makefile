@@ -177,8 +177,8 @@ signoff:
 	$(call run_signoff,$(FAST_SIGNOFF_OUT),signoff/hkc_fast.toml) || status=1; \
 	$(call run_own_checks,$(FAST_DIR),$(FAST_CHECK_SETTINGS)) || status=1; \
 	$(MAKE) fast-reports || status=1; \
-	$(MAKE) drop-equivalence drop-scan-equivalence drop-scan-equivalence-check metal-eco-stop-check gds-xor \
-		gds-xor-check drop-points || status=1; \
+	$(MAKE) drop-equivalence drop-equivalence-check drop-scan-equivalence drop-scan-equivalence-check \
+		metal-eco-stop-check gds-xor gds-xor-check drop-points || status=1; \
 	$(call run_signoff,$(DROP_SIGNOFF_OUT),signoff/hkc_fast_drop.toml) || status=1; \
 	$(call run_own_checks,$(DROP_DIR),$(DROP_CHECK_SETTINGS)) || status=1; \
 	$(MAKE) drop-reports || status=1; \

@@ -124,12 +124,30 @@ drop-checks: $(DROP_DIR)/6_final.odb drop-views
 	$(call run_own_checks,$(DROP_DIR),$(DROP_CHECK_SETTINGS))
 
 # EQUIVALENCE
-# The final netlist is proved equal to the patched RTL, the spare flop renamed after the register that it
-# holds (the change file's pair line). Release 1.2's layout has SLVT cells, so their views are read too.
+# The final netlist is proved equal to the patched RTL's synthesized netlist register by register, with the
+# spare flop renamed in a copy after the register that it holds (the change file's pair line); sign-off's
+# rtl check proves that netlist equal to the RTL. Release 1.2's layout has SLVT cells, so their views are
+# read too. The proof must fail on a copy whose ID term reads the status select, naming core_rdata[5]; it
+# ends there as undecided (exit 2) rather than different, since the unused spare flops pair with nothing.
 drop-equivalence: EQ_DIR := $(abspath $(DROP_DIR))/equivalence
 drop-equivalence: $(DROP_DIR)/6_final.odb $(DROP_DIR)/synth.v
 	python3 flow/pair_registers.py $(DROP_CHANGE) $(DROP_DIR)/6_final.v $(DROP_DIR)/6_final_paired.v
-	$(call run_equivalence,$(DROP_DIR)/6_final_paired.v,$(DROP_RTL_FILES),$(DROP_DIR)/synth/stages,$(SCAN_EQ_LIBS))
+	$(call run_netlist_equivalence,$(DROP_DIR)/6_final_paired.v,$(DROP_DIR)/synth.v,$(SCAN_EQ_LIBS))
+
+DROP_EQ_BAD_DIR := build/drop-equivalence-check
+drop-equivalence-check: EQ_DIR := $(abspath $(DROP_EQ_BAD_DIR))/work
+drop-equivalence-check: $(DROP_DIR)/6_final.odb $(DROP_DIR)/synth.v
+	rm -rf $(DROP_EQ_BAD_DIR) && mkdir -p $(DROP_EQ_BAD_DIR)
+	python3 flow/pair_registers.py $(DROP_CHANGE) $(DROP_DIR)/6_final.v $(DROP_EQ_BAD_DIR)/paired.v
+	sed 's/\.A2(eco_id_n)/.A2(eco_status_read_n)/' $(DROP_EQ_BAD_DIR)/paired.v > $(DROP_EQ_BAD_DIR)/wrong_select.v
+	! cmp -s $(DROP_EQ_BAD_DIR)/paired.v $(DROP_EQ_BAD_DIR)/wrong_select.v
+	status=0; $(MAKE) --no-print-directory drop-equivalence-wrong > $(DROP_EQ_BAD_DIR)/check.log 2>&1 || status=$$?; \
+		tail -1 $(DROP_EQ_BAD_DIR)/check.log; test $$status -ne 0
+	grep 'Verdict: .*u_regs.core_rdata\[5\].*differs' $(DROP_EQ_BAD_DIR)/work/eqcheck.log
+
+drop-equivalence-wrong: EQ_DIR := $(abspath $(DROP_EQ_BAD_DIR))/work
+drop-equivalence-wrong:
+	$(call run_netlist_equivalence,$(DROP_EQ_BAD_DIR)/wrong_select.v,$(DROP_DIR)/synth.v,$(SCAN_EQ_LIBS))
 
 # With scan_en held high, release 1.3's final netlist against release 1.2's, registers paired by
 # instance name, the spare flop by its own: the splice into chain 0 is the expected difference, at the
