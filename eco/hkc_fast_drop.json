@@ -64,8 +64,7 @@
       "+test=protocol",
       "+test=contract",
       "+test=sets",
-      "+test=delete",
-      "+test=dropped"
+      "+test=delete,dropped"
     ]
   },
   "spec": "doc/specification.rst",
