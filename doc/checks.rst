@@ -243,3 +243,36 @@ clock-to-output, output transition, pin capacitance and limits. Tables are compa
 index points that both files share. It fails on a file that it cannot read and on an arc or pin that does not
 pair; there is no limit on the figures, which go into Piton-HKC integration notes. It failed so on a truncated
 Liberty file and on a copy without the setup arc of ``req_valid``.
+
+Release 1.3
+-----------
+
+``make signoff`` runs ``checks/run_all`` a fourth time, on release 1.3's layout in ``build/hkc_fast_drop``, with the
+design file ``eco/hkc_fast_drop.json``, release 1.2's settings and the folder ``build/checks-drop`` (``make
+drop-checks`` runs the same alone). Its cells are release 1.2's, so the placed-padding rule reads release 1.2's
+placement; sign-off's frozen check holds every cell to its master and place. The skew check counts a spare flop
+apart only while its clock is still tied: the spare flop that now holds the flag is clocked and counts as a
+register, and the scan shift check follows it on chain 0.
+
+Three checks are new with the release, each seen to fail once:
+
+- ``checks/gds_xor.py`` XORs two GDS files layer by layer over tiles, names each changed layer from the kit's
+  layer map read at run time, and passes only when every changed layer is a metal (M1 and up) or a via above V0.
+  V0 and every layer below it, the Vt and marker layers and the boundary are front-end, and so is a cell master
+  that only one side has. A layer that the map does not name, a file that cannot be read or a second top cell
+  stops it with exit 2. ``make gds-xor`` compares releases 1.2 and 1.3; ``make gds-xor-check`` moves one logic
+  cell of release 1.2's GDS by a site (``tests/cases/gds_xor_moved_cell/move_cell.py``) and requires the check to
+  fail naming that cell's front-end layers. It also failed on release 1.1's GDS against release 1.2's, which is a
+  new layout.
+- ``make metal-eco-stop-check`` runs the metal-only ECO's edit step on release 1.3's change with two lines more
+  (``tests/cases/metal_eco_new_cell/new_cell.change``), which need a spare gate that release 1.2 does not have,
+  and requires the stage to stop before it writes anything, saying that a cell would be added.
+- ``make drop-scan-equivalence`` compares release 1.3's final netlist with release 1.2's with ``scan_en`` held
+  high, every register and the spare flop paired by instance name. The splice into chain 0 is listed as the
+  expected difference (``spare_51_SDFHx1`` and ``u_egress.xfer_request[43]``), and the check requires that both
+  differ; ``make drop-scan-equivalence-check`` moves one chain link of release 1.3's netlist and requires the
+  check to fail naming that register.
+
+``make drop-equivalence`` proves release 1.3's final netlist equal to the patched RTL, with the spare flop renamed
+in a copy after the register that it holds (``flow/pair_registers.py`` reads the change file's ``pair`` line)
+and the SLVT views read beside synthesis's.

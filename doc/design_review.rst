@@ -424,3 +424,81 @@ throughput arithmetic held. Five faults were shown, and the plan and the grade's
      - At most 54%, the band of the floorplan check, with each remedy's area counted from the first placement.
      - The utilization check at placement and on the final layout.
      - Passes: 51.5% placed, 52.35% final
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3, ``STATUS.REPORT_DROPPED`` and a new ``ID`` made in metal alone on release 1.2's final
+layout, was reviewed against the requirements, the spare sets of release 1.2 and the STATUS logic of the released
+RTL. The flag's edges, the read path, the access-path timing, the scan links and the patch stack were worked
+through the change. Five serious and two minor faults were shown, one of which rested on a patch that release
+1.2 does not have, and the plan was fixed for each (Piton-HKC specification, section Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - The first next state, ``reset_n & (flag | report_dropped) & ~clear2``, lets the clear win: a drop at the
+       edge of a clearing write is counted in ``REPORT_DROPS`` but leaves the flag clear.
+     - high
+     - ``reset_n & (report_dropped | (flag & ~clear2))``: the set wins.
+     - Bench run ``dropped``: a clearing write with and without a drop at its edge, also run on a clear-wins
+       copy of the RTL, which it fails.
+     - Passes: the clearing-write case passes on the patched RTL and fails on the clear-wins copy; every new case fails on release 1.2's RTL
+   * - G2
+     - ORing the flag into ``core_rdata[2]`` just ahead of the register reads it one edge after bit 0 reads its
+       pulse, and an OR after the response's hold selection changes a read that waits for its response.
+     - high
+     - The read returns the flag with the drop pulse of the read's edge, and both new terms join the misc group
+       ahead of the load and hold selection.
+     - Equivalence of the final netlist to the patched RTL; bench run ``dropped`` with a drop while a STATUS
+       read waits for its response.
+     - Passes: the terms join the misc group in the read's second step (specification, section Release 1.3); the waiting-read case passes, and fails on a copy that ORs the flag after the hold; the final netlist is proved equal to the patched RTL's synthesis
+   * - G3
+     - A new gate level on the access paths (+20 ps after placement at 800 ps), with a detour to a spare set, can
+       take an endpoint below zero, which spare buffers and layer moves cannot win back.
+     - high
+     - Every new endpoint and tapped net is timed on the routed database with the spares at their places before
+       the change is fixed; each late AXI-side signal meets one spare gate; an endpoint that cannot make +19.8 ps
+       is recorded as not metal-only.
+     - The what-if timing in the record of the ECO, and sign-off's setup goal.
+     - Done: seven candidates timed (record Release 1.3 metal-only ECO). Read terms ahead of ``sampled_misc`` missed by up to 132 ps, so the read moved to the response multiplexer beside set 55; the fixed change has +100.0 ps or more at every new endpoint and sign-off gives +29.8 ps
+   * - G4
+     - Splicing the spare into a chain makes two zero-logic links; an LVT launch is 8 to 13 ps faster than RVT
+       and such a link had +7.1 ps of hold at FF, and ``SI`` straight from the previous flop skips any hold
+       buffer there.
+     - high
+     - Cut after an RVT flop, keep any hold buffer on the link, clock the spare from a leaf that arrives no
+       later than the launching flop's, keep one spare BUFx4 for the link, and time hold in both modes before
+       routing.
+     - Sign-off's hold in ``shift`` and ``func`` at FF, the what-if hold of the two links, and the scan shift
+       simulation.
+     - Passes: after the RVT flop ``u_egress.xfer_request[32]`` on its own leaf, no hold buffer on that link; hold +26.9 and +33.5 ps at FF on the two links, sign-off hold +6.9 ps in both modes; set 54's BUFx4 stays free
+   * - G5
+     - The review's case assumed a release 1.2 RTL patch (carry term, length retime) that does not exist.
+     - none
+     - Release 1.2's RTL is ``rtl/`` with the DELETE patch, and the new patch is cut against that.
+     - The bench and the equivalence proof on that tree.
+     - Done: the patch is cut against ``rtl/`` with the DELETE patch
+   * - G6
+     - Joining an 845-flop chain lengthens the longest chain and every pattern by one shift cycle.
+     - low
+     - Join the one chain of 844 flops.
+     - The scan shift simulation's chain lengths.
+     - Passes: chain 0 grows from 844 to 845 flops; the longest chain stays at 845
+   * - G7
+     - The spare keeps its instance name, since the base layers are compared by instance, so tools that pair
+       registers by RTL name find no partner.
+     - low
+     - Keep the name; the ECO's own tools pair the spare with the RTL's register explicitly, its state inverted
+       at ``QN``.
+     - The scan-mode comparison against release 1.2 (the spare paired by its own name), the equivalence proof,
+       and sign-off's equivalence.
+     - Passes: the ``pair`` line of the change file; the scan-mode comparison pairs ``spare_51_SDFHx1`` by name; sign-off's equivalence pairs all 12,764 registers

@@ -670,3 +670,110 @@ Release 1.2 hands over these files:
      - built by ``make fast-views`` into ``build/hkc_fast/views/``
    * - Rule scripts
      - ``checks/``, unchanged
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS.REPORT_DROPPED`` (bit 2) and reads ``ID`` 0x484B4331 (Piton-HKC interface, sections Register
+map and Status flags), made in metal alone on release 1.2's final layout (Piton-HKC specification, section Release
+1.3). Its die, pins, cells, fill, taps and power grid are release 1.2's, and so is its LEF abstract, byte for
+byte. What changes for the chip is below; the figures are from sign-off of the release's layout and its own checks,
+the timing views from ``views/release-1.3``.
+
+Masks. The layer-by-layer XOR of the two GDS files changes 12 layers, M2 to M7 and V1 to V6, and no layer below
+M1's vias, no cell master and nothing on V7 to M9 (``make gds-xor``). The respin takes those twelve masks.
+
+Software. A driver that read ``REPORT_DROPS`` twice to learn of a lost report can read ``STATUS`` once and clear bit 2
+by writing 1 to it; the counter still counts every drop. Bit 2 read 0 in earlier releases, so software tells the
+releases apart by ``ID`` (0x484B4311 in releases 1.1 and 1.2).
+
+Scan. Chain 0 (``scan_in[0]`` to ``scan_out[0]``) grows from 844 to 845 flops: the flag's flop,
+``spare_51_SDFHx1``, sits after ``u_egress.xfer_request[32]`` and before ``u_egress.xfer_request[43]``, and adds one
+inversion to the chain, since it passes its ``QN`` on. The longest chain stays at 845 flops, so no pattern grows;
+the chip's test patterns must take the new length and polarity of chain 0.
+
+Clocks. ``clk`` gains one sink, on the ungated leaf ``clknet_leaf_56_clk``. Its insertion moves by under a picosecond: the
+Liberty views' clock insertion of ``clk`` grows by 0.84 ps at SS, 0.83 ps at TT and 0.61 ps at FF, and
+sign-off's mean ``clk`` arrival by 0.03 ps at SS, so release 1.1's targets still hold (``clk`` +9.5 ps at SS in
+release 1.2).
+
+Liberty arcs. The worst change of each port group's arcs, release 1.3 less release 1.2, at the operating point of the
+constraints (``make liberty-compare``), in ps at SS, TT and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - Request in
+     - setup, hold
+     - -1.7, +1.8 ps
+     - -1.0, +1.1 ps
+     - -0.7, +0.7 ps
+   * - Reply out
+     - clock to output, output transition
+     - +7.0, -0.1 ps
+     - +4.5, +0.0 ps
+     - +3.0, +0.0 ps
+   * - Report in and out
+     - setup, hold, clock to output
+     - 0.0, 0.0, 0.0 ps
+     - 0.0, 0.0, 0.0 ps
+     - 0.0, 0.0, 0.0 ps
+   * - AXI4-Lite in
+     - setup, hold
+     - +0.6, -0.6 ps
+     - +0.4, -0.4 ps
+     - +0.3, -0.2 ps
+   * - AXI4-Lite out
+     - clock to output
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - Scan in
+     - setup, hold
+     - -4.2, +3.8 ps
+     - -3.4, +2.7 ps
+     - -2.2, +2.3 ps
+   * - Scan out
+     - clock to output
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - Clocks and resets
+     - setup, hold, clock insertion
+     - -0.9, +0.9, +0.8 ps
+     - -0.6, +0.6, +0.8 ps
+     - -0.4, +0.4, +0.6 ps
+
+No arc changes by more than 7 ps. The largest, a reply output's clock to output (``rsp_data[541]`` at SS), comes
+from the new wires beside an output net and the clock of its register (1 fF more on the net and 1.8 ps later at
+the register in the layout tool's timing), not from a changed connection. The chip's hold checks at the request
+and scan inputs rise by at most 1.8 and 3.8 ps at SS, and 0.7 and 2.3 ps at FF.
+
+Power and IR drop. The grid is release 1.2's, unchanged. Sign-off's power check gave 148.69 mW at TT on the workload, against 148.68 mW for
+release 1.2, and the same IR drop, 1.43% on VDD (estimates).
+
+Spare cells. The change uses 17 gates and one flop of release 1.2's spare sets (record Release 1.3 metal-only ECO):
+set 47 (NOR2x1, AND2x2, NAND2x1, INVx2, OAI22x1, AOI22x1, BUFx4), set 50 (AND2x2, NOR2x1, NAND2x1, AOI22x1), set 51
+(SDFHx1, BUFx4), set 52 (NAND2x1) and set 55 (OR2x2, AND2x2, AO21x1). 543 gates and 55 flops stay spare, among
+them every gate of the 51 sets not named. Beside the AXI registers, set 47 has its OR2x2, AO21x1 and XOR2x1 left
+and set 50 six gates; set 51's flop is used, and the next spare flops on the west edge are in sets 49 and 54.
+
+Release 1.3 hands over these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Where
+   * - LEF abstract ``hkc.lef`` (release 1.2's), Liberty ``hkc_slow.lib``, ``hkc_typical.lib``, ``hkc_fast.lib``,
+       constraints ``hkc_func.sdc``, ``hkc_shift.sdc``
+     - ``views/release-1.2/hkc.lef`` and ``views/release-1.3/``, and built by ``make drop-views``
+   * - GDS ``hkc.gds``, DEF ``hkc.def``, netlist ``hkc.v``, parasitics ``hkc_<corner>.spef``
+     - built by ``make drop-views`` into ``build/hkc_fast_drop/views/``
+   * - The metal-only change
+     - ``eco/report_dropped.change``

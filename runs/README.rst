@@ -39,6 +39,8 @@ Run                               Stage         WNS (ps)  TNS (ps)  Hold   Overf
 ``2026-12-26-fast-layouts``       final         +20.8     0.0       +8.2   7 edges   0    24,279 (52.4%)
 ``2026-12-26-fast-layouts``       sign-off      +29.8     0.0       +6.9   7 edges   0    24,279 (52.4%)
 ``2026-12-26-release-1.2``        sign-off      +29.8     0.0       +6.9   7 edges   0    24,279 (52.4%)
+``2026-12-26-metal-eco-dropped``  ECO final     +20.8     0.0       +8.2   n/a       0    24,279 (52.4%)
+``2026-12-26-release-1.3``        sign-off      +29.8     0.0       +6.9   n/a       0    24,279 (52.4%)
 ================================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
@@ -51,7 +53,9 @@ eco-delete rows are attempts 2 to 5 of that record, each the ECO stage and relea
 release 1.0's routed database; the ECO routes incrementally, so it has no overflow figure. The rows from
 fast-first-place on are the 1.25 GHz grade at an 800 ps period: its first placement (after repair), then layouts
 1, 2 and 4 of the layouts record with sign-off's figures where it ran, the timing ECO on layout 1, and the release
-run. Their overflow is what global routing left before detailed routing.
+run. Their overflow is what global routing left before detailed routing. The last two rows are release 1.3's
+metal-only ECO on release 1.2's final database (its kept change, try 7, whose worst path is release 1.2's own) and
+its release run; the ECO routes only the touched nets, so it has no overflow figure.
 
 Records:
 
@@ -81,3 +85,6 @@ Records:
   reach
 - ``2026-12-26-release-1.2.rst``: the three releases from a fresh checkout, SIGNOFF PASS on each configuration and
   the release bars on the grade's
+- ``2026-12-26-metal-eco-dropped.rst``: release 1.3's metal-only ECO: where the logic and the spares are, seven
+  timed candidates, the netlist change, the held routing and the masks that change
+- ``2026-12-26-release-1.3.rst``: release 1.3 from a fresh checkout, with releases 1.0 to 1.2 beside it
