@@ -42,3 +42,18 @@ hkc_fast,synth_cells,45512
 hkc_fast,throughput_mrps,625
 hkc_fast,timed_endpoints,56532
 hkc_fast,wire_length_um,574862
+hkc_fast_drop,bench_reply_interval_cycles,2
+hkc_fast_drop,bench_reply_latency_cycles,6
+hkc_fast_drop,cell_area_um2,8889.67
+hkc_fast_drop,core_area_um2,56768.7
+hkc_fast_drop,die_area_um2,57811.7
+hkc_fast_drop,excepted_endpoints,0
+hkc_fast_drop,exceptions,2
+hkc_fast_drop,hold_slack_ns,0.006935
+hkc_fast_drop,period_ns,0.8
+hkc_fast_drop,power_mw,148.685
+hkc_fast_drop,setup_slack_ns,0.029828
+hkc_fast_drop,synth_cells,45496
+hkc_fast_drop,throughput_mrps,625
+hkc_fast_drop,timed_endpoints,56536
+hkc_fast_drop,wire_length_um,575637
