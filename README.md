@@ -8,7 +8,7 @@ hot are reported to the CPU port, and the CPU installs keys and values over AXI4
 keeps a value made stale by a PUT or DELETE out of the cache. The block takes one request every two cycles at 1.0625 GHz with a
 fixed latency of 6 cycles, and is closed flat in ASAP7 with 14 SRAM macros, full scan and clock gating on an
 L-shaped outline whose notch holds the pipeline's DMA block. Release 1.2 is the same block closed at 1.25 GHz for
-the chip's faster bin, on the same outline and pins.
+the chip's faster bin, on the same outline and pins, and release 1.3 adds a report-drop flag to it in metal alone.
 
 ![Routed layout of hkc](doc/layout.png)
 
@@ -90,6 +90,43 @@ and `runs/2026-12-26-release-1.2.rst`. `doc/layout-release-1.2.png` is the grade
 | Three rule checks | 0 violations | 0 violations | 0 violations |
 | LEF abstract | | equal to release 1.0's | equal to release 1.1's |
 
+Release 1.3
+-----------
+
+Release 1.3 adds `STATUS[2]` `REPORT_DROPPED`, a sticky flag that tells the CPU in one read that the report queue
+lost a hot key (write 1 to clear; a drop at the edge of a clearing write leaves it set), and reads `ID` 0x484B4331.
+It is made in metal alone on release 1.2's final database, with 17 of release 1.2's spare gates and one spare flop:
+every cell, fill and tap of release 1.2 keeps its master and place, the power grid keeps every shape, and only
+wires and vias from M2 to M7 change (`eco/drop.mk`, `flow/metal_eco.tcl`, the netlist change in
+`eco/report_dropped.change`). The RTL, bench and model changes are one patch, `eco/report_dropped.patch`, applied
+after the DELETE patch. Its sign-off configuration is `signoff/hkc_fast_drop.toml`, with release 1.2's locked
+limits and goals fixed before the first run; its LEF abstract is release 1.2's file, and its Liberty and SDC views
+are in `views/release-1.3/`. Releases 1.0, 1.1 and 1.2 rebuild to their released final DEFs beside it.
+
+Release 1.3 is commit 809993c. A clean `make signoff` from a fresh checkout, with an empty home directory (cloned
+at 3ecd8d0 and brought forward to 809993c, which adds only records, before its first sign-off step), gave
+SIGNOFF PASS on `hkc` (30 passed), `hkc_delete` (31), `hkc_fast` (31) and `hkc_fast_drop` (31) on one build in
+174 minutes, with every own check passing on the four layouts and release 1.3's proofs, stop check and mask
+comparison passing, and `signoff run signoff/hkc_fast_drop.toml --release` passed on the same build. The final
+DEFs of releases 1.0 to 1.2 from that build are the released ones, byte for byte. The runs are recorded in
+`runs/2026-12-26-metal-eco-dropped.rst` and `runs/2026-12-26-release-1.3.rst`. Release 1.3's layout differs from
+release 1.2's picture (`doc/layout-release-1.2.png`) only in the wires of 37 nets.
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Sign-off in the release run | SIGNOFF PASS hkc_fast, 31 passed | SIGNOFF PASS hkc_fast_drop, 31 passed |
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 (goals 0) |
+| Nets routed again | | 37, the nets that the change touches (goal at most 74) |
+| Setup slack, SS | +29.8 ps | +29.8 ps (goal at least +19.8) |
+| Hold slack, FF | +6.9 ps | +6.9 ps (goal at least +4.9) |
+| New endpoints, layout tool's timing | | flag +170.5 ps, `core_rdata[2]` +121.4 ps, `core_rdata[5]` +100.0 ps; scan links hold +26.9 / +33.5 ps at FF |
+| Masks that change | | 12: M2 to M7 and V1 to V6, no front-end layer |
+| Scan chains | 15 on `clk` (844 or 845 flops), 1 on `s_axi_aclk` (89) | chain 0 grows from 844 to 845 flops; longest 845 |
+| Throughput, latency | 625 M requests/s, 6 cycles | the same |
+| IR drop VDD, power on the workload | 1.43%, 148.7 mW (estimates) | the same |
+| Spare cells left | 560 gates, 56 flops | 543 gates, 55 flops |
+| LEF abstract | equal to release 1.1's | release 1.2's file |
+
 Targets and results
 -------------------
 
@@ -128,10 +165,11 @@ The outline is fixed at RTL freeze from the first synthesis: the die's bounding 
 Status
 ------
 
-The three releases are signed off and released: each release run gave SIGNOFF PASS at both corners in both modes
+The four releases are signed off and released: each release run gave SIGNOFF PASS at both corners in both modes
 and passed sign-off's release bars with nothing pending, the three rule checks report no violation on any of the
-three routed databases, and the workload shows one request every two cycles at the fixed latency, at 1.0625 GHz
-in releases 1.0 and 1.1 and at 1.25 GHz in release 1.2.
+four routed databases, and the workload shows one request every two cycles at the fixed latency, at 1.0625 GHz
+in releases 1.0 and 1.1 and at 1.25 GHz in releases 1.2 and 1.3. Release 1.3 met every goal of its metal-only
+change: no cell added, removed, moved or resized, 37 nets routed again of the 74 allowed, and release 1.2's slacks.
 
 RTL freeze was declared at commit f077ea6, which set `FILTER_ENTRIES` to 32 so that the placed design comes
 nearest 50,000 instances (46,538 synthesized cells at 48 entries, 45,064 at 32). From then on an RTL change needs a
@@ -169,8 +207,23 @@ What is still open or weak:
   but with 0.5 ps to spare. The insertion trim took 2.4 ps off it by resizing the root buffer; more would need a
   shallower tree, which the tree builder was not asked for.
 - Release 1.2's timing ECO has run its SLVT step, its insertion trim and its slew repair on real layouts; its
-  sizing and buffering of failing paths, and the rerouting behind them, have not yet changed a layout (record
-  Timing ECO of the 1.25 GHz grade).
+  sizing and buffering of failing paths, and the rerouting behind them, have not yet changed a layout, and its
+  hold repair has not run (record Timing ECO of the 1.25 GHz grade; layout flow, section Release 1.3). It has no
+  metal-only setting yet, since release 1.3 needed no timing fix.
+- Release 1.2's VDD drop of 1.43% stands in release 1.3, whose grid is frozen.
+- Release 1.3 reads `STATUS` bit 2 and `ID` bit 5 in the read's second step, at the response multiplexer, not where
+  the plan first put them: release 1.2 has no spare set within 70 um of the read multiplexer's first step, and
+  terms there missed setup by up to 132 ps (record Release 1.3 metal-only ECO). The value read is the one the
+  first step would have sampled, because no write is performed at a read's edge and the address holds until
+  the response; the bench checks it at every edge around a drop.
+- Release 1.3's taps cost release 1.2's paths through the address decode up to 23 ps (`~word[0]` from +54.4 to
+  +38.7 ps in the layout tool's timing), and its new wires move arcs of the Liberty views by up to 7 ps (a reply
+  output, by coupling); the integration notes give each port group's change.
+- Release 1.3's own equivalence proof compares its final netlist with the patched RTL's synthesized netlist; a
+  proof against the RTL itself with free registers ran out of its 30-minute budget undecided. Sign-off's rtl and
+  equiv checks prove the chain from the RTL to the final netlist.
+- The metal-only ECO's router reads the die's notch as an obstruction and counts 536 violations between release
+  1.2's ports and held wires and the notch; they are release 1.2's shapes, and sign-off's decks pass them.
 - Hold at FF in release 1.2 is +6.9 ps, and release 1.2's hold buffers are RVT but for ten that setup repair later
   made LVT.
 - The Murphi models ran beside the first cache RTL rather than strictly before it. Their findings went into the
@@ -184,14 +237,14 @@ anew by make.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the bench in Verilator and in the four-state simulator, sign-off's lock, design and bench checks of releases 1.1 and 1.2, the flow through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and the early constraint check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the bench in Verilator and in the four-state simulator, sign-off's lock, design and bench checks of releases 1.1, 1.2 and 1.3, the flow through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and the early constraint check |
 | `make bench` | Every testbench run in Verilator, as sign-off runs them |
 | `make model` | The Murphi models of the insertion protocol (needs the Debian package rumur; outside CI) |
 | `make place`, `cts`, `route`, `final`, `gds` | The flow, stage by stage, each redone when its inputs' content changes |
 | `make views` | The hand-off views: GDS, DEF, LEF, Liberty per corner, netlist, SPEF and SDC, under `build/hkc/views/` |
 | `make update-views` | Copies the LEF, Liberty and SDC views into `views/` after a layout change |
 | `make reports` | The worst paths by clock, port group and mode, and the figures of the three known risks |
-| `make signoff` | A clean rebuild to GDS and views of releases 1.0, 1.1 and 1.2, the ECO's own checks and proofs, then for each release the full sign-off run, the project's own checks and the path reports |
+| `make signoff` | A clean rebuild to GDS and views of releases 1.0, 1.1, 1.2 and 1.3, the ECOs' own checks and proofs, then for each release the full sign-off run, the project's own checks and the path reports |
 | `make eco-rtl`, `eco-bench` | Release 1.1's patch applied to a copy of the sources in `build/hkc_delete/src`, and its bench in Verilator |
 | `make eco`, `eco-views`, `eco-equivalence` | The ECO on release 1.0's routed database, release 1.1's views, and the proof of its final netlist against the patched RTL |
 | `make eco-register-check` | Shows the ECO stopping on a patch that adds a register |
@@ -199,12 +252,20 @@ anew by make.
 | `make eco-scan-equivalence`, `eco-scan-equivalence-check` | Release 1.1's final netlist against release 1.0's with `scan_en` at 1, and the same check failing on a moved chain link |
 | `make fast`, `fast-views`, `fast-checks` | Release 1.2: the grade's layout from synthesis to GDS in `build/hkc_fast`, its views, and the own checks on it |
 | `make update-fast-views` | Copies release 1.2's LEF, Liberty and SDC views into `views/release-1.2/` |
-| `make liberty-compare` | The worst change of each port group's Liberty arcs from release 1.0 to 1.1 and from 1.1 to 1.2 |
+| `make liberty-compare` | The worst change of each port group's Liberty arcs from release 1.0 to 1.1, from 1.1 to 1.2 and from 1.2 to 1.3 |
+| `make drop-rtl`, `drop-bench` | Release 1.3's patch applied after the DELETE patch to a copy of the sources in `build/hkc_fast_drop/src`, and its bench |
+| `make drop`, `drop-views`, `drop-checks` | Release 1.3: the metal-only ECO on release 1.2's final database in `build/hkc_fast_drop`, its views and the own checks on it |
+| `make drop-points` | Every net that release 1.3's change touches, and every register pin on one, timed in both modes |
+| `make drop-equivalence`, `drop-equivalence-check` | Release 1.3's final netlist proved equal to its synthesized netlist, and the proof failing on a copy with a wrong select |
+| `make drop-scan-equivalence`, `drop-scan-equivalence-check` | Release 1.3's final netlist against release 1.2's with `scan_en` at 1, and the same check failing on a moved chain link |
+| `make metal-eco-stop-check` | Shows the metal-only ECO stopping on a change that needs a cell that release 1.2 lacks |
+| `make gds-xor`, `gds-xor-check` | The layers that change between release 1.2's and 1.3's GDS, and the check failing on a GDS with a moved cell |
+| `make update-drop-views` | Copies release 1.3's Liberty and SDC views into `views/release-1.3/` and compares its LEF with release 1.2's |
 
 Sign-off is the installed command `signoff`, which the project needs and does not contain. Its configuration is
 `signoff/hkc.toml`, and release 1.1's is `signoff/hkc_delete.toml`; both include the specification's limits in
 `signoff/hkc.limits.toml`. Release 1.2's is `signoff/hkc_fast.toml`, with the grade's limits in
-`signoff/hkc_fast.limits.toml`. The ECO's patch step also needs the SAT solver `z3`, which the machine provides. The tools that run
+`signoff/hkc_fast.limits.toml`, which release 1.3's `signoff/hkc_fast_drop.toml` includes too. The ECO's patch step also needs the SAT solver `z3`, which the machine provides. The tools that run
 synthesis, layout, four-state simulation and equivalence, their versions and the step each runs are listed in
 `tools/README.rst`.
 
