@@ -276,3 +276,23 @@ Three checks are new with the release, each seen to fail once:
 ``make drop-equivalence`` proves release 1.3's final netlist equal to the patched RTL, with the spare flop renamed
 in a copy after the register that it holds (``flow/pair_registers.py`` reads the change file's ``pair`` line)
 and the SLVT views read beside synthesis's.
+
+Release 1.4
+-----------
+
+Spare reach (``spare_reach.py``)
+    Reads a placed or routed DEF. A spare set is the group of cells named ``spare_<set>_<kind>``, and it stands at
+    the centroid of its cells' centres. The rows, which the floorplan cuts clear of the macros and their halos,
+    are sampled along their centre lines at most 0.5 um apart, so that every point of a row lies within 0.28 um
+    of a sample. The distance is the straight line (Euclidean) from a sample to the nearest set's centroid, and
+    the largest one plus those 0.28 um must be at most 40 um (``--reach``). The result line names the worst sample
+    and its set. A layout without spare cells fails, and so does an unplaced spare cell. The details give the
+    number of sets, their share of the standard-cell area and the largest spread of a set's cells about its
+    centroid (1.3 um after legalization).
+
+The check fails on release 1.2's final layout with 80.5 um at (92.0, 209.7), the top of the channel between the
+value SRAMs of stripe 0, whose nearest set is set 54 at (11.9, 202.0). ``tests/cases/spare_reach/run`` takes a
+layout that passes (``SPARE_DEF``), and the check must fail on two copies of it: one without the set nearest
+(88, 204), in that channel, and one without any set. On a placement of release 1.2's floorplan with
+``SPARE_REACH_UM=40`` (20 sets) the good layout passed at 36.2 um, the first copy failed at 58.7 um at
+(84.7, 209.7) and the second failed with no spare cells.

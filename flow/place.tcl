@@ -20,7 +20,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 global_placement -timing_driven -density $placement_density -incremental
 
 # A layout that carries spare cells gets them here, before repair and legalization.
-if {[info exists ::env(SPARE_AREA_PCT)]} {
+if {[info exists ::env(SPARE_AREA_PCT)] || [info exists ::env(SPARE_REACH_UM)]} {
     source [file dirname [info script]]/spares.tcl
 }
 
