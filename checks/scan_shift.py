@@ -296,6 +296,8 @@ def main():
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATE", ""),
                         help="command that takes a file list and a top module")
+    parser.add_argument("--balance", type=int, default=None,
+                        help="largest difference in length allowed between the chains of one clock")
     args = parser.parse_args()
 
     try:
@@ -346,7 +348,18 @@ def main():
             print(f"CHECK scan_shift FAIL chains {missing} not shifted right (simulator exit {result.returncode}, "
                   f"log {work}/simulation.log); lengths {lengths}")
             return 1
-        print(f"CHECK scan_shift PASS {CHAINS} chains shift, lengths {lengths}" + (f", {spares} spare flops" if spares else ""))
+        # BALANCE
+        if args.balance is not None:
+            by_clock = {}
+            for chain, (members, _) in enumerate(chains):
+                by_clock.setdefault(CHAIN_CLOCK[chain], []).append(len(members))
+            for clock, counts in sorted(by_clock.items()):
+                if max(counts) - min(counts) > args.balance:
+                    print(f"CHECK scan_shift FAIL the {clock} chains differ by {max(counts) - min(counts)} flops "
+                          f"(at most {args.balance}); lengths {lengths}")
+                    return 1
+        print(f"CHECK scan_shift PASS {CHAINS} chains shift, lengths {lengths}" + (f", {spares} spare flops" if spares else "")
+              + (f", each clock's chains within {args.balance}" if args.balance is not None else ""))
         return 0
     except TraceError as error:
         print(f"CHECK scan_shift FAIL {error}")
