@@ -16,18 +16,43 @@ pad_wide_cells
 # The tree builder would put the 14 SRAMs on a macro tree of their own, clocked well ahead of the
 # registers. Their clock pins leave the net here and join the register tree once it stands.
 set sram_clocks {}
+set sram_gates {}
+set sram_clock_gates [info exists ::env(SRAM_CLOCK_GATES)]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [$inst getITerms] {
         if {[[$pin getMTerm] getName] ni {clk rclk wclk}} continue
+        set pin_name "[$inst getName]/[[$pin getMTerm] getName]"
         if {[$pin getNet] eq "NULL"} {
-            error "[$inst getName]/[[$pin getMTerm] getName] has no clock"
+            error "$pin_name has no clock"
         }
-        dict lappend sram_clocks [$inst getName] [[$pin getMTerm] getName]
-        $pin disconnect
+        if {!$sram_clock_gates} {
+            dict lappend sram_clocks [$inst getName] [[$pin getMTerm] getName]
+            $pin disconnect
+            continue
+        }
+
+        # With SRAM clock gates, each pin must be driven by a gate of its own, whose clock input leaves
+        # the tree here and takes the place of the SRAM's buffer below.
+        set gate ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+        }
+        if {$gate eq "" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+            error "$pin_name is not driven by a clock gate"
+        }
+        if {[llength [[$pin getNet] getITerms]] != 2 || [llength [[$pin getNet] getBTerms]]} {
+            error "$pin_name shares its gate's output with other loads"
+        }
+        dict lappend sram_gates [$inst getName] $gate
+        [$gate findITerm CLK] disconnect
     }
 }
-puts "SRAM clock pins taken off the tree: [dict size $sram_clocks]"
+if {$sram_clock_gates} {
+    puts "SRAM clock gates taken off the tree: [llength [concat {*}[dict values $sram_gates]]]"
+} else {
+    puts "SRAM clock pins taken off the tree: [dict size $sram_clocks]"
+}
 
 # CLOCK TREES
 # One tree a clock. The skew limit keeps the core within 80 ps and the port registers within 30 ps of
@@ -80,6 +105,51 @@ foreach net [dict values $free_tree] {
     lappend leaves $driver
 }
 puts "leaf buffers of registers: [llength $leaves]"
+
+proc nearest_feed {macro pin_name} {
+    set pin_box [[$macro findITerm $pin_name] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach leaf $::leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    set above [driver_of $feed]
+    if {$above ne "" && [$above findITerm A] ne "NULL"} {
+        set feed [[$above findITerm A] getNet]
+    }
+    list $feed [expr {$above ne "" ? $above : $nearest}] $best
+}
+
+# SRAM CLOCK GATES
+# Each gate stands where the SRAM's buffer would, beside the tree buffer that its feed drives, and is
+# sized for the same wire: ICGx5 in LVT is within about 10 ps of the buffer at 20 to 50 fF.
+set sram_gate_master ICGx5_ASAP7_75t_L
+dict for {name gates} $sram_gates {
+    set macro [$block findInst $name]
+    foreach gate $gates {
+        set pin_name ""
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm getInst] eq $macro} { set pin_name [[$iterm getMTerm] getName] }
+        }
+        lassign [nearest_feed $macro $pin_name] feed beside best
+        $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+        lassign [$beside getLocation] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] connect $feed
+        [[$gate findITerm GCLK] getNet] setSigType CLOCK
+        puts [format "%s/%s: gate %s from %s, %.1f um from its leaf" $name $pin_name [$gate getName] \
+            [$feed getName] [expr {$best / double($dbu)}]]
+    }
+}
 
 dict for {name pins} $sram_clocks {
     set macro [$block findInst $name]
@@ -511,6 +581,20 @@ if {[info exists ::env(CTS_SLVT_MARGIN)]} {
     repair_timing -hold -hold_margin 10
     detailed_placement
     check_placement
+}
+
+# Repair must have left every SRAM clock pin on its own gate.
+if {$sram_clock_gates} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [$inst getITerms] {
+            if {[[$pin getMTerm] getName] ni {clk rclk wclk}} continue
+            set driver [driver_of [$pin getNet]]
+            if {$driver eq "" || ![regexp {^ICG} [[$driver getMaster] getName]] || [[$driver findITerm CLK] getNet] eq "NULL"} {
+                error "[$inst getName]/[[$pin getMTerm] getName] lost its clock gate"
+            }
+        }
+    }
 }
 
 check_power_grid -net VDD
