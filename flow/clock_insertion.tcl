@@ -46,6 +46,24 @@ proc add_chain_buffer {clock index master} {
     return $buffer
 }
 
+proc remove_chain {clock} {
+    set names [lsort -dictionary -decreasing [lmap inst [$::block getInsts] {
+        expr {[string match ${clock}_insertion_buffer_* [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    foreach name $names {
+        set buffer [$::block findInst $name]
+        set net [[$buffer findITerm Y] getNet]
+        set input [[$buffer findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
 set chain_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set root_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
@@ -90,6 +108,12 @@ proc trim_insertion {} {
                 incr added
             }
             if {$added > 0} { best_of $last $::chain_sizes $clock $target }
+
+            # A chain that leaves the clock further from its target than none comes out again.
+            if {$added > 0 && abs([mean_late_arrival $clock] - $target) >= abs($before - $target)} {
+                remove_chain $clock
+                set added 0
+            }
         } else {
             trim_root $clock $target
         }
@@ -105,6 +129,25 @@ proc trim_root {clock target} {
         expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
     }]
     if {[llength $below] == 1} { best_of [lindex $below 0] $::root_sizes $clock $target }
+
+    # A layout that sets CLOCK_TRIM_LEVELS also sizes the first buffers that branch below the root, all
+    # alike, which takes more from the slow corner than from the fast one.
+    if {[info exists ::env(CLOCK_TRIM_LEVELS)]} {
+        while {[llength $below] == 1} {
+            set below [lmap iterm [[[[lindex $below 0] findITerm Y] getNet] getITerms] {
+                expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+            }]
+        }
+        set buffers [lmap inst $below { expr {[regexp {^BUF} [[$inst getMaster] getName]] ? $inst : [continue]} }]
+        puts "clock insertion $clock: [llength $buffers] buffers below the root's chain sized alike"
+        set best {}
+        foreach size $::root_sizes {
+            foreach buffer $buffers { $buffer swapMaster [[ord::get_db] findMaster $size] }
+            set miss [expr {abs([mean_late_arrival $clock] - $target)}]
+            if {$best eq "" || $miss < [lindex $best 1]} { set best [list $size $miss] }
+        }
+        foreach buffer $buffers { $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]] }
+    }
 }
 
 # On the routed layout, over extracted parasitics. Only sizes change, so the wires stay and the timer's

@@ -59,6 +59,72 @@ if {$sram_clock_gates} {
 # their clock's mean, with room for routing. Both trees are balanced together, so that the paths between
 # clk and s_axi_aclk see only the port offset that the constraints allow for.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# REGISTER CLOCK GATES
+# Where most registers sit behind gates, the RTL's gate, an RVT ICGx1, is slow at SS, and the mean
+# insertion there leaves the chip's targets. A layout that sets CLOCK_GATE_MASTER gives every register
+# gate that master before the tree is built.
+if {[info exists ::env(CLOCK_GATE_MASTER)]} {
+    set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_MASTER)]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^ICG} [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+        $inst swapMaster $gate_master
+        incr swapped
+    }
+    puts "register clock gates given $::env(CLOCK_GATE_MASTER): $swapped"
+}
+
+# A gate over more registers than one leaf buffer takes needs a level of tree below it, and with most
+# registers behind gates every path of the clock then gets that level. A layout that sets
+# CLOCK_GATE_SPLIT copies each larger gate, with the same enable, until no copy drives more than that many
+# registers, each copy over a compact group of them and placed at its centre. Placed beside the gate, the
+# copies left the clock 11 ps later at SS.
+proc split_sinks {sinks size} {
+    if {[llength $sinks] <= $size} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex [[$sink getInst] getLocation] 0 }]
+    set ys [lmap sink $sinks { lindex [[$sink getInst] getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap entry [lsort -integer -index 1 [lmap sink $sinks { list $sink [lindex [[$sink getInst] getLocation] $axis] }]] { lindex $entry 0 }]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 $half-1] $size] [split_sinks [lrange $sorted $half end] $size]
+}
+
+if {[info exists ::env(CLOCK_GATE_SPLIT)]} {
+    set copies 0
+    set split_gates 0
+    foreach gate [$block getInsts] {
+        if {![regexp {^ICG} [[$gate getMaster] getName]] || [[$gate findITerm CLK] getNet] eq "NULL"} continue
+        set output [[$gate findITerm GCLK] getNet]
+        set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $sinks] <= $::env(CLOCK_GATE_SPLIT)} continue
+        set groups [split_sinks $sinks $::env(CLOCK_GATE_SPLIT)]
+        foreach group [lrange $groups 1 end] {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copies"]
+            set net [odb::dbNet_create $block "[$output getName]_copy$copies"]
+            $net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            set x 0
+            set y 0
+            foreach sink $group {
+                $sink disconnect
+                $sink connect $net
+                lassign [[$sink getInst] getLocation] sink_x sink_y
+                incr x $sink_x
+                incr y $sink_y
+            }
+            $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+        incr split_gates
+    }
+    puts "register clock gates split: $split_gates gates, $copies copies added"
+}
+
 set max_skew 40
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $max_skew
 
@@ -130,8 +196,9 @@ proc nearest_feed {macro pin_name} {
 
 # SRAM CLOCK GATES
 # Each gate stands where the SRAM's buffer would, beside the tree buffer that its feed drives, and is
-# sized for the same wire: ICGx5 in LVT is within about 10 ps of the buffer at 20 to 50 fF.
-set sram_gate_master ICGx5_ASAP7_75t_L
+# sized for the same wire. An LVT ICGx8DC is 5 to 20 ps faster than the buffer at 20 to 90 fF; an ICGx5 came
+# up to 57 ps after the registers' mean on the longest wire, to a value SRAM.
+set sram_gate_master ICGx8DC_ASAP7_75t_L
 dict for {name gates} $sram_gates {
     set macro [$block findInst $name]
     foreach gate $gates {
@@ -555,6 +622,14 @@ if {[info exists ::env(CLOCK_INSERTION)]} {
     trim_insertion
     detailed_placement
     report_port_window
+}
+
+# The copies of split gates draw their enables and scan_en across the block, so those nets are repaired
+# once the tree stands.
+if {[info exists ::env(CLOCK_GATE_SPLIT)]} {
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
 }
 
 # TIMING REPAIR
