@@ -125,7 +125,7 @@ if {[info exists ::env(CLOCK_GATE_SPLIT)]} {
     puts "register clock gates split: $split_gates gates, $copies copies added"
 }
 
-set max_skew 40
+set max_skew [expr {[info exists ::env(CTS_MAX_SKEW)] ? $::env(CTS_MAX_SKEW) : 40}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $max_skew
 
 # The SRAMs hang on the register tree. Each gets a buffer of its own, fed from the net two levels above
@@ -216,6 +216,48 @@ dict for {name gates} $sram_gates {
         puts [format "%s/%s: gate %s from %s, %.1f um from its leaf" $name $pin_name [$gate getName] \
             [$feed getName] [expr {$best / double($dbu)}]]
     }
+}
+
+# A leaf buffer left with a single register by the clustering puts that register about 60 ps after the
+# clock's mean. With CLOCK_GATE_SPLIT, where such leaves come up, the register joins the nearest leaf of
+# the free tree that drives several, and the lone buffer goes.
+if {[info exists ::env(CLOCK_GATE_SPLIT)]} {
+    set joined 0
+    set kept {}
+    foreach leaf $leaves {
+        set net [[$leaf findITerm Y] getNet]
+        set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $sinks] != 1} {
+            lappend kept $leaf
+            continue
+        }
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set nearest ""
+        set best 0
+        foreach other $leaves {
+            if {$other eq $leaf || $other ni $kept && [lsearch -exact $leaves $other] < [lsearch -exact $leaves $leaf]} continue
+            set other_net [[$other findITerm Y] getNet]
+            if {[llength [$other_net getITerms]] < 3} continue
+            lassign [$other getLocation] x y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $other_net
+                set best $distance
+            }
+        }
+        if {$nearest eq ""} {
+            lappend kept $leaf
+            continue
+        }
+        set sink [lindex $sinks 0]
+        $sink disconnect
+        $sink connect $nearest
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        incr joined
+    }
+    set leaves $kept
+    puts "registers moved off leaves of their own: $joined"
 }
 
 dict for {name pins} $sram_clocks {
@@ -625,10 +667,13 @@ if {[info exists ::env(CLOCK_INSERTION)]} {
 }
 
 # The copies of split gates draw their enables and scan_en across the block, so those nets are repaired
-# once the tree stands.
+# once the tree stands. The functional constraints hold scan_en at 0, which hides its nets from repair, so
+# the hold is lifted for it.
 if {[info exists ::env(CLOCK_GATE_SPLIT)]} {
+    unset_case_analysis [get_ports scan_en]
     estimate_parasitics -placement
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
     detailed_placement
 }
 
