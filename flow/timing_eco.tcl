@@ -50,7 +50,15 @@ if {[info exists ::env(CLOCK_INSERTION)]} {
 }
 
 # SLEW AND LOAD
-repair_design -slew_margin 5 -cap_margin 5
+# In a layout with split clock gates the scan_en nets reach across the block, and the functional hold on
+# scan_en would hide them from the repair, so it is lifted for it.
+if {[info exists ::env(CLOCK_GATE_SPLIT)]} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 5 -cap_margin 5
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    repair_design -slew_margin 5 -cap_margin 5
+}
 
 # SETUP: VT
 source [file dirname [info script]]/vt_swap.tcl
