@@ -14,7 +14,7 @@ export DONT_USE_CELLS
 DIE_HEIGHT := 211
 
 .PHONY: all synth floorplan place cts route final gds views update-views reports picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE \
-	release-1.1-layout release-1.2-layout fast-reports \
+	release-1.0-layout release-1.1-layout release-1.2-layout release-1.3-layout release-1.4-layout fast-reports \
 	eco-rtl eco-synth eco eco-register-check eco-equivalence eco-signoff eco-reports eco-views update-eco-views eco-bench eco-bench-four-state
 all: place
 
@@ -129,6 +129,7 @@ update-views: views
 include eco/delete.mk
 include fast/fast.mk
 include eco/drop.mk
+include lp/lp.mk
 
 # PATH AND RISK REPORTS
 # Worst paths by clock, port group and mode, and the figures of the three known risks, from the final
@@ -149,21 +150,23 @@ picture: $(BUILD_DIR)/6_final.odb
 	cp $(BUILD_DIR)/layout.png doc/layout.png
 
 # SIGN-OFF
-# Every stage of the four releases is built again from nothing before the sign-off command, the
+# Every stage of the five releases is built again from nothing before the sign-off command, the
 # project's own checks and the path reports run. Each runs whatever the others give, and the target fails
 # if any fails. Release 1.1 is the ECO on release 1.0's routed database, with its equivalence proofs and
 # the ECO's own register check; release 1.2 is the 1.25 GHz grade, laid out anew; release 1.3 is the
 # metal-only ECO on release 1.2's final database, with its proofs, the stage's stop on a new cell and the
-# masks that change. The layouts of 1.1 and 1.2 are built side by side, and the sign-off runs follow one
-# at a time, since each takes up to 36 GB.
+# masks that change; release 1.4 is the low-power product grade, laid out anew. Releases 1.0 and 1.4 are
+# built side by side, each at its own thread count, then 1.1 and 1.2, and the sign-off runs follow one at
+# a time, since each takes up to 36 GB.
 SIGNOFF_OUT := build/signoff/hkc
 ECO_SIGNOFF_OUT := build/signoff/hkc_delete
 FAST_SIGNOFF_OUT := build/signoff/hkc_fast
 DROP_SIGNOFF_OUT := build/signoff/hkc_fast_drop
+LP_SIGNOFF_OUT := build/signoff/hkc_lp
 ECO_CHECK_SETTINGS := DESIGN=$(ECO_DESIGN) WORK=build/checks-delete PLACED_DEF=$(ECO_DIR)/5_2_route.def
 signoff:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(FAST_DIR) $(DROP_DIR)
-	$(MAKE) gds views
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(FAST_DIR) $(DROP_DIR) $(LP_DIR)
+	$(MAKE) -j 2 release-1.0-layout release-1.4-layout
 	$(MAKE) -j 2 release-1.1-layout release-1.2-layout
 	$(MAKE) release-1.3-layout
 	status=0; \
@@ -182,11 +185,16 @@ signoff:
 	$(call run_signoff,$(DROP_SIGNOFF_OUT),signoff/hkc_fast_drop.toml) || status=1; \
 	$(call run_own_checks,$(DROP_DIR),$(DROP_CHECK_SETTINGS)) || status=1; \
 	$(MAKE) drop-reports || status=1; \
+	$(call run_signoff,$(LP_SIGNOFF_OUT),signoff/hkc_lp.toml) || status=1; \
+	$(call run_own_checks,$(LP_DIR),$(LP_CHECK_SETTINGS)) || status=1; \
+	$(MAKE) lp-reports lp-spare-reach-check lp-sram-clock-check || status=1; \
 	exit $$status
 
+release-1.0-layout: gds views
 release-1.1-layout: eco eco-views
 release-1.2-layout: fast fast-views
 release-1.3-layout: drop drop-views
+release-1.4-layout: lp lp-views
 
 # Sign-off and own checks of release 1.1 alone, on the layouts already built.
 eco-signoff: eco eco-views eco-equivalence
@@ -229,8 +237,9 @@ bench-four-state:
 
 # CONTINUOUS INTEGRATION
 # The function checks of sign-off (coverage from RTL freeze on), the bench of release 1.1 on its patched
-# RTL, of release 1.2 at its 800 ps period and of release 1.3 on its patched RTL, the flow through placement with its floorplan and scan
-# check, the equivalence proof of the placed netlist, and the early constraint check on the placed DEF.
+# RTL, of release 1.2 at its 800 ps period, and of releases 1.3 and 1.4 on their patched RTL, the flow
+# through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and
+# the early constraint check on the placed DEF.
 ci:
 	$(SIGNOFF) lock
 	python3 tb/run_bench.py
@@ -241,10 +250,12 @@ ci:
 	$(SIGNOFF) run signoff/hkc_fast.toml --only lock,design,bench --out build/signoff/ci-fast -j 8
 	$(MAKE) drop-rtl
 	$(SIGNOFF) run signoff/hkc_fast_drop.toml --only lock,design,bench --out build/signoff/ci-drop -j 8
+	$(MAKE) lp-rtl
+	$(SIGNOFF) run signoff/hkc_lp.toml --only lock,design,bench --out build/signoff/ci-lp -j 8
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD_DIR)

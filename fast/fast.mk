@@ -121,8 +121,8 @@ fast-checks: $(FAST_DIR)/6_final.odb
 	$(call run_own_checks,$(FAST_DIR),$(FAST_CHECK_SETTINGS))
 
 # LIBERTY ARCS BETWEEN RELEASES
-# The worst change of each port group's arcs, from release 1.0 to 1.1, from 1.1 to 1.2 and from 1.2 to
-# 1.3, over the committed views, for the integration notes: over every table entry, and at the operating point of the
+# The worst change of each port group's arcs, from release 1.0 to 1.1, from 1.1 to 1.2, from 1.2 to 1.3
+# and from 1.1 to 1.4, over the committed views, for the integration notes: over every table entry, and at the operating point of the
 # constraints (10 fF on each output, the transitions of their driving cell).
 LIBERTY_COMPARE_DIR := build/liberty-compare
 define compare_views
@@ -139,6 +139,7 @@ liberty-compare:
 	$(call compare_views,views,views/release-1.1,release-1.0-to-1.1)
 	$(call compare_views,views/release-1.1,$(FAST_COMMITTED_VIEW_DIR),release-1.1-to-1.2)
 	$(call compare_views,$(FAST_COMMITTED_VIEW_DIR),views/release-1.3,release-1.2-to-1.3)
+	$(call compare_views,views/release-1.1,$(LP_COMMITTED_VIEW_DIR),release-1.1-to-1.4)
 
 # PICTURE
 # The grade's final layout, at the scale of the README's picture of release 1.0.
