@@ -295,4 +295,32 @@ value SRAMs of stripe 0, whose nearest set is set 54 at (11.9, 202.0). ``tests/c
 layout that passes (``SPARE_DEF``), and the check must fail on two copies of it: one without the set nearest
 (88, 204), in that channel, and one without any set. On a placement of release 1.2's floorplan with
 ``SPARE_REACH_UM=40`` (20 sets) the good layout passed at 36.2 um, the first copy failed at 58.7 um at
-(84.7, 209.7) and the second failed with no spare cells.
+(84.7, 209.7) and the second failed with no spare cells. On release 1.4's final layout it passes at 36.2 um, at
+(272.8, 96.0) to set 8.
+
+Scan chain balance (``scan_shift.py --balance N``)
+    After the shift simulation, the chains of each clock must differ in length by at most N flops. Release 1.4
+    runs it with N = 1 (``SCAN_OPTIONS`` in ``lp/lp.mk``). With N = 0 it fails on release 1.2's final netlist,
+    whose chain 0 has 844 flops and the other ``clk`` chains 845.
+
+SRAM clock assertion (RTL, ``tests/cases/sram_clock_enable``)
+    Each SRAM wrapper of release 1.4 asserts, at every falling edge of ``clk``, that the macro's clock pin rose at
+    the last rising edge at which the port was read or written. It counts edges of the gated clock itself, so it
+    does not repeat the gate's logic, and synthesis drops it. ``make lp-sram-clock-check`` applies
+    ``commit_write_unclocked.patch`` to a copy of the patched RTL, which takes the commit's write term out of the
+    way-0 value SRAMs' enable, and passes only if the workload run then fails on the assertion in one of those
+    four wrappers.
+
+Stage power (``stage_power.py``)
+    Power of a layout stage on the workload, so that the power levers can be compared after the clock tree. It
+    writes the stage's netlist from its DEF, simulates it in Verilator on the bench's workload run with cell models
+    written from the TT Liberty, counts every net's toggles and high time over the whole run (the simulator's own
+    trace writers stop with an internal error on this bench), and computes power in
+    OpenSTA over placement estimates of the wires (or a SPEF), grouped as sign-off groups it: clock network,
+    sequential, combinational and macro, with the specification's array power added to the macros. No clock is
+    defined, so that a gated branch takes its simulated rate, and the SRAM views' read arc is made combinational
+    in a copy, as sign-off's power step does. Over release 1.1's final SPEF it gives 22.86 mW for the standard
+    cells where sign-off gives 22.83 mW; over placement estimates of the same layout it reads 2.4% higher, so
+    figures at a stage are compared only with each other. It fails on a missing input, a simulation without
+    ``BENCH PASS``, an unparsed report, or fewer than 95% of the pins annotated (it failed at 94.4% before the
+    read arc was made combinational, and at 0% on an empty activity file).

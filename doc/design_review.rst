@@ -502,3 +502,75 @@ through the change. Five serious and two minor faults were shown, one of which r
      - The scan-mode comparison against release 1.2 (the spare paired by its own name), the equivalence proof,
        and sign-off's equivalence.
      - Passes: the ``pair`` line of the change file; the scan-mode comparison pairs ``spare_51_SDFHx1`` by name; sign-off's equivalence pairs all 12,764 registers
+
+Release 1.4 review
+------------------
+
+The plan for release 1.4, release 1.3's function on release 1.1's outline at lower power, was reviewed against the
+requirements, the released RTL, the clock tree script and the kit's SRAM views. The normal request flow, the
+commit's write slots, the clock tree, the port registers and the power figures were worked through the plan. Four
+serious and two minor faults were shown, and the plan and its limits were fixed (Piton-HKC specification, section
+Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 26 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - H1
+     - Reading only the hit way moves the value read to e4, onto the edge at which a commit writes its value
+       stripes (free slot t + 1), where the shared address multiplexer gives the commit's set: the GET returns
+       another key's value.
+     - high
+     - The value reads stay as in release 1.3, both ways on every GET; the commit's schedule is not moved.
+     - The locked bench's workload and random runs with commits during traffic, unchanged; a lockstep
+       simulation against release 1.3 over all 12 runs.
+     - Passes: 12 of 12 runs on the patched RTL; no SRAM write or output port differs from release 1.3 in any
+       cycle of the 12 runs
+   * - H2
+     - The clock tree script takes every SRAM clock pin off its net and gives it a buffer from the free tree,
+       which would leave RTL gates without a load, and a gate beside its SRAM hangs up to 90 um of wire on a
+       balanced net.
+     - high
+     - Each SRAM gate takes the place, feed and wire of that SRAM's buffer; the stage stops if a pin is not
+       driven by a gate of its own; levers are compared after the clock tree.
+     - The clock tree stage's checks, the final netlist's 18 SRAM clock pins, sign-off's clock and power
+       figures, and the lever comparison at the clock-tree stage.
+     - Passes: 18 pins each on a gate in the final netlist; the stage stops on a pin without one
+   * - H3
+     - Gating ``rpt_data`` or the AXI read data takes port registers off their port trees (a recorded case sat
+       56.6 ps from the mean) and brings ``rpt_ready`` onto a gate enable against a 330 ps budget.
+     - high
+     - Port launch and capture registers stay ungated, and no gate enable depends on an input port.
+     - The port window script and sign-off's port slacks and port skew.
+     - Open: port registers stay ungated and every port budget is met in sign-off's timing, and the own port window
+       is 18.4 / 13.2 ps at SS / FF; sign-off's port skew of ``clk`` fails by 0.5 ps at the first flop of a scan
+       chain that sits behind a gate (record Release 1.4 sign-off runs)
+   * - H4
+     - The SRAM views charge 1.345 pJ on every clock edge whatever the enable, 51.4 mW of the 53.6 mW of SRAM
+       Liberty power; gating the macro clocks alone would pass a goal on the total with nothing saved in
+       silicon.
+     - high
+     - The goal is on the standard cells' power (at most 20.6 mW); the SRAMs' figure is reported apart as a
+       model estimate.
+     - Sign-off's power figures by group beside release 1.1's.
+     - Passes: standard cells 12.17 mW against release 1.1's 22.83 mW (goal at most 20.6); SRAM Liberty power
+       17.41 mW reported apart as a model estimate
+   * - H5
+     - The core chains are full at 845, so new enable flops lengthen the longest chain.
+     - low
+     - The chains are rebalanced from the flop count, the 15 ``clk`` chains within one flop.
+     - The scan shift simulation's chain lengths with ``--balance 1``.
+     - Passes: 15 chains of 845 and 846 flops and the ``s_axi_aclk`` chain of 89
+   * - H6
+     - Release 1.2's lattice has no set in the channels between SRAMs (80.5 um at the top of the channel
+       between the stripe-0 value SRAMs).
+     - low
+     - A new lattice with a set within 40 um of every row, the channels included, counted in utilization.
+     - The spare reach check on the final layout.
+     - Passes: 20 sets, largest distance 36.2 um; utilization 52.76%

@@ -777,3 +777,156 @@ Release 1.3 hands over these files:
      - built by ``make drop-views`` into ``build/hkc_fast_drop/views/``
    * - The metal-only change
      - ``eco/report_dropped.change``
+
+Release 1.4
+-----------
+
+Release 1.4 is the product grade at 1.0625 GHz with release 1.3's function (Piton-HKC specification, section
+Release 1.4). It is meant to drop into release 1.1's place: the die, notch, pin shapes, layers and order, reserved
+tracks and power pins are release 1.1's, and its LEF abstract is release 1.1's file byte for byte. The release is
+not yet signed off; the figures below are from the kept layout's own checks and its sign-off runs (records Release
+1.4 layouts and Release 1.4 sign-off runs), the timing views from ``views/release-1.4``.
+
+Software. ``ID`` reads 0x484B4331 and ``STATUS`` has release 1.3's bits, with ``REPORT_DROPPED`` at bit 2, so a
+driver of release 1.3 runs unchanged; against release 1.1 the driver sees DELETE handling as in release 1.1 and the
+new flag (interface note, sections Register map and Status flags).
+
+Clocks. ``clk`` runs at 941 ps and ``s_axi_aclk`` at 1882 ps, divided by two with aligned rising edges, as in
+release 1.1. The mean insertion delays stay within 10 ps of release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 1.1 mean
+     - Release 1.4 mean
+     - Earliest, latest
+   * - ``clk``
+     - SS
+     - 294.1 ps
+     - 301.8 ps (+7.7)
+     - 282.9, 360.8 ps
+   * - ``clk``
+     - FF
+     - 172.3 ps
+     - 179.1 ps (+6.8)
+     - 162.8, 218.5 ps
+   * - ``s_axi_aclk``
+     - SS
+     - 266.4 ps
+     - 264.4 ps (-2.0)
+     - 263.4, 266.1 ps
+   * - ``s_axi_aclk``
+     - FF
+     - 158.2 ps
+     - 154.0 ps (-4.2)
+     - 152.7, 156.7 ps
+
+The spread of ``clk`` is wider than in release 1.1 (77.9 ps at SS against 41.0 ps), because nearly nine tenths of
+the registers now sit behind clock gates and the reply's transfer registers, on the free tree, come last. The
+Liberty views' latest clock path of ``clk`` (``max_clock_tree_path``) is therefore 43 ps above release 1.1's at SS,
+28 ps at TT and 21 ps at FF, while the earliest (``min_clock_tree_path``) stays within 5 ps. A chip that balances its
+tree to the mean needs no change; one that takes the views' latest path must allow for those figures.
+
+Liberty arcs. The worst change of each port group's arcs, release 1.4 less release 1.1, at the operating point of
+the constraints (``make liberty-compare``), in ps at SS, TT and FF. The layout is new, so single ports move by as much
+as they did from release 1.1 to 1.2 (up to 190 ps on a reply output there); every port budget is met in sign-off's
+timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - Request in
+     - setup, hold
+     - -57.0, +52.8 ps
+     - -36.2, +35.1 ps
+     - -26.7, +24.9 ps
+   * - Reply out
+     - clock to output
+     - +199.1 ps
+     - +139.4 ps
+     - +105.4 ps
+   * - Report in and out
+     - ``rpt_ready`` setup, hold; clock to output
+     - +29.4, +16.3; +167.7 ps
+     - +30.3, +11.2; +111.5 ps
+     - +29.3, +9.6; +81.2 ps
+   * - AXI4-Lite in
+     - setup, hold
+     - -116.4, -94.4 ps
+     - -76.4, -65.3 ps
+     - -56.3, -49.5 ps
+   * - AXI4-Lite out
+     - clock to output
+     - -32.4 ps
+     - -23.1 ps
+     - -16.5 ps
+   * - Scan in, out
+     - setup, hold; clock to output
+     - +135.4, -123.0; +110.6 ps
+     - +117.5, -106.1; +84.0 ps
+     - +104.6, -96.2; +70.9 ps
+   * - Clocks and resets
+     - setup, hold; ``clk`` latest insertion
+     - +57.5, -34.3; +43.0 ps
+     - +34.4, -25.5; +28.4 ps
+     - +24.5, -21.4; +21.3 ps
+
+Power. Sign-off's power check on the workload at TT, by group, against release 1.1's (record Release 1.4 sign-off
+runs); the SRAM figures rest on the kit's placeholder views and are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Release 1.4
+   * - Standard cells (clock, sequential and combinational)
+     - 22.83 mW
+     - 12.17 mW
+   * - SRAM Liberty power (model estimate)
+     - 53.63 mW
+     - 17.41 mW
+   * - SRAM array power (the specification's constant)
+     - 50.00 mW
+     - 50.00 mW
+   * - Total
+     - 126.46 mW
+     - 79.58 mW
+
+The standard cells' figure is the release's power result. The SRAM Liberty figure falls by 36 mW because the views
+charge clock energy on every edge and the gates remove idle edges; a compiled SRAM gates its own clock, so that
+difference would not be seen on the part.
+
+IR drop. The grid is release 1.2's, with its rail feeds and M9 pins. Sign-off's static drop at the workload's power
+is 0.66% on VDD (4.59 mV at ``u_sketch.u_row_ram0.u_macro``) and 0.51% on VSS (3.56 mV at a clock leaf buffer), both
+estimates since the SRAM power rests on the placeholder views, so the chip's share of the 2% is 1.34% on VDD and
+1.49% on VSS. The plan's aim of 1.32% on VDD is met through the lower power, not by a change of the grid.
+
+Scan. 16 chains, as in release 1.1: chains 0 to 14 on ``clk`` with 845 or 846 flops (chains 0, 1, 3, 5, 7, 9, 11
+and 13 have 845, the even chains from 2 to 14 have 846), and chain 15 on ``s_axi_aclk`` with 89. The chains are
+stitched anew, so the chip's patterns are regenerated for release 1.4; the spare flops are on no chain.
+
+Spare cells. 20 sets of release 1.2's kinds (``INVx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+``XOR2x1``, ``AO21x1``, ``AOI22x1``, ``OAI22x1`` and ``SDFHx1``, all RVT, with ``spare_N_tie`` driving every input
+through ``spare_N_low``), placed so that every point of the rows, the channels between SRAMs included, has a set
+within 40 um. They count in utilization.
+
+Release 1.4 hands over these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Where
+   * - LEF abstract ``hkc.lef`` (release 1.1's), Liberty ``hkc_slow.lib``, ``hkc_typical.lib``, ``hkc_fast.lib``,
+       constraints ``hkc_func.sdc``, ``hkc_shift.sdc``
+     - ``views/release-1.1/hkc.lef`` and ``views/release-1.4/``, and built by ``make lp-views``
+   * - GDS ``hkc.gds``, DEF ``hkc.def``, netlist ``hkc.v``, parasitics ``hkc_<corner>.spef``
+     - built by ``make lp-views`` into ``build/hkc_lp/views/``

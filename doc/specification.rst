@@ -1025,3 +1025,130 @@ added, removed, moved or resized; at most 74 nets routed again, twice the 37 net
 setup at least +19.8 ps and hold at least +4.9 ps (release 1.2's +29.8 and +6.9 ps less 10 and 2 ps); and the
 grade's locked goals. The LEF abstract is release 1.2's file; the Liberty and SDC views of the release are in
 ``views/release-1.3``.
+
+Release 1.4
+-----------
+
+Release 1.4 is the part for the product chip, which carries four caches at 1.0625 GHz and until now used release
+1.1. It has release 1.3's function cycle for cycle (DELETE, ``STATUS.REPORT_DROPPED`` and ``ID`` 0x484B4331), on
+release 1.1's die, notch, pins, port budgets and LEF abstract, so that it takes release 1.1's place on the chip. It
+adds clock gates to cut the standard cells' power by at least a tenth, and a spare lattice that reaches every part
+of the block. It is a new layout from synthesis on, in ``build/hkc_lp`` (``lp/lp.mk``). Releases 1.0 to 1.3 stay as
+they are.
+
+Function
+~~~~~~~~
+
+Every output port, in every cycle after reset and whether its valid is set or not, and every SRAM's contents are
+release 1.3's. The RTL is release 1.3's (``rtl/`` with ``eco/delete.patch`` and ``eco/report_dropped.patch``) with
+one more patch, ``eco/low_power.patch``, applied to a copy; ``rtl/``, the locked bench and both earlier patches stay
+as they are. The patch changes the RTL alone, and the bench of release 1.3 runs on it unchanged. The value reads
+stay as in release 1.3, both ways on every GET: reading only the hit way would move the read to e4, onto the edge
+at which a commit writes its value stripes (review finding H1).
+
+Power
+~~~~~
+
+The goal is on the standard cells' power at TT on the workload, the sum of sign-off's clock, sequential and
+combinational groups: at most 20.6 mW, release 1.1's 22.83 mW less a tenth. Release 1.1's power by group (record
+Release 1.1 power by group) puts 73% of that sum in the flops' clock pins and the tree above them, and most of it
+in registers that load seldom: the key store's length, valid and victim bits load on installs and hits only
+(0.24% of cycles for the 3,072 length bits).
+
+The SRAMs' figure is reported beside the goal as a model estimate. The kit's placeholder views charge 1.345 pJ on
+every edge of ``clk``, ``rclk`` and ``wclk`` whatever the enable, while a compiled SRAM gates its own clock, so the
+views' idle-edge energy that the SRAM gates remove is not a saving that the part would show (review finding H4).
+The specification's array power, 4.0 mW for each 256x128 SRAM and 2.5 mW for each register file, is counted as a
+constant.
+
+Clock gates
+~~~~~~~~~~~
+
+All gates are ``hkc_clock_gate`` with ``scan_en`` as test enable, so that every gate is open in shift.
+
+- Register gates. 80 gates on register groups that are clocked without loading: the key store's valid, victim and
+  length bits (16 banks each), the hash, read and tag stages, the value registers of the value store and the
+  reply, the filter's signatures, the sketch's words, flags, addresses and update registers, the statistics
+  counters, the register file's sample and response registers, the report signatures and the insertion CRC,
+  6,921 flops in all. Each enable is the group's existing load term, or the valid of the request that its stage
+  carries, or a superset, formed from flops through at most four gates, and ORed with the unit's registered reset
+  so that a synchronous reset still reaches the group. A group whose next state equals its state whenever the
+  gate is closed (the state arrays, the value registers, which load zero after a hit) keeps exactly release 1.3's
+  contents. A pipeline stage that now holds where it loaded is read only under a valid that follows a load.
+- Registers that stay on the ungated clock: every port launch and capture register (``in_request``, ``rsp_data``,
+  ``rpt_data``, the report pop registers and all of ``u_axi``), since a gated port register leaves its port tree
+  and a port input would reach a gate enable (review finding H3); the reply's transfer registers and the operation
+  and way bits of the hash, read and tag stages, whose contents reach ``rsp_data`` in idle cycles; the epoch timer,
+  which loads every cycle; and single control flops.
+- SRAM gates. One gate on each of the 18 SRAM clock pins (10 ``clk``, 4 ``rclk``, 4 ``wclk``), inside the SRAM
+  wrappers. The enable covers that port's access in the cycle and comes from flops, formed a cycle earlier where
+  the access term is late, because the gate is clocked ahead of the registers:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - SRAM port
+       - Enable
+       - Covers
+     * - Key SRAMs (2)
+       - ``hash_valid | commit_key_window``
+       - every request at e2, and the commit's lookup and write states (``commit_key_window`` is the insertion
+         engine's LOOKUP or WRITE state, registered a cycle early)
+     * - Value SRAMs (8)
+       - ``way_clock_enable[way]``
+       - a GET at its read step and the commit's value write of that way, registered a cycle early
+     * - Sketch register files, read (4)
+       - ``hash_valid``
+       - every counted request (and requests that are not counted)
+     * - Sketch register files, write (4)
+       - ``update_valid``
+       - exactly the write enable
+
+  An assertion in each SRAM wrapper checks, in every RTL simulation, that the macro's clock pin rises at every
+  edge at which the port is read or written.
+
+The patch adds 98 gates (200 in the synthesized netlist, 102 in release 1.3) and 7 flops: a registered reset in
+three units, the insertion engine's ``key_loaded`` and ``commit_key_window``, and the two value-way enables.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Synthesis uses release 1.0's script, libraries (LVT and RVT) and dont-use list at the 941 ps target, and every
+stage runs release 1.0's script with the release's settings (Piton-HKC layout flow, section Release 1.4), so the
+outline, pins, macros, rows, taps, reserved tracks and clock topology are built as for release 1.0. Every stage
+runs at six threads, so that the layout repeats exactly.
+
+- Clock tree. Each SRAM gate takes the place of the buffer that release 1.0's clock tree stage gives the SRAM: it
+  is fed from the same net of the free tree two levels above the nearest register leaf, stands beside the buffer
+  that net already feeds and drives the wire to the SRAM, as an LVT ``ICGx8DC``, 5 to 20 ps faster than the
+  buffer at that wire. The SRAMs so keep their early clock, and the registers below that net their arrival.
+  The stage stops if an SRAM clock pin is not driven by a gate of its own, before the tree or after repair
+  (review finding H2).
+- Register gates. Nearly nine tenths of the registers now sit behind gates, and a gate over more than one leaf
+  buffer's registers adds a level of tree that every balanced path takes. Before the tree is built every
+  register gate becomes an LVT ``ICGx2``, and a gate over more than 32 registers is copied, with the same clock,
+  enable and test enable, so that no copy drives more than 32 (275 copies of 70 gates). Without this the first
+  layout's ``clk`` came 45 ps late at SS against release 1.1's insertion. The copies' enable and ``scan_en`` nets
+  are repaired after the tree, with the functional hold on ``scan_en`` lifted for that repair, and a register left
+  alone on a leaf buffer joins a nearby leaf.
+- Clock insertion. Each clock's mean insertion delay at SS and FF stays within 10 ps of release 1.1's, as for
+  release 1.2, by the same trim, which also sizes the first branching buffers below the root when a clock is
+  late.
+- Power grid. Release 1.2's grid with its rail feeds: the same M9 straps (the pins), and below them the M8
+  straps over the rails and the stacks that feed every rail every 3.3 um.
+- Spare cells. Sets of release 1.2's kinds (ten gates and a scan flop, with a tie cell) are placed so that every
+  point of the rows, the channels between SRAMs included, has a set within 40 um, with 3 um left for legalization,
+  as few as do that: 20 sets. They count in utilization (review finding H6).
+- Scan. 16 chains, the 15 ``clk`` chains within one flop of each other, and the ``s_axi_aclk`` chain (review
+  finding H5).
+- Timing ECO. The scripted stage of release 1.2, on the routed database before fill.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hkc_lp.toml`` includes the release's locked limits (``signoff/hkc_lp.limits.toml``): release 1.1's limits
+at 941 and 1882 ps, port budgets, 2% IR drop, M7 and M9, the die area, and the goals reply interval, latency,
+throughput (at least 531 M requests/s) and ``cell_power_mw`` at most 20.6 mW. It runs release 1.3's bench on the
+patched RTL, and its ``[frozen]`` table holds the ports, pins, pin order and outline to release 1.1's final DEF.
+The LEF abstract is checked against release 1.1's file, ``views/release-1.1/hkc.lef``; the Liberty and SDC views of
+the release are in ``views/release-1.4``.

@@ -41,6 +41,9 @@ Run                               Stage         WNS (ps)  TNS (ps)  Hold   Overf
 ``2026-12-26-release-1.2``        sign-off      +29.8     0.0       +6.9   7 edges   0    24,279 (52.4%)
 ``2026-12-26-metal-eco-dropped``  ECO final     +20.8     0.0       +8.2   n/a       0    24,279 (52.4%)
 ``2026-12-26-release-1.3``        sign-off      +29.8     0.0       +6.9   n/a       0    24,279 (52.4%)
+``2026-12-26-lp-layouts``         final         +19.1     0.0       +10.3  15        0    24,424 (52.7%)
+``2026-12-26-lp-layouts``         final         +20.3     0.0       +10.3  1 track   0    24,467 (52.8%)
+``2026-12-26-lp-signoff``         sign-off      +35.4     0.0       +9.7   1 track   0    24,467 (52.8%)
 ================================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
@@ -88,3 +91,9 @@ Records:
 - ``2026-12-26-metal-eco-dropped.rst``: release 1.3's metal-only ECO: where the logic and the spares are, seven
   timed candidates, the netlist change, the held routing and the masks that change
 - ``2026-12-26-release-1.3.rst``: release 1.3 from a fresh checkout, with releases 1.0 to 1.2 beside it
+- ``2026-12-26-power-breakdown.rst``: release 1.1's power by group and its register groups' load rates, and each
+  lever's estimated saving before release 1.4's RTL
+- ``2026-12-26-power-levers.rst``: release 1.4's power levers compared after the clock tree with release 1.1's
+  function laid out by the same scripts
+- ``2026-12-26-lp-layouts.rst``: release 1.4's layouts, from a clock 45 ps late to the kept gate settings
+- ``2026-12-26-lp-signoff.rst``: release 1.4's first sign-off runs, the scan_en slew and the port skew left open

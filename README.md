@@ -9,6 +9,8 @@ keeps a value made stale by a PUT or DELETE out of the cache. The block takes on
 fixed latency of 6 cycles, and is closed flat in ASAP7 with 14 SRAM macros, full scan and clock gating on an
 L-shaped outline whose notch holds the pipeline's DMA block. Release 1.2 is the same block closed at 1.25 GHz for
 the chip's faster bin, on the same outline and pins, and release 1.3 adds a report-drop flag to it in metal alone.
+Release 1.4, not yet signed off, brings release 1.3's function back to 1.0625 GHz on release 1.1's outline with
+clock gating that cuts the standard cells' power by nearly half.
 
 ![Routed layout of hkc](doc/layout.png)
 
@@ -127,6 +129,37 @@ release 1.2's picture (`doc/layout-release-1.2.png`) only in the wires of 37 net
 | Spare cells left | 560 gates, 56 flops | 543 gates, 55 flops |
 | LEF abstract | equal to release 1.1's | release 1.2's file |
 
+Release 1.4
+-----------
+
+Release 1.4 is the product grade for the chip that carries four caches at 1.0625 GHz: release 1.3's function cycle
+for cycle (DELETE, `REPORT_DROPPED`, `ID` 0x484B4331) on release 1.1's die, pins and LEF abstract, with clock gates
+on the register groups that load seldom and on every SRAM clock pin, and a spare lattice that reaches every part of
+the block. The RTL change is one patch, `eco/low_power.patch`, applied after the DELETE and `REPORT_DROPPED` patches;
+the layout is new from synthesis on (`lp/lp.mk`, every stage at six threads), with release 1.2's power grid. Its
+sign-off configuration is `signoff/hkc_lp.toml`, with the locked limits in `signoff/hkc_lp.limits.toml`; its LEF
+abstract is checked against release 1.1's file, and its Liberty and SDC views are in `views/release-1.4/`.
+`doc/layout-release-1.4.png` is its final layout, drawn by `make lp-picture`.
+
+Release 1.4 is not signed off yet. Its sign-off runs passed every check but two (record Release 1.4 sign-off runs):
+the slew of a `scan_en` branch, which the flow now repairs (sign-off's electrical check passes on the repaired
+layout), and sign-off's port skew of `clk` at SS, 47.5 ps at one register against its 47.05 ps limit. No `--release`
+run and no clean `make signoff` of the five releases has been made for it.
+
+| Figure | Release 1.1 | Release 1.4 |
+|---|---|---|
+| Standard-cell power on the workload at TT (goal at most 20.6 mW) | 22.83 mW | 12.17 mW (sign-off run before the last ECO fix) |
+| SRAM Liberty power, model estimate | 53.63 mW | 17.41 mW |
+| Setup at SS, hold at FF (sign-off, before the last ECO fix) | +56.5, +7.1 ps | +35.4, +9.7 ps |
+| IR drop VDD / VSS (estimates) | 1.22 / 1.32% | 0.66 / 0.51% (aim 1.32% on VDD) |
+| Mean insertion of `clk` at SS / FF | 294.1 / 172.3 ps | +7.7 / +6.8 ps against release 1.1 |
+| Skew at SS / FF, port window (own script) | 41.0 / 37.8 ps, 14.4 / 9.5 ps | 77.9 / 55.7 ps, 18.4 / 13.2 ps |
+| Sign-off's port skew of `clk` at SS | 24.3 ps of 47.05 | 47.5 ps, one register over (open) |
+| Scan chains | 15 on `clk` (844 or 845), 1 on `s_axi_aclk` (89) | 15 on `clk` (845 or 846), 1 on `s_axi_aclk` (89) |
+| Spare sets | none | 20, every row within 40 um of one |
+| Clock gates | 102 | 200 in the RTL (18 on SRAM pins), 475 in the final netlist with the clock tree stage's copies |
+| LEF abstract | | release 1.1's file |
+
 Targets and results
 -------------------
 
@@ -170,6 +203,8 @@ and passed sign-off's release bars with nothing pending, the three rule checks r
 four routed databases, and the workload shows one request every two cycles at the fixed latency, at 1.0625 GHz
 in releases 1.0 and 1.1 and at 1.25 GHz in releases 1.2 and 1.3. Release 1.3 met every goal of its metal-only
 change: no cell added, removed, moved or resized, 37 nets routed again of the 74 allowed, and release 1.2's slacks.
+Release 1.4 is laid out and met its power goal in sign-off's power check, but is not signed off: its open items
+are listed below.
 
 RTL freeze was declared at commit f077ea6, which set `FILTER_ENTRIES` to 32 so that the placed design comes
 nearest 50,000 instances (46,538 synthesized cells at 48 entries, 45,064 at 32). From then on an RTL change needs a
@@ -226,6 +261,22 @@ What is still open or weak:
   1.2's ports and held wires and the notch; they are release 1.2's shapes, and sign-off's decks pass them.
 - Hold at FF in release 1.2 is +6.9 ps, and release 1.2's hold buffers are RVT but for ten that setup repair later
   made LVT.
+- Release 1.4 is not signed off. Sign-off's port skew of `clk` at SS is 47.5 ps at `u_regs.sampled_misc[5]` against
+  its 47.05 ps limit: sign-off counts the first and last flop of each scan chain as port registers (1,122, against
+  the 1,083 that the clock tree stage puts on port trees), and that flop sits behind a copied clock gate. Not yet
+  tried: ending each chain on a register of the free clock, or giving ungated chain ends port trees. No full run
+  has been made on the layout with the timing ECO's `scan_en` repair, whose electrical check passes alone.
+- Release 1.4 has had no `--release` run, and `make signoff` has not yet been run from a clean checkout with the
+  five releases; releases 1.0 to 1.3 have not been rebuilt beside it (release 1.2's placement and clock-tree DEFs
+  were rebuilt byte for byte with the changed scripts).
+- Release 1.4's clock spread is wider than release 1.1's (77.9 ps at SS of the 80 ps limit), and the views' latest
+  `clk` path is 43 ps later at SS, because nearly nine tenths of the registers sit behind gates and the reply's
+  transfer registers on the free tree come last (integration notes, section Release 1.4). The layout needs the
+  clock tree stage's gate copies and LVT gates to keep the mean insertion within 10 ps (record Release 1.4 layouts).
+- Release 1.4's mutants: two drawn survivors besides the guarded one, a `commit_set` bit in a state bank's install
+  decode and one bit of the stale-flag clear mask, which the locked bench's 12 runs do not reach; no own test
+  catches them yet. Four own gate mutants (a dropped reset term in a gate enable) survive because those registers
+  have no reset and are read only after a load.
 - The Murphi models ran beside the first cache RTL rather than strictly before it. Their findings went into the
   interface contract before that RTL was integrated, and one RTL change followed from them.
 
@@ -237,14 +288,14 @@ anew by make.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the bench in Verilator and in the four-state simulator, sign-off's lock, design and bench checks of releases 1.1, 1.2 and 1.3, the flow through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and the early constraint check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the bench in Verilator and in the four-state simulator, sign-off's lock, design and bench checks of releases 1.1, 1.2, 1.3 and 1.4, the flow through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and the early constraint check |
 | `make bench` | Every testbench run in Verilator, as sign-off runs them |
 | `make model` | The Murphi models of the insertion protocol (needs the Debian package rumur; outside CI) |
 | `make place`, `cts`, `route`, `final`, `gds` | The flow, stage by stage, each redone when its inputs' content changes |
 | `make views` | The hand-off views: GDS, DEF, LEF, Liberty per corner, netlist, SPEF and SDC, under `build/hkc/views/` |
 | `make update-views` | Copies the LEF, Liberty and SDC views into `views/` after a layout change |
 | `make reports` | The worst paths by clock, port group and mode, and the figures of the three known risks |
-| `make signoff` | A clean rebuild to GDS and views of releases 1.0, 1.1, 1.2 and 1.3, the ECOs' own checks and proofs, then for each release the full sign-off run, the project's own checks and the path reports |
+| `make signoff` | A clean rebuild to GDS and views of releases 1.0 to 1.4, the ECOs' own checks and proofs, then for each release the full sign-off run, the project's own checks and the path reports |
 | `make eco-rtl`, `eco-bench` | Release 1.1's patch applied to a copy of the sources in `build/hkc_delete/src`, and its bench in Verilator |
 | `make eco`, `eco-views`, `eco-equivalence` | The ECO on release 1.0's routed database, release 1.1's views, and the proof of its final netlist against the patched RTL |
 | `make eco-register-check` | Shows the ECO stopping on a patch that adds a register |
@@ -252,7 +303,7 @@ anew by make.
 | `make eco-scan-equivalence`, `eco-scan-equivalence-check` | Release 1.1's final netlist against release 1.0's with `scan_en` at 1, and the same check failing on a moved chain link |
 | `make fast`, `fast-views`, `fast-checks` | Release 1.2: the grade's layout from synthesis to GDS in `build/hkc_fast`, its views, and the own checks on it |
 | `make update-fast-views` | Copies release 1.2's LEF, Liberty and SDC views into `views/release-1.2/` |
-| `make liberty-compare` | The worst change of each port group's Liberty arcs from release 1.0 to 1.1, from 1.1 to 1.2 and from 1.2 to 1.3 |
+| `make liberty-compare` | The worst change of each port group's Liberty arcs from release 1.0 to 1.1, from 1.1 to 1.2, from 1.2 to 1.3 and from 1.1 to 1.4 |
 | `make drop-rtl`, `drop-bench` | Release 1.3's patch applied after the DELETE patch to a copy of the sources in `build/hkc_fast_drop/src`, and its bench |
 | `make drop`, `drop-views`, `drop-checks` | Release 1.3: the metal-only ECO on release 1.2's final database in `build/hkc_fast_drop`, its views and the own checks on it |
 | `make drop-points` | Every net that release 1.3's change touches, and every register pin on one, timed in both modes |
@@ -261,11 +312,17 @@ anew by make.
 | `make metal-eco-stop-check` | Shows the metal-only ECO stopping on a change that needs a cell that release 1.2 lacks |
 | `make gds-xor`, `gds-xor-check` | The layers that change between release 1.2's and 1.3's GDS, and the check failing on a GDS with a moved cell |
 | `make update-drop-views` | Copies release 1.3's Liberty and SDC views into `views/release-1.3/` and compares its LEF with release 1.2's |
+| `make lp-rtl`, `lp-bench` | Release 1.4's patch applied after the other two to a copy of the sources in `build/hkc_lp/src`, and its bench |
+| `make lp`, `lp-views`, `lp-checks` | Release 1.4: the layout from synthesis to GDS in `build/hkc_lp`, its views and the own checks on it |
+| `make lp-cts-power`, `LP_VARIANT=base` or `registers` | Power after the clock tree on the workload, for release 1.4 or for the lever comparison's layouts |
+| `make lp-spare-reach-check`, `lp-sram-clock-check` | The spare reach check failing on a layout without one set or without any, and the SRAM clock assertion failing on an RTL copy that misses a commit write |
+| `make update-lp-views`, `lp-picture` | Copies release 1.4's Liberty and SDC views into `views/release-1.4/`; draws `doc/layout-release-1.4.png` |
 
 Sign-off is the installed command `signoff`, which the project needs and does not contain. Its configuration is
 `signoff/hkc.toml`, and release 1.1's is `signoff/hkc_delete.toml`; both include the specification's limits in
 `signoff/hkc.limits.toml`. Release 1.2's is `signoff/hkc_fast.toml`, with the grade's limits in
-`signoff/hkc_fast.limits.toml`, which release 1.3's `signoff/hkc_fast_drop.toml` includes too. The ECO's patch step also needs the SAT solver `z3`, which the machine provides. The tools that run
+`signoff/hkc_fast.limits.toml`, which release 1.3's `signoff/hkc_fast_drop.toml` includes too. Release 1.4's is
+`signoff/hkc_lp.toml`, with its limits in `signoff/hkc_lp.limits.toml`. The ECO's patch step also needs the SAT solver `z3`, which the machine provides. The tools that run
 synthesis, layout, four-state simulation and equivalence, their versions and the step each runs are listed in
 `tools/README.rst`.
 
