@@ -79,3 +79,26 @@ SRAM array power (assumed, constant)        50.00 mW       50.00 mW
 The standard cells take 12.2 mW against the goal's 20.6 mW, 47% below release 1.1. The SRAM figure falls by
 36 mW because the views charge their clock energy on every edge and the gates remove idle edges; a compiled SRAM
 gates its own clock, so that part is a model estimate and not a saving of the part.
+
+Own checks
+----------
+
+``make lp-checks`` on the kept layout, with the timing ECO's ``scan_en`` repair (the layout that ``make lp`` builds at
+this commit), passed all 13::
+
+    CHECK utilization PASS 52.76% over the L core 46375 um2 (target 52% +-2)
+    CHECK vt_ratio PASS 0.0% SLVT (0 of 57123 cells, limit 32%)
+    CHECK spare_reach PASS largest distance 36.2 um at (272.8, 96.0) to set 8 at (238.2, 106.4), reach 40 um, 20 sets
+    CHECK skew PASS SS skew 77.9 ps, port window 18.4 ps; FF skew 55.7 ps, port window 13.2 ps; insertion clk SS +7.7,
+      s_axi_aclk SS -2.0, clk FF +6.8, s_axi_aclk FF -4.2 ps (limits 80 and 30 ps, insertion within 10 ps)
+    CHECK liberty PASS slow 1212 ports, worst scan_in[11] hold fall slack (clk) -0.22 ps of 1.00; ...
+    CHECK scan_shift PASS 16 chains shift, lengths 845 845 846 845 846 845 846 845 846 845 846 845 846 845 846 89,
+      20 spare flops, each clock's chains within 1
+
+with the three rule checks at 0 violations, the abstract check (1,219 pins reached, 1,071 reserved tracks), no
+clock-path slew limit to measure, and the four-state runs with no unknown control output.
+
+A trial that ends every chain on a flop of the free clock, so that sign-off's port registers at the scan ports
+keep a port tree's arrival, improved the own port window to 13.1 / 9.1 ps but moved the mean insertion of ``clk`` to
++10.3 ps at SS and +11.8 ps at FF, so it was not kept in this form.
+

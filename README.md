@@ -143,8 +143,10 @@ abstract is checked against release 1.1's file, and its Liberty and SDC views ar
 
 Release 1.4 is not signed off yet. Its sign-off runs passed every check but two (record Release 1.4 sign-off runs):
 the slew of a `scan_en` branch, which the flow now repairs (sign-off's electrical check passes on the repaired
-layout), and sign-off's port skew of `clk` at SS, 47.5 ps at one register against its 47.05 ps limit. No `--release`
-run and no clean `make signoff` of the five releases has been made for it.
+layout), and sign-off's port skew of `clk` at SS, 47.5 ps at one register against its 47.05 ps limit. Every own
+check passes on the layout that `make lp` builds (`make lp-checks`: three rules, utilization 52.76%, SLVT 0%, spare
+reach 36.2 um, skew and insertion, abstract, Liberty, scan shift with the `clk` chains within one flop, four-state).
+No `--release` run and no clean `make signoff` of the five releases has been made for it.
 
 | Figure | Release 1.1 | Release 1.4 |
 |---|---|---|
