@@ -44,10 +44,15 @@ def main():
     parser.add_argument("--clocks", default=CLOCKS)
     parser.add_argument("--port-inputs", default=PORT_INPUTS)
     parser.add_argument("--port-outputs", default=PORT_OUTPUTS)
+    parser.add_argument("--scan-ends", action="store_true",
+                        help="count the first and last flop of each scan chain as port-path registers")
     parser.add_argument("--insertion", action="append", default=[], metavar="CLOCK=SS/FF",
                         help="mean insertion delay in ps that a clock must keep at SS and FF")
     parser.add_argument("--insertion-tolerance", type=float, default=10.0)
     args = parser.parse_args()
+    if args.scan_ends:
+        args.port_inputs += " scan_in*"
+        args.port_outputs += " scan_out*"
     targets = {}
     for item in args.insertion:
         found = re.fullmatch(r"(\w+)=([\d.]+)/([\d.]+)", item)

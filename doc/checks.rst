@@ -298,6 +298,13 @@ layout that passes (``SPARE_DEF``), and the check must fail on two copies of it:
 (84.7, 209.7) and the second failed with no spare cells. On release 1.4's final layout it passes at 36.2 um, at
 (272.8, 96.0) to set 8.
 
+Scan chain ends in the port window (``skew.py --scan-ends``)
+    Counts the first and last flop of each scan chain among the port-path registers, as sign-off does, since
+    ``scan_in`` and ``scan_out`` reach them. Release 1.4's own checks run with it (``SKEW_OPTIONS`` in
+    ``lp/lp.mk``). On the release's layout before its chain ends were moved it failed with 52.2 ps at SS, at
+    ``u_regs.sampled_misc[5]``, the first flop of chain 6, where sign-off's port skew read 47.5 ps on the same
+    register.
+
 Scan chain balance (``scan_shift.py --balance N``)
     After the shift simulation, the chains of each clock must differ in length by at most N flops. Release 1.4
     runs it with N = 1 (``SCAN_OPTIONS`` in ``lp/lp.mk``). With N = 0 it fails on release 1.2's final netlist,

@@ -623,6 +623,162 @@ foreach register $stragglers {
 }
 puts "tree leaves left without registers and removed: [remove_empty_leaves]"
 
+# SCAN CHAIN ENDS
+# Sign-off counts the first and last flop of each chain among the port registers, since scan_in and
+# scan_out reach them, and holds them to the same window around the clock's mean. The stitch picks its
+# ends by location, before the tree, and an end behind a clock gate whose subtree has two levels came
+# 48 ps after the mean at SS. A layout that sets SCAN_END_WINDOW (ps) moves each chain end that arrives
+# further than that from the mean, at SS late or FF early, to another flop of the same chain: of the
+# SCAN_END_REACH flops nearest that end of the chain, the one whose arrival misses the mean least, with
+# 0.1 ps charged for each um from the old end. The chain keeps its flops and its length, and the moved
+# flop's neighbours are joined to each other. Placement and the tree stay as they are.
+proc scan_flop {iterm} {
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF[HL]x} [[[$iterm getInst] getMaster] getName]]}
+}
+
+# The SI pins and scan_out ports that a net reaches through buffers and inverters, which repair puts on
+# the chains in pairs. Every link must reach its load without inversion.
+proc scan_reach {net {inverted 0}} {
+    set reached {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[scan_flop $iterm]} {
+            if {$inverted} { error "[[$iterm getInst] getName]/SI is reached through an odd number of inverters" }
+            lappend reached $iterm
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend reached {*}[scan_reach $output [expr {$inverted ^ [string match INV* $master]}]] }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} {
+            if {$inverted} { error "[$bterm getName] is reached through an odd number of inverters" }
+            lappend reached $bterm
+        }
+    }
+    return $reached
+}
+
+# The flops of chain index, scan_in first.
+proc chain_flops {index} {
+    set net [[$::block findBTerm scan_in\[$index\]] getNet]
+    set flops {}
+    while {1} {
+        set reached [scan_reach $net]
+        if {[llength $reached] != 1} {
+            error "scan chain $index: [llength $reached] loads after [llength $flops] flops"
+        }
+        set next [lindex $reached 0]
+        if {[string match *dbBTerm* $next]} {
+            if {[$next getName] ne "scan_out\[$index\]"} { error "scan chain $index ends at [$next getName]" }
+            return $flops
+        }
+        lappend flops [$next getInst]
+        if {[llength $flops] > 4000} { error "scan chain $index does not end" }
+        set net [[[$next getInst] findITerm QN] getNet]
+    }
+}
+
+# Buffers and inverters left driving nothing go, with their nets.
+proc remove_dead_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+        set buffer [$iterm getInst]
+        set output [[$buffer findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        remove_dead_buffers $output
+        set loads [lmap other [$output getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+        if {[llength $loads] == 0 && [llength [$output getBTerms]] == 0} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
+# Each flop is measured against its own clock's mean.
+proc clock_miss {flop} {
+    lassign [dict get $::scan_clock_means [dict get $::scan_flop_clocks [$flop getName]]] mean_late mean_early
+    lassign [mean_arrival [list [sta::db_to_sta_pin [$flop findITerm CLK]]]] late early
+    expr {max(abs($late - $mean_late), abs($early - $mean_early))}
+}
+
+# Takes flop out of its place in the chain: its successor's SI joins the net on its own SI.
+proc unlink_flop {flop next} {
+    set input [[$flop findITerm SI] getNet]
+    set old [[$flop findITerm QN] getNet]
+    set si [$next findITerm SI]
+    $si disconnect
+    $si connect $input
+    remove_dead_buffers $old
+}
+
+if {[info exists ::env(SCAN_END_WINDOW)]} {
+    estimate_parasitics -placement
+    set scan_clock_means {}
+    set scan_flop_clocks {}
+    foreach clock {clk s_axi_aclk} {
+        set pins [get_pins [all_registers -clock $clock -clock_pins]]
+        dict set scan_clock_means $clock [mean_arrival $pins]
+        foreach pin $pins {
+            dict set scan_flop_clocks [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $clock
+        }
+    }
+    set reach [expr {[info exists ::env(SCAN_END_REACH)] ? $::env(SCAN_END_REACH) : 64}]
+    set moved 0
+    for {set index 0} {[$block findBTerm scan_in\[$index\]] ne "NULL"} {incr index} {
+        foreach end {first last} {
+            set flops [chain_flops $index]
+            set old [expr {$end eq "first" ? [lindex $flops 0] : [lindex $flops end]}]
+            set old_miss [clock_miss $old]
+            if {$old_miss <= $::env(SCAN_END_WINDOW)} continue
+            set candidates [expr {$end eq "first" ? [lrange $flops 1 $reach] : [lrange [lreverse $flops] 1 $reach]}]
+            lassign [$old getLocation] old_x old_y
+            set best {}
+            foreach flop $candidates {
+                lassign [$flop getLocation] x y
+                set cost [expr {[clock_miss $flop] + $wire_cost * (abs($x - $old_x) + abs($y - $old_y))}]
+                if {$best eq "" || $cost < [lindex $best 1]} { set best [list $flop $cost] }
+            }
+            set new [lindex $best 0]
+            if {$new eq "" || [clock_miss $new] >= $old_miss} {
+                puts [format "scan chain %d %s flop %s: %.1f ps from the mean, no better flop within %d" \
+                    $index $end [$old getName] $old_miss $reach]
+                continue
+            }
+            set position [lsearch -exact $flops $new]
+            unlink_flop $new [lindex $flops $position+1]
+            if {$end eq "first"} {
+                # scan_in's net now feeds the new first flop, which feeds the old one.
+                set old_si [$old findITerm SI]
+                set head [$old_si getNet]
+                $old_si disconnect
+                [$new findITerm SI] disconnect
+                [$new findITerm SI] connect $head
+                $old_si connect [[$new findITerm QN] getNet]
+            } else {
+                # The old last flop feeds the new one, whose output drives scan_out directly. Buffers that
+                # served only the port go.
+                set tail [[$old findITerm QN] getNet]
+                [$new findITerm SI] disconnect
+                [$new findITerm SI] connect $tail
+                set port [$block findBTerm scan_out\[$index\]]
+                $port disconnect
+                $port connect [[$new findITerm QN] getNet]
+                remove_dead_buffers $tail
+            }
+            set check [chain_flops $index]
+            if {[llength $check] != [llength $flops] || [lindex $check [expr {$end eq "first" ? 0 : "end"}]] ne $new} {
+                error "scan chain $index: the $end flop did not move"
+            }
+            puts [format "scan chain %d %s flop: %s for %s, %.1f ps from the mean for %.1f ps" $index $end \
+                [$new getName] [$old getName] [clock_miss $new] $old_miss]
+            incr moved
+        }
+    }
+    puts "scan chain ends moved: $moved"
+}
+
 # PORT WINDOW ON THE ESTIMATE
 proc report_port_window {} {
     estimate_parasitics -placement

@@ -48,9 +48,11 @@ lp-bench-four-state: $(LP_SRC)/patched
 
 # Layout settings by stage: rail feeds in the grid (floorplan), spare sets within 40 um of every part of
 # the standard-cell area (placement), each SRAM clock gate in its buffer's place, register gates in LVT
-# and split to 32 registers a copy, and release 1.1's insertion delays kept (clock tree).
+# and split to 32 registers a copy, release 1.1's insertion delays kept, and each scan chain's ends within
+# 20 ps of the clock's mean, since sign-off holds them to the port window (clock tree).
 LP_LAYOUT := BUILD_DIR=$(LP_DIR) RAIL_FEEDS=1 SPARE_REACH_UM=40 $(if $(filter base registers,$(LP_VARIANT)),,SRAM_CLOCK_GATES=1) \
-	CLOCK_GATE_MASTER=ICGx2_ASAP7_75t_L CLOCK_GATE_SPLIT=32 CLOCK_INSERTION="$(FAST_INSERTION)" CLOCK_TRIM_LEVELS=2
+	CLOCK_GATE_MASTER=ICGx2_ASAP7_75t_L CLOCK_GATE_SPLIT=32 CLOCK_INSERTION="$(FAST_INSERTION)" CLOCK_TRIM_LEVELS=2 \
+	SCAN_END_WINDOW=20
 LP_COMMON := $(FLOW_COMMON) lp/lp.mk
 
 $(LP_DIR)/synth.stamp: FORCE $(LP_RTL_DIR)/patched
@@ -143,7 +145,7 @@ update-lp-views: lp-views
 # Release 1.1's insertion delays are kept within 10 ps, and every part of the standard-cell area has a
 # spare set within 40 um.
 LP_CHECK_SETTINGS := DESIGN=$(LP_DESIGN) WORK=build/checks-lp SPARE_REACH_UM=40 SCAN_OPTIONS="--balance 1" \
-	SKEW_OPTIONS="$(foreach clock,$(FAST_INSERTION),--insertion $(clock))"
+	SKEW_OPTIONS="--scan-ends $(foreach clock,$(FAST_INSERTION),--insertion $(clock))"
 
 lp-checks: $(LP_DIR)/6_final.odb
 	$(call run_own_checks,$(LP_DIR),$(LP_CHECK_SETTINGS))
