@@ -92,6 +92,57 @@ if {[sta::worst_slack_cmd min] < 0} {
     unset_dont_use {BUF*_ASAP7_75t_L}
 }
 
+# CLOCK TREE STUBS
+# The clock layer rule allows a tree net below M6 only in pin stubs of at most 0.5 um. Where the router
+# needed a longer stub to reach an M6 track, CLOCK_STUB_REPORT (the rule check's output on the routed
+# database) names the net and the stub's end. The cell whose pin lies nearest that point moves one row
+# toward the net's other pins, and its nets are routed again below.
+if {[info exists ::env(CLOCK_STUB_REPORT)]} {
+    set report [open $::env(CLOCK_STUB_REPORT)]
+    set text [read $report]
+    close $report
+    if {![regexp -line {^CHECK rule_clock_layers (PASS|FAIL)} $text]} {
+        error "clock stubs: no result line in $::env(CLOCK_STUB_REPORT)"
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set stub_blockages {}
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach {line name x y} [regexp -all -inline -line {^(\S+): M\d stub of [\d.]+ um longer than a pin stub, from \(([\d.]+), ([\d.]+)\)$} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "clock stubs: no net $name" }
+        set point_x [expr {round($x * $dbu)}]
+        set point_y [expr {round($y * $dbu)}]
+        set nearest ""
+        set others {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set distance [expr {abs($pin_x - $point_x) + abs($pin_y - $point_y)}]
+            lappend others [list $iterm $pin_y]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $iterm $distance $pin_y] }
+        }
+        lassign $nearest iterm distance pin_y
+        set inst [$iterm getInst]
+        set other_y 0.0
+        set count 0
+        foreach other $others {
+            if {[lindex $other 0] eq $iterm} continue
+            set other_y [expr {$other_y + [lindex $other 1]}]
+            incr count
+        }
+        set step [expr {$count && $other_y / $count < $pin_y ? -$row_height : $row_height}]
+        # The old row is blocked around the cell while it is legalized, or it would return beside its old place.
+        lassign [$inst getLocation] inst_x inst_y
+        set margin [expr {2 * $dbu}]
+        lappend stub_blockages [odb::dbBlockage_create $block [expr {$inst_x - $margin}] $inst_y \
+            [expr {$inst_x + [[$inst getMaster] getWidth] + $margin}] [expr {$inst_y + $row_height}]]
+        $inst setLocation $inst_x [expr {$inst_y + $step}]
+        puts [format "clock stubs: %s, %s moved %+.3f um for its %s pin" $name [$inst getName] \
+            [expr {$step / double($dbu)}] [[$iterm getMTerm] getName]]
+    }
+}
+
 # CHANGED CELLS
 set after [snapshot]
 set changed {}
@@ -108,12 +159,13 @@ foreach name [dict keys $changed] {
     if {![dict exists $before $name]} {
         incr added
     } else {
-        lassign [dict get $before $name] old_master
+        lassign [dict get $before $name] old_master old_location
         set old [[ord::get_db] findMaster $old_master]
         set new [$inst getMaster]
         # A change of Vt alone keeps the footprint and the pins, and needs no new wire.
-        if {[$old getWidth] == [$new getWidth] && [regsub {_ASAP7_75t_\w+$} $old_master {} ] eq [regsub {_ASAP7_75t_\w+$} [$new getName] {}]} continue
-        incr resized
+        set same_place [expr {$old_location eq [$inst getLocation]}]
+        if {$same_place && [$old getWidth] == [$new getWidth] && [regsub {_ASAP7_75t_\w+$} $old_master {} ] eq [regsub {_ASAP7_75t_\w+$} [$new getName] {}]} continue
+        if {$old_master ne [$new getName]} { incr resized }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -135,6 +187,9 @@ if {[llength $rerouted] || $removed} {
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    if {[info exists stub_blockages]} {
+        foreach blockage $stub_blockages { odb::dbBlockage_destroy $blockage }
     }
     check_placement
 

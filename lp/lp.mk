@@ -98,14 +98,20 @@ $(LP_DIR)/5_2_route.odb: $(LP_DIR)/route.stamp
 	$(call check_layout_log,$(LP_DIR)/5_route.log)
 
 # TIMING ECO
-# As for release 1.2: the last misses are mended on the routed database, a few ps past zero.
-LP_ECO := TIMING_ECO_MARGIN=5
+# As for release 1.2: the last misses are mended on the routed database, a few ps past zero. The clock
+# layer rule is checked on the routed layout first, and a tree stub that it finds too long is mended in
+# the same stage. The check's exit status 1 (a violation) is what the stage mends; 2 stops it.
+LP_ECO := TIMING_ECO_MARGIN=5 CLOCK_STUB_REPORT=$(LP_DIR)/reports/5_2_route_clock_layers.txt
 
 $(LP_DIR)/timing_eco.stamp: FORCE $(LP_DIR)/5_2_route.odb
-	$(call stamp,$(LP_DIR)/5_2_route.def $(LP_COMMON) flow/timing_eco.tcl flow/vt_swap.tcl flow/clock_insertion.tcl,$(LP_LAYOUT) $(LP_ECO))
+	$(call stamp,$(LP_DIR)/5_2_route.def $(LP_COMMON) flow/timing_eco.tcl flow/vt_swap.tcl flow/clock_insertion.tcl \
+		checks/rule_clock_layers.py checks/layout_common.py,$(LP_LAYOUT) $(LP_ECO))
 
 lp-timing-eco: $(LP_DIR)/5_3_timing_eco.odb
 $(LP_DIR)/5_3_timing_eco.odb: $(LP_DIR)/timing_eco.stamp
+	mkdir -p $(LP_DIR)/reports
+	$(OPENROAD) -python -exit -no_init -no_splash checks/rule_clock_layers.py $(LP_DIR)/5_2_route.def \
+		> $(LP_DIR)/reports/5_2_route_clock_layers.txt 2>&1; test $$? -le 1
 	$(call run_layout,timing_eco.tcl,$(LP_DIR)/5_3_timing_eco.log,$(LP_LAYOUT) $(LP_ECO))
 	$(call check_layout_log,$(LP_DIR)/5_3_timing_eco.log)
 
