@@ -187,7 +187,7 @@ signoff:
 	$(MAKE) drop-reports || status=1; \
 	$(call run_signoff,$(LP_SIGNOFF_OUT),signoff/hkc_lp.toml) || status=1; \
 	$(call run_own_checks,$(LP_DIR),$(LP_CHECK_SETTINGS)) || status=1; \
-	$(MAKE) lp-reports lp-spare-reach-check lp-sram-clock-check || status=1; \
+	$(MAKE) lp-reports lp-spare-reach-check lp-sram-clock-check lp-mutant-tests || status=1; \
 	exit $$status
 
 release-1.0-layout: gds views

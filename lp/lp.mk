@@ -28,7 +28,8 @@ LP_THREADS := 6
 $(LP_DIR)/%: override THREADS := $(LP_THREADS)
 
 .PHONY: lp-rtl lp-bench lp-bench-four-state lp-synth lp-floorplan lp-place lp-cts lp-route lp-timing-eco lp-final lp \
-	lp-views update-lp-views lp-checks lp-reports lp-picture lp-spare-reach-check lp-cts-power lp-sram-clock-check
+	lp-views update-lp-views lp-checks lp-reports lp-picture lp-spare-reach-check lp-cts-power lp-sram-clock-check \
+	lp-mutant-tests
 
 $(LP_SRC)/patch.stamp: FORCE $(DROP_SRC)/patched
 	$(call stamp,$(LP_PATCH) $(DROP_PATCH) $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v),)
@@ -181,3 +182,8 @@ lp-cts-power: $(LP_DIR)/4_cts.odb
 # The SRAM clock assertion must fire on a copy whose way-0 value gates lose the commit's write term.
 lp-sram-clock-check: $(LP_SRC)/patched
 	sh tests/cases/sram_clock_enable/run.sh $(LP_SRC) build/sram-clock-enable
+
+# Two mutants that the locked bench leaves alive: one is caught by a directed case at the ports, the other
+# is shown unobservable with scan_en at 0 by a proof, which must fail on two bad variants.
+lp-mutant-tests: $(LP_SRC)/patched
+	sh tests/cases/lp_mutants/run.sh build/lp-mutants $(LP_SRC)

@@ -318,6 +318,7 @@ anew by make.
 | `make lp`, `lp-views`, `lp-checks` | Release 1.4: the layout from synthesis to GDS in `build/hkc_lp`, its views and the own checks on it |
 | `make lp-cts-power`, `LP_VARIANT=base` or `registers` | Power after the clock tree on the workload, for release 1.4 or for the lever comparison's layouts |
 | `make lp-spare-reach-check`, `lp-sram-clock-check` | The spare reach check failing on a layout without one set or without any, and the SRAM clock assertion failing on an RTL copy that misses a commit write |
+| `make lp-mutant-tests` | A directed case that catches mutant 25 of release 1.4's sign-off run at the ports, and the proof that mutant 20 cannot reach a port with `scan_en` at 0, with both seen to fail on bad variants |
 | `make update-lp-views`, `lp-picture` | Copies release 1.4's Liberty and SDC views into `views/release-1.4/`; draws `doc/layout-release-1.4.png` |
 
 Sign-off is the installed command `signoff`, which the project needs and does not contain. Its configuration is
