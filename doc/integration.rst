@@ -805,28 +805,28 @@ release 1.1. The mean insertion delays stay within 10 ps of release 1.1's:
    * - ``clk``
      - SS
      - 294.1 ps
-     - 301.8 ps (+7.7)
-     - 282.9, 360.8 ps
+     - 301.4 ps (+7.3)
+     - 282.3, 359.9 ps
    * - ``clk``
      - FF
      - 172.3 ps
-     - 179.1 ps (+6.8)
-     - 162.8, 218.5 ps
+     - 179.0 ps (+6.7)
+     - 162.9, 217.2 ps
    * - ``s_axi_aclk``
      - SS
      - 266.4 ps
-     - 264.4 ps (-2.0)
-     - 263.4, 266.1 ps
+     - 264.1 ps (-2.3)
+     - 263.6, 265.0 ps
    * - ``s_axi_aclk``
      - FF
      - 158.2 ps
-     - 154.0 ps (-4.2)
-     - 152.7, 156.7 ps
+     - 153.6 ps (-4.6)
+     - 152.7, 155.7 ps
 
-The spread of ``clk`` is wider than in release 1.1 (77.9 ps at SS against 41.0 ps), because nearly nine tenths of
+The spread of ``clk`` is wider than in release 1.1 (77.6 ps at SS against 41.0 ps), because nearly nine tenths of
 the registers now sit behind clock gates and the reply's transfer registers, on the free tree, come last. The
-Liberty views' latest clock path of ``clk`` (``max_clock_tree_path``) is therefore 43 ps above release 1.1's at SS,
-28 ps at TT and 21 ps at FF, while the earliest (``min_clock_tree_path``) stays within 5 ps. A chip that balances its
+Liberty views' latest clock path of ``clk`` (``max_clock_tree_path``) is therefore 42 ps above release 1.1's at SS,
+27 ps at TT and 20 ps at FF, while the earliest (``min_clock_tree_path``) stays within 5 ps. A chip that balances its
 tree to the mean needs no change; one that takes the views' latest path must allow for those figures.
 
 Liberty arcs. The worst change of each port group's arcs, release 1.4 less release 1.1, at the operating point of
@@ -844,39 +844,43 @@ timing:
      - FF
    * - Request in
      - setup, hold
-     - -57.0, +52.8 ps
-     - -36.2, +35.1 ps
-     - -26.7, +24.9 ps
+     - -55.7, +51.5 ps
+     - -35.4, +34.3 ps
+     - -26.2, +24.5 ps
    * - Reply out
      - clock to output
-     - +199.1 ps
-     - +139.4 ps
-     - +105.4 ps
+     - +197.1 ps
+     - +134.6 ps
+     - +110.9 ps
    * - Report in and out
      - ``rpt_ready`` setup, hold; clock to output
-     - +29.4, +16.3; +167.7 ps
-     - +30.3, +11.2; +111.5 ps
-     - +29.3, +9.6; +81.2 ps
+     - +43.9, +20.3; +196.2 ps
+     - +35.9, +14.2; +126.9 ps
+     - +30.6, +12.0; +89.5 ps
    * - AXI4-Lite in
      - setup, hold
-     - -116.4, -94.4 ps
-     - -76.4, -65.3 ps
-     - -56.3, -49.5 ps
+     - +130.1, -115.9 ps
+     - +84.8, -75.8 ps
+     - +65.0, -59.2 ps
    * - AXI4-Lite out
      - clock to output
-     - -32.4 ps
-     - -23.1 ps
-     - -16.5 ps
+     - +35.2 ps
+     - -22.4 ps
+     - -16.2 ps
    * - Scan in, out
      - setup, hold; clock to output
-     - +135.4, -123.0; +110.6 ps
-     - +117.5, -106.1; +84.0 ps
-     - +104.6, -96.2; +70.9 ps
+     - +298.9, -267.2; +203.1 ps
+     - +200.2, -179.4; +122.4 ps
+     - +149.5, -136.4; +78.5 ps
    * - Clocks and resets
      - setup, hold; ``clk`` latest insertion
-     - +57.5, -34.3; +43.0 ps
-     - +34.4, -25.5; +28.4 ps
-     - +24.5, -21.4; +21.3 ps
+     - +79.2, -51.3; +42.2 ps
+     - +52.4, -31.2; +27.4 ps
+     - +37.1, -19.1; +19.7 ps
+
+The scan ports move most because the clock tree stage moves a chain's end flop where the stitch's choice arrives
+far from the clock's mean (flow note, section Release 1.4), and the moved flop's link to its port is a longer
+wire. Shift runs at 100 MHz, where these arcs leave nanoseconds of margin.
 
 Power. Sign-off's power check on the workload at TT, by group, against release 1.1's (record Release 1.4 sign-off
 runs); the SRAM figures rest on the kit's placeholder views and are estimates:
@@ -911,7 +915,9 @@ estimates since the SRAM power rests on the placeholder views, so the chip's sha
 
 Scan. 16 chains, as in release 1.1: chains 0 to 14 on ``clk`` with 845 or 846 flops (chains 0, 1, 3, 5, 7, 9, 11
 and 13 have 845, the even chains from 2 to 14 have 846), and chain 15 on ``s_axi_aclk`` with 89. The chains are
-stitched anew, so the chip's patterns are regenerated for release 1.4; the spare flops are on no chain.
+stitched anew, so the chip's patterns are regenerated for release 1.4; the spare flops are on no chain. The first
+flops of chains 6, 8 and 13 and the last flops of chains 4 and 5 were chosen by the clock tree stage so that every
+chain end arrives within the port window of its clock.
 
 Spare cells. 20 sets of release 1.2's kinds (``INVx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
 ``XOR2x1``, ``AO21x1``, ``AOI22x1``, ``OAI22x1`` and ``SDFHx1``, all RVT, with ``spare_N_tie`` driving every input

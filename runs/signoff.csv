@@ -59,17 +59,17 @@ hkc_fast_drop,timed_endpoints,56536
 hkc_fast_drop,wire_length_um,575637
 hkc_lp,bench_reply_interval_cycles,2
 hkc_lp,bench_reply_latency_cycles,6
-hkc_lp,cell_area_um2,9077.84
-hkc_lp,cell_power_mw,12.1648
+hkc_lp,cell_area_um2,9077.99
+hkc_lp,cell_power_mw,12.1693
 hkc_lp,core_area_um2,56768.7
 hkc_lp,die_area_um2,57811.7
 hkc_lp,excepted_endpoints,0
 hkc_lp,exceptions,2
-hkc_lp,hold_slack_ns,0.009651
+hkc_lp,hold_slack_ns,0.009833
 hkc_lp,period_ns,0.941
-hkc_lp,power_mw,79.5765
-hkc_lp,setup_slack_ns,0.035359
+hkc_lp,power_mw,79.5805
+hkc_lp,setup_slack_ns,0.038914
 hkc_lp,synth_cells,45494
 hkc_lp,throughput_mrps,531.35
 hkc_lp,timed_endpoints,57310
-hkc_lp,wire_length_um,609547
+hkc_lp,wire_length_um,608752
