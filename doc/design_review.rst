@@ -548,9 +548,10 @@ Release 1.4).
      - high
      - Port launch and capture registers stay ungated, and no gate enable depends on an input port.
      - The port window script and sign-off's port slacks and port skew.
-     - Open: port registers stay ungated and every port budget is met in sign-off's timing, and the own port window
-       is 18.4 / 13.2 ps at SS / FF; sign-off's port skew of ``clk`` fails by 0.5 ps at the first flop of a scan
-       chain that sits behind a gate (record Release 1.4 sign-off runs)
+     - Passes: port registers stay ungated and every port budget is met in sign-off's timing; the own port window,
+       scan chain ends included, is 17.6 / 12.7 ps at SS / FF, and sign-off's port skew of ``clk`` is 40.7 ps of
+       47.05 at SS once the clock tree stage moves chain ends that sat behind gates (record Release 1.4 sign-off
+       runs)
    * - H4
      - The SRAM views charge 1.345 pJ on every clock edge whatever the enable, 51.4 mW of the 53.6 mW of SRAM
        Liberty power; gating the macro clocks alone would pass a goal on the total with nothing saved in

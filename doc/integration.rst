@@ -783,9 +783,9 @@ Release 1.4
 
 Release 1.4 is the product grade at 1.0625 GHz with release 1.3's function (Piton-HKC specification, section
 Release 1.4). It is meant to drop into release 1.1's place: the die, notch, pin shapes, layers and order, reserved
-tracks and power pins are release 1.1's, and its LEF abstract is release 1.1's file byte for byte. The release is
-not yet signed off; the figures below are from the kept layout's own checks and its sign-off runs (records Release
-1.4 layouts and Release 1.4 sign-off runs), the timing views from ``views/release-1.4``.
+tracks and power pins are release 1.1's, and its LEF abstract is release 1.1's file byte for byte. The figures
+below are from the passing sign-off run and the own checks on the layout of commit 185f68f (record Release 1.4
+sign-off runs), the timing views from ``views/release-1.4``.
 
 Software. ``ID`` reads 0x484B4331 and ``STATUS`` has release 1.3's bits, with ``REPORT_DROPPED`` at bit 2, so a
 driver of release 1.3 runs unchanged; against release 1.1 the driver sees DELETE handling as in release 1.1 and the
@@ -909,9 +909,9 @@ charge clock energy on every edge and the gates remove idle edges; a compiled SR
 difference would not be seen on the part.
 
 IR drop. The grid is release 1.2's, with its rail feeds and M9 pins. Sign-off's static drop at the workload's power
-is 0.66% on VDD (4.59 mV at ``u_sketch.u_row_ram0.u_macro``) and 0.51% on VSS (3.56 mV at a clock leaf buffer), both
+is 0.66% on VDD (4.59 mV at ``u_sketch.u_row_ram0.u_macro``) and 0.48% on VSS (3.34 mV at a clock leaf buffer), both
 estimates since the SRAM power rests on the placeholder views, so the chip's share of the 2% is 1.34% on VDD and
-1.49% on VSS. The plan's aim of 1.32% on VDD is met through the lower power, not by a change of the grid.
+1.52% on VSS. The plan's aim of 1.32% on VDD is met through the lower power, not by a change of the grid.
 
 Scan. 16 chains, as in release 1.1: chains 0 to 14 on ``clk`` with 845 or 846 flops (chains 0, 1, 3, 5, 7, 9, 11
 and 13 have 845, the even chains from 2 to 14 have 846), and chain 15 on ``s_axi_aclk`` with 89. The chains are

@@ -1134,6 +1134,10 @@ runs at six threads, so that the layout repeats exactly.
 - Clock insertion. Each clock's mean insertion delay at SS and FF stays within 10 ps of release 1.1's, as for
   release 1.2, by the same trim, which also sizes the first branching buffers below the root when a clock is
   late.
+- Scan chain ends. Sign-off counts the first and last flop of each chain as port registers, so a chain end must
+  arrive within the port window of its clock. Once the port trees stand, the clock tree stage moves any chain end
+  that arrives more than 20 ps from its clock's mean to a flop of the same chain near that end, which keeps the
+  chains' flops and lengths.
 - Power grid. Release 1.2's grid with its rail feeds: the same M9 straps (the pins), and below them the M8
   straps over the rails and the stacks that feed every rail every 3.3 um.
 - Spare cells. Sets of release 1.2's kinds (ten gates and a scan flop, with a tie cell) are placed so that every

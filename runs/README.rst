@@ -44,6 +44,8 @@ Run                               Stage         WNS (ps)  TNS (ps)  Hold   Overf
 ``2026-12-26-lp-layouts``         final         +19.1     0.0       +10.3  15        0    24,424 (52.7%)
 ``2026-12-26-lp-layouts``         final         +20.3     0.0       +10.3  1 track   0    24,467 (52.8%)
 ``2026-12-26-lp-signoff``         sign-off      +35.4     0.0       +9.7   1 track   0    24,467 (52.8%)
+``2026-12-26-lp-signoff``         final         +33.6     0.0       +10.4  0         0    24,468 (52.8%)
+``2026-12-26-lp-signoff``         sign-off      +38.9     0.0       +9.8   0         0    24,468 (52.8%)
 ================================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
@@ -56,9 +58,11 @@ eco-delete rows are attempts 2 to 5 of that record, each the ECO stage and relea
 release 1.0's routed database; the ECO routes incrementally, so it has no overflow figure. The rows from
 fast-first-place on are the 1.25 GHz grade at an 800 ps period: its first placement (after repair), then layouts
 1, 2 and 4 of the layouts record with sign-off's figures where it ran, the timing ECO on layout 1, and the release
-run. Their overflow is what global routing left before detailed routing. The last two rows are release 1.3's
-metal-only ECO on release 1.2's final database (its kept change, try 7, whose worst path is release 1.2's own) and
-its release run; the ECO routes only the touched nets, so it has no overflow figure.
+run. Their overflow is what global routing left before detailed routing. The metal-eco-dropped and release-1.3
+rows are release 1.3's metal-only ECO on release 1.2's final database (its kept change, try 7, whose worst path is
+release 1.2's own) and its release run; the ECO routes only the touched nets, so it has no overflow figure. The
+lp rows are release 1.4: its first layout and the kept settings with the layout tool's final slacks, sign-off on
+that layout, then the layout with moved scan chain ends and the mended clock stub, and its passing sign-off run.
 
 Records:
 
@@ -96,4 +100,5 @@ Records:
 - ``2026-12-26-power-levers.rst``: release 1.4's power levers compared after the clock tree with release 1.1's
   function laid out by the same scripts
 - ``2026-12-26-lp-layouts.rst``: release 1.4's layouts, from a clock 45 ps late to the kept gate settings
-- ``2026-12-26-lp-signoff.rst``: release 1.4's first sign-off runs, the scan_en slew and the port skew left open
+- ``2026-12-26-lp-signoff.rst``: release 1.4's sign-off runs, the scan_en slew, the scan chain ends moved for the
+  port skew, a clock tree stub mended, and the passing run

@@ -9,8 +9,8 @@ keeps a value made stale by a PUT or DELETE out of the cache. The block takes on
 fixed latency of 6 cycles, and is closed flat in ASAP7 with 14 SRAM macros, full scan and clock gating on an
 L-shaped outline whose notch holds the pipeline's DMA block. Release 1.2 is the same block closed at 1.25 GHz for
 the chip's faster bin, on the same outline and pins, and release 1.3 adds a report-drop flag to it in metal alone.
-Release 1.4, not yet signed off, brings release 1.3's function back to 1.0625 GHz on release 1.1's outline with
-clock gating that cuts the standard cells' power by nearly half.
+Release 1.4 brings release 1.3's function back to 1.0625 GHz on release 1.1's outline with clock gating that cuts
+the standard cells' power by nearly half.
 
 ![Routed layout of hkc](doc/layout.png)
 
@@ -141,22 +141,23 @@ sign-off configuration is `signoff/hkc_lp.toml`, with the locked limits in `sign
 abstract is checked against release 1.1's file, and its Liberty and SDC views are in `views/release-1.4/`.
 `doc/layout-release-1.4.png` is its final layout, drawn by `make lp-picture`.
 
-Release 1.4 is not signed off yet. Its sign-off runs passed every check but two (record Release 1.4 sign-off runs):
-the slew of a `scan_en` branch, which the flow now repairs (sign-off's electrical check passes on the repaired
-layout), and sign-off's port skew of `clk` at SS, 47.5 ps at one register against its 47.05 ps limit. Every own
-check passes on the layout that `make lp` builds (`make lp-checks`: three rules, utilization 52.76%, SLVT 0%, spare
-reach 36.2 um, skew and insertion, abstract, Liberty, scan shift with the `clk` chains within one flop, four-state).
-No `--release` run and no clean `make signoff` of the five releases has been made for it.
+Release 1.4 is commit 185f68f. `signoff run signoff/hkc_lp.toml --record` on the layout that `make lp` builds at
+that commit gave `SIGNOFF PASS hkc_lp: 30 passed` (antenna, levels, faults and record have nothing to judge), with
+every own check passing (`make lp-checks`: three rules, utilization 52.76%, SLVT 0%, spare reach 36.2 um, skew,
+port window with the scan chain ends, insertion, abstract, Liberty, scan shift with the `clk` chains within one
+flop, four-state). The runs and their fixes, a scan chain end outside sign-off's port window and one clock tree
+stub, are in the record Release 1.4 sign-off runs. The release run from a clean checkout of that commit is in
+progress and its result is not yet recorded here.
 
 | Figure | Release 1.1 | Release 1.4 |
 |---|---|---|
-| Standard-cell power on the workload at TT (goal at most 20.6 mW) | 22.83 mW | 12.17 mW (sign-off run before the last ECO fix) |
+| Standard-cell power on the workload at TT (goal at most 20.6 mW) | 22.83 mW | 12.17 mW |
 | SRAM Liberty power, model estimate | 53.63 mW | 17.41 mW |
-| Setup at SS, hold at FF (sign-off, before the last ECO fix) | +56.5, +7.1 ps | +35.4, +9.7 ps |
-| IR drop VDD / VSS (estimates) | 1.22 / 1.32% | 0.66 / 0.51% (aim 1.32% on VDD) |
-| Mean insertion of `clk` at SS / FF | 294.1 / 172.3 ps | +7.7 / +6.8 ps against release 1.1 |
-| Skew at SS / FF, port window (own script) | 41.0 / 37.8 ps, 14.4 / 9.5 ps | 77.9 / 55.7 ps, 18.4 / 13.2 ps |
-| Sign-off's port skew of `clk` at SS | 24.3 ps of 47.05 | 47.5 ps, one register over (open) |
+| Setup at SS, hold at FF (sign-off) | +56.5, +7.1 ps | +38.9, +9.8 ps |
+| IR drop VDD / VSS (estimates) | 1.22 / 1.32% | 0.66 / 0.48% (aim 1.32% on VDD) |
+| Mean insertion of `clk` at SS / FF | 294.1 / 172.3 ps | +7.3 / +6.7 ps against release 1.1 |
+| Skew at SS / FF, port window (own script) | 41.0 / 37.8 ps, 14.4 / 9.5 ps | 77.6 / 54.4 ps, 17.6 / 12.7 ps (chain ends included) |
+| Sign-off's port skew of `clk` at SS | 24.3 ps of 47.05 | 40.7 ps of 47.05 |
 | Scan chains | 15 on `clk` (844 or 845), 1 on `s_axi_aclk` (89) | 15 on `clk` (845 or 846), 1 on `s_axi_aclk` (89) |
 | Spare sets | none | 20, every row within 40 um of one |
 | Clock gates | 102 | 200 in the RTL (18 on SRAM pins), 475 in the final netlist with the clock tree stage's copies |
@@ -205,8 +206,8 @@ and passed sign-off's release bars with nothing pending, the three rule checks r
 four routed databases, and the workload shows one request every two cycles at the fixed latency, at 1.0625 GHz
 in releases 1.0 and 1.1 and at 1.25 GHz in releases 1.2 and 1.3. Release 1.3 met every goal of its metal-only
 change: no cell added, removed, moved or resized, 37 nets routed again of the 74 allowed, and release 1.2's slacks.
-Release 1.4 is laid out and met its power goal in sign-off's power check, but is not signed off: its open items
-are listed below.
+Release 1.4 is signed off on the working build with its power goal met (12.17 mW of standard cells against 20.6);
+its release run from a clean checkout is listed below as open until it is recorded.
 
 RTL freeze was declared at commit f077ea6, which set `FILTER_ENTRIES` to 32 so that the placed design comes
 nearest 50,000 instances (46,538 synthesized cells at 48 entries, 45,064 at 32). From then on an RTL change needs a
@@ -263,22 +264,23 @@ What is still open or weak:
   1.2's ports and held wires and the notch; they are release 1.2's shapes, and sign-off's decks pass them.
 - Hold at FF in release 1.2 is +6.9 ps, and release 1.2's hold buffers are RVT but for ten that setup repair later
   made LVT.
-- Release 1.4 is not signed off. Sign-off's port skew of `clk` at SS is 47.5 ps at `u_regs.sampled_misc[5]` against
-  its 47.05 ps limit: sign-off counts the first and last flop of each scan chain as port registers (1,122, against
-  the 1,083 that the clock tree stage puts on port trees), and that flop sits behind a copied clock gate. Not yet
-  tried: ending each chain on a register of the free clock, or giving ungated chain ends port trees. No full run
-  has been made on the layout with the timing ECO's `scan_en` repair, whose electrical check passes alone.
-- Release 1.4 has had no `--release` run, and `make signoff` has not yet been run from a clean checkout with the
-  five releases; releases 1.0 to 1.3 have not been rebuilt beside it (release 1.2's placement and clock-tree DEFs
-  were rebuilt byte for byte with the changed scripts).
-- Release 1.4's clock spread is wider than release 1.1's (77.9 ps at SS of the 80 ps limit), and the views' latest
-  `clk` path is 43 ps later at SS, because nearly nine tenths of the registers sit behind gates and the reply's
+- Release 1.4's release run (`make signoff` of the five releases from a clean checkout of commit 185f68f, with
+  releases 1.0 to 1.3 rebuilt to their released final DEFs) and its `--release` run were started at that commit and
+  are not yet recorded here.
+- Release 1.4's sign-off port skew of `clk` is 40.7 ps at SS of its 47.05 ps. Sign-off counts the first and last
+  flop of each scan chain as port registers, so the clock tree stage moves any chain end that arrives more than
+  20 ps from its clock's mean; five ends moved. The scan ports' Liberty arcs moved by up to 299 ps against release
+  1.1 (integration notes, section Release 1.4), with nanoseconds of margin in shift.
+- Release 1.4's clock spread is wider than release 1.1's (77.6 ps at SS of the 80 ps limit), and the views' latest
+  `clk` path is 42 ps later at SS, because nearly nine tenths of the registers sit behind gates and the reply's
   transfer registers on the free tree come last (integration notes, section Release 1.4). The layout needs the
   clock tree stage's gate copies and LVT gates to keep the mean insertion within 10 ps (record Release 1.4 layouts).
-- Release 1.4's mutants: two drawn survivors besides the guarded one, a `commit_set` bit in a state bank's install
-  decode and one bit of the stale-flag clear mask, which the locked bench's 12 runs do not reach; no own test
-  catches them yet. Four own gate mutants (a dropped reset term in a gate enable) survive because those registers
-  have no reset and are read only after a load.
+- Release 1.4's mutants: sign-off's run leaves two drawn survivors besides the guarded one. Mutant 25 (one bit of
+  the stale-flag clear mask) is caught at the ports by a directed case of `make lp-mutant-tests`. Mutant 20 (a
+  `commit_set` bit in one state bank's install decode) cannot reach a port with `scan_en` at 0: a property proof
+  shows that the bank's clock gate is closed at every install that the wrong decode would take, and the case
+  catches it once the gate is forced open. Four own gate mutants (a dropped reset term in a gate enable) survive
+  because those registers have no reset and are read only after a load.
 - The Murphi models ran beside the first cache RTL rather than strictly before it. Their findings went into the
   interface contract before that RTL was integrated, and one RTL change followed from them.
 
