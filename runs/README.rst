@@ -100,5 +100,7 @@ Records:
 - ``2026-12-26-power-levers.rst``: release 1.4's power levers compared after the clock tree with release 1.1's
   function laid out by the same scripts
 - ``2026-12-26-lp-layouts.rst``: release 1.4's layouts, from a clock 45 ps late to the kept gate settings
+- ``2026-12-27-release-1.4.rst``: release 1.4's release run from a clean checkout, the five final DEFs and the
+  ``--release`` run
 - ``2026-12-26-lp-signoff.rst``: release 1.4's sign-off runs, the scan_en slew, the scan chain ends moved for the
   port skew, a clock tree stub mended, and the passing run

@@ -146,8 +146,11 @@ that commit gave `SIGNOFF PASS hkc_lp: 30 passed` (antenna, levels, faults and r
 every own check passing (`make lp-checks`: three rules, utilization 52.76%, SLVT 0%, spare reach 36.2 um, skew,
 port window with the scan chain ends, insertion, abstract, Liberty, scan shift with the `clk` chains within one
 flop, four-state). The runs and their fixes, a scan chain end outside sign-off's port window and one clock tree
-stub, are in the record Release 1.4 sign-off runs. The release run from a clean checkout of that commit is in
-progress and its result is not yet recorded here.
+stub, are in the record Release 1.4 sign-off runs. In a clean checkout of that commit, `make signoff` rebuilt the
+five layouts to their released final DEFs byte for byte (release 1.4's to the `--record` run's), and
+`signoff run signoff/hkc_lp.toml --release` passed on that build (`SIGNOFF PASS hkc_lp: 31 passed`); the sign-off
+runs of that `make signoff` are recorded in `runs/2026-12-27-release-1.4.rst` as far as they had come when this
+was written.
 
 | Figure | Release 1.1 | Release 1.4 |
 |---|---|---|
@@ -264,9 +267,11 @@ What is still open or weak:
   1.2's ports and held wires and the notch; they are release 1.2's shapes, and sign-off's decks pass them.
 - Hold at FF in release 1.2 is +6.9 ps, and release 1.2's hold buffers are RVT but for ten that setup repair later
   made LVT.
-- Release 1.4's release run (`make signoff` of the five releases from a clean checkout of commit 185f68f, with
-  releases 1.0 to 1.3 rebuilt to their released final DEFs) and its `--release` run were started at that commit and
-  are not yet recorded here.
+- Release 1.4's release run (`make signoff` of the five releases from a clean checkout of commit 185f68f) has
+  rebuilt all five final DEFs byte for byte and passed release 1.4's `--release` run on its build, but its five
+  sign-off runs one after another had not all finished when this was written (record Release 1.4 sign-off).
+- CI (`.ci/run` in a fresh clone with an empty home) passes, but took 36 minutes beside a sign-off run, against
+  the 20 minutes or so aimed at; it runs the lock, design and bench checks of all five configurations.
 - Release 1.4's sign-off port skew of `clk` is 40.7 ps at SS of its 47.05 ps. Sign-off counts the first and last
   flop of each scan chain as port registers, so the clock tree stage moves any chain end that arrives more than
   20 ps from its clock's mean; five ends moved. The scan ports' Liberty arcs moved by up to 299 ps against release
