@@ -44,7 +44,17 @@ Verdicts
 
     SIGNOFF PASS hkc_delete: 31 passed; not applicable: antenna, levels, faults
 
-The sign-off runs of releases 1.2, 1.3 and 1.4 in this ``make signoff`` had not finished when this record was
+``make signoff``, release 1.2::
+
+    SIGNOFF PASS hkc_fast: 31 passed; not applicable: antenna, levels, faults
+
+``make signoff``, release 1.3::
+
+    SIGNOFF PASS hkc_fast_drop: 31 passed; not applicable: antenna, levels, faults
+
+Every own check, proof, stop check and mask comparison of releases 1.0 to 1.3 in this run passed; the only FAIL
+lines in its log are those of the checks' bad inputs, which must fail (a moved scan link, for example). The
+sign-off run of release 1.4 in this ``make signoff``, with its own checks, had not finished when this record was
 written.
 
 CI

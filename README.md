@@ -268,8 +268,9 @@ What is still open or weak:
 - Hold at FF in release 1.2 is +6.9 ps, and release 1.2's hold buffers are RVT but for ten that setup repair later
   made LVT.
 - Release 1.4's release run (`make signoff` of the five releases from a clean checkout of commit 185f68f) has
-  rebuilt all five final DEFs byte for byte and passed release 1.4's `--release` run on its build, but its five
-  sign-off runs one after another had not all finished when this was written (record Release 1.4 sign-off).
+  rebuilt all five final DEFs byte for byte, signed off releases 1.0 to 1.3 again (SIGNOFF PASS each) and passed
+  release 1.4's `--release` run on its build, but its own sign-off run of release 1.4 had not finished when this
+  was written (record Release 1.4 sign-off).
 - CI (`.ci/run` in a fresh clone with an empty home) passes, but took 36 minutes beside a sign-off run, against
   the 20 minutes or so aimed at; it runs the lock, design and bench checks of all five configurations.
 - Release 1.4's sign-off port skew of `clk` is 40.7 ps at SS of its 47.05 ps. Sign-off counts the first and last
