@@ -149,8 +149,8 @@ flop, four-state). The runs and their fixes, a scan chain end outside sign-off's
 stub, are in the record Release 1.4 sign-off runs. In a clean checkout of that commit, `make signoff` rebuilt the
 five layouts to their released final DEFs byte for byte (release 1.4's to the `--record` run's), and
 `signoff run signoff/hkc_lp.toml --release` passed on that build (`SIGNOFF PASS hkc_lp: 31 passed`); the sign-off
-runs of that `make signoff` are recorded in `runs/2026-12-27-release-1.4.rst` as far as they had come when this
-was written.
+runs of that `make signoff` all passed and are recorded in `runs/2026-12-27-release-1.4.rst`; the run itself
+stopped afterwards in release 1.4's path reports (listed below).
 
 | Figure | Release 1.1 | Release 1.4 |
 |---|---|---|
@@ -267,10 +267,12 @@ What is still open or weak:
   1.2's ports and held wires and the notch; they are release 1.2's shapes, and sign-off's decks pass them.
 - Hold at FF in release 1.2 is +6.9 ps, and release 1.2's hold buffers are RVT but for ten that setup repair later
   made LVT.
-- Release 1.4's release run (`make signoff` of the five releases from a clean checkout of commit 185f68f) has
-  rebuilt all five final DEFs byte for byte, signed off releases 1.0 to 1.3 again (SIGNOFF PASS each) and passed
-  release 1.4's `--release` run on its build, but its own sign-off run of release 1.4 had not finished when this
-  was written (record Release 1.4 sign-off).
+- Release 1.4's release run (`make signoff` of the five releases from a clean checkout of commit 185f68f) rebuilt
+  all five final DEFs byte for byte, gave SIGNOFF PASS on all five with every own check passing, and release 1.4's
+  `--release` run passed on its build. It then stopped in release 1.4's path reports, whose risk report looks for
+  the value registers by release 1.0's names and has not been adapted to release 1.4's RTL, so `make signoff`
+  exited with status 2 and the spare reach, SRAM clock and mutant test targets after it did not run in that build
+  (record Release 1.4 sign-off).
 - CI (`.ci/run` in a fresh clone with an empty home) passes, but took 36 minutes beside a sign-off run, against
   the 20 minutes or so aimed at; it runs the lock, design and bench checks of all five configurations.
 - Release 1.4's sign-off port skew of `clk` is 40.7 ps at SS of its 47.05 ps. Sign-off counts the first and last
