@@ -111,7 +111,11 @@ proc on_reserved_track {x_min x_max} {
 # The 512 value bits run from the eight stripe SRAMs in the north row through the stripe mux into the value
 # register (e4), east into the transfer register (e5), into the reply register (e6) and out.
 set value_srams [get_cells {u_valstore.u_value_ram*.u_macro}]
-set value_register [get_cells {u_valstore.cache_value[*]*}]
+# Release 1.4 splits the value register into four 128-bit stripes, each behind its own clock gate.
+set value_register [get_cells -quiet {u_valstore.cache_value[*]*}]
+if {[llength $value_register] == 0} {
+    set value_register [get_cells -quiet {u_valstore.value_register[*].value[*]*}]
+}
 set transfer_register [get_cells {u_egress.xfer_value[*]*}]
 set reply_register {}
 foreach cell [get_cells {u_egress.rsp_data[*]*}] {
