@@ -15,6 +15,7 @@ DIE_HEIGHT := 211
 
 .PHONY: all synth floorplan place cts route final gds views update-views reports picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE \
 	release-1.0-layout release-1.1-layout release-1.2-layout release-1.3-layout release-1.4-layout fast-reports \
+	signoff-runs signoff-checks signoff-checks-all \
 	eco-rtl eco-synth eco eco-register-check eco-equivalence eco-signoff eco-reports eco-views update-eco-views eco-bench eco-bench-four-state
 all: place
 
@@ -156,36 +157,56 @@ picture: $(BUILD_DIR)/6_final.odb
 # the ECO's own register check; release 1.2 is the 1.25 GHz grade, laid out anew; release 1.3 is the
 # metal-only ECO on release 1.2's final database, with its proofs, the stage's stop on a new cell and the
 # masks that change; release 1.4 is the low-power product grade, laid out anew. Releases 1.0 and 1.4 are
-# built side by side, each at its own thread count, then 1.1 and 1.2, and the sign-off runs follow one at
-# a time, since each takes up to 36 GB.
+# built side by side, each at its own thread count, then 1.1 and 1.2, then 1.3. Two streams then run
+# side by side on the finished layouts, which neither changes: the sign-off runs, one at a time since
+# each takes up to 36 GB, at THREADS (8) threads; and the own checks, proofs and path reports of the five
+# releases in the same order, at SIGNOFF_CHECK_THREADS (6) threads and a few GB. Each stream writes its
+# log to build/signoff/ and prints it when it ends.
 SIGNOFF_OUT := build/signoff/hkc
 ECO_SIGNOFF_OUT := build/signoff/hkc_delete
 FAST_SIGNOFF_OUT := build/signoff/hkc_fast
 DROP_SIGNOFF_OUT := build/signoff/hkc_fast_drop
 LP_SIGNOFF_OUT := build/signoff/hkc_lp
+SIGNOFF_CHECK_THREADS := 6
 ECO_CHECK_SETTINGS := DESIGN=$(ECO_DESIGN) WORK=build/checks-delete PLACED_DEF=$(ECO_DIR)/5_2_route.def
 signoff:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) $(FAST_DIR) $(DROP_DIR) $(LP_DIR)
 	$(MAKE) -j 2 release-1.0-layout release-1.4-layout
 	$(MAKE) -j 2 release-1.1-layout release-1.2-layout
 	$(MAKE) release-1.3-layout
-	status=0; \
+	$(MAKE) -j 2 -k signoff-runs signoff-checks
+
+# The sign-off command on the five releases, one after another.
+signoff-runs:
+	mkdir -p build/signoff
+	status=0; { \
 	$(call run_signoff,$(SIGNOFF_OUT)) || status=1; \
+	$(call run_signoff,$(ECO_SIGNOFF_OUT),signoff/hkc_delete.toml) || status=1; \
+	$(call run_signoff,$(FAST_SIGNOFF_OUT),signoff/hkc_fast.toml) || status=1; \
+	$(call run_signoff,$(DROP_SIGNOFF_OUT),signoff/hkc_fast_drop.toml) || status=1; \
+	$(call run_signoff,$(LP_SIGNOFF_OUT),signoff/hkc_lp.toml) || status=1; \
+	} > build/signoff/runs.log 2>&1; cat build/signoff/runs.log; exit $$status
+
+# The own checks, proofs and path reports of the five releases, one after another.
+signoff-checks:
+	mkdir -p build/signoff
+	status=0; { \
+	$(MAKE) THREADS=$(SIGNOFF_CHECK_THREADS) signoff-checks-all || status=1; \
+	} > build/signoff/checks.log 2>&1; cat build/signoff/checks.log; exit $$status
+
+signoff-checks-all:
+	status=0; \
 	$(call run_own_checks,$(BUILD_DIR)) || status=1; \
 	$(MAKE) reports || status=1; \
 	$(MAKE) eco-equivalence eco-register-check eco-scan-equivalence eco-scan-equivalence-check || status=1; \
-	$(call run_signoff,$(ECO_SIGNOFF_OUT),signoff/hkc_delete.toml) || status=1; \
 	$(call run_own_checks,$(ECO_DIR),$(ECO_CHECK_SETTINGS)) || status=1; \
 	$(MAKE) eco-reports || status=1; \
-	$(call run_signoff,$(FAST_SIGNOFF_OUT),signoff/hkc_fast.toml) || status=1; \
 	$(call run_own_checks,$(FAST_DIR),$(FAST_CHECK_SETTINGS)) || status=1; \
 	$(MAKE) fast-reports || status=1; \
 	$(MAKE) drop-equivalence drop-equivalence-check drop-scan-equivalence drop-scan-equivalence-check \
 		metal-eco-stop-check gds-xor gds-xor-check drop-points || status=1; \
-	$(call run_signoff,$(DROP_SIGNOFF_OUT),signoff/hkc_fast_drop.toml) || status=1; \
 	$(call run_own_checks,$(DROP_DIR),$(DROP_CHECK_SETTINGS)) || status=1; \
 	$(MAKE) drop-reports || status=1; \
-	$(call run_signoff,$(LP_SIGNOFF_OUT),signoff/hkc_lp.toml) || status=1; \
 	$(call run_own_checks,$(LP_DIR),$(LP_CHECK_SETTINGS)) || status=1; \
 	$(MAKE) lp-reports lp-spare-reach-check lp-sram-clock-check lp-mutant-tests || status=1; \
 	exit $$status

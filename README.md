@@ -307,7 +307,7 @@ anew by make.
 | `make views` | The hand-off views: GDS, DEF, LEF, Liberty per corner, netlist, SPEF and SDC, under `build/hkc/views/` |
 | `make update-views` | Copies the LEF, Liberty and SDC views into `views/` after a layout change |
 | `make reports` | The worst paths by clock, port group and mode, and the figures of the three known risks |
-| `make signoff` | A clean rebuild to GDS and views of releases 1.0 to 1.4, the ECOs' own checks and proofs, then for each release the full sign-off run, the project's own checks and the path reports |
+| `make signoff` | A clean rebuild to GDS and views of releases 1.0 to 1.4, then two streams side by side: the full sign-off run of each release, one at a time (log `build/signoff/runs.log`), and each release's own checks, ECO proofs and path reports (log `build/signoff/checks.log`) |
 | `make eco-rtl`, `eco-bench` | Release 1.1's patch applied to a copy of the sources in `build/hkc_delete/src`, and its bench in Verilator |
 | `make eco`, `eco-views`, `eco-equivalence` | The ECO on release 1.0's routed database, release 1.1's views, and the proof of its final netlist against the patched RTL |
 | `make eco-register-check` | Shows the ECO stopping on a patch that adds a register |
