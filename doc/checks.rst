@@ -318,6 +318,18 @@ SRAM clock assertion (RTL, ``tests/cases/sram_clock_enable``)
     way-0 value SRAMs' enable, and passes only if the workload run then fails on the assertion in one of those
     four wrappers.
 
+Register gates open in reset (RTL, ``tests/cases/lp_mutants/reset_gate_check.sv``)
+    Bound into every ``hkc_clock_gate`` of the mutant harness (``lp_mutants_tb.sv``, case ``reset_gates``), it
+    samples each gate's enable at the falling edges that decide the reset edges, since the gate's latch passes
+    the enable while the clock is low, and reports each register gate that is closed at an edge at which its
+    unit's registered reset is low: edges 6 to 16 at power-up, with both resets held low, and every edge of a
+    later four-edge core reset from the one after its first edge. The 18 gates in the SRAM wrappers, which take
+    the port's access alone, are counted apart, and the case fails unless it took the expected number of
+    samples. ``make lp-mutant-tests`` runs it on the patched RTL, then drops the reset term from each of the 31
+    register gate enables in turn (one copy each) and passes only if the case catches every copy. The insertion
+    CRC's gate (``u_insert.u_key_crc_gate``) is caught at the core reset alone: its load term is set by the
+    registered reset itself one edge later, so that gate is closed at the first reset edge only.
+
 Stage power (``stage_power.py``)
     Power of a layout stage on the workload, so that the power levers can be compared after the clock tree. It
     writes the stage's netlist from its DEF, simulates it in Verilator on the bench's workload run with cell models

@@ -184,6 +184,8 @@ lp-sram-clock-check: $(LP_SRC)/patched
 	sh tests/cases/sram_clock_enable/run.sh $(LP_SRC) build/sram-clock-enable
 
 # Two mutants that the locked bench leaves alive: one is caught by a directed case at the ports, the other
-# is shown unobservable with scan_en at 0 by a proof, which must fail on two bad variants.
+# is shown unobservable with scan_en at 0 by a proof, which must fail on two bad variants. A check bound into
+# every clock gate must find each register gate open during reset, and must catch each of the register gate
+# enables with its reset term dropped, one copy of the RTL each.
 lp-mutant-tests: $(LP_SRC)/patched
 	sh tests/cases/lp_mutants/run.sh build/lp-mutants $(LP_SRC)

@@ -113,6 +113,14 @@ clear mask). ``make lp-mutant-tests`` catches mutant 25 at the ports with a dire
 mutant 20 cannot reach a port with ``scan_en`` at 0, because that bank's clock gate is closed at every install that
 the wrong decode would take; the case catches it once the gate is opened.
 
+Own gate mutants (``make lp-mutant-tests`` on the working tree on 2026-12-27, at the commit that adds the check,
+13.8 min with four compiler threads): the check that every register clock gate is open at each edge of its unit's
+reset (checks note, section Release 1.4, Register gates open in reset) passes on the patched RTL, with 182
+register gates sampled 2,730 times and the 18 SRAM gates counted apart. It catches all 31 copies that drop the
+reset term from one register gate enable each; the insertion CRC's gate, whose load term the registered reset
+sets one edge later, is caught at the core reset's first edge alone. The mutant 25 case and the gate proof with
+its two failing variants passed in the same run. The locked bench was not run on the 31 copies.
+
 Power, TT, workload, from the passing run's figures, against release 1.1's sign-off run (record Release 1.1
 power by group):
 

@@ -334,6 +334,53 @@ module hkc_lp_mutants_tb;
   // RESETS
   localparam int RESET_EDGES = 4;
 
+  // RESET GATES
+  // Case reset_gates checks that every register clock gate is open at each edge at which its unit's registered
+  // reset is low, with the check bound into every hkc_clock_gate (reset_gate_check.sv), in two windows. At
+  // power-up both resets are held low to edge 16, and the check looks at edges 6 to 16. After power-up a core
+  // reset drives rst_n low for RESET_EDGES edges; each unit registers it once, so the units' resets are low
+  // from the edge after the first reset edge to the edge that samples rst_n high again, and the check looks
+  // at all of those edges.
+  localparam longint POWER_UP_GATE_FIRST = 6;
+  localparam longint POWER_UP_GATE_LAST = 16;
+  localparam int SRAM_GATES = 18;
+  bit reset_gates_armed = 0;
+  longint reset_gate_first = POWER_UP_GATE_FIRST;
+  longint reset_gate_last = POWER_UP_GATE_LAST;
+  int register_gate_instances = 0;
+  int sram_gate_instances = 0;
+  longint reset_gate_samples = 0;
+  int reset_gate_errors_before;
+
+  task automatic case_reset_gates_power_up();
+    reset_gate_errors_before = errors;
+    if (cycle != 0)
+      fail("reset_gates: the case must run first, from power-up");
+    reset_gates_armed = 1;
+    wait_until(POWER_UP_GATE_LAST);
+    reset_gates_armed = 0;
+  endtask
+
+  task automatic case_reset_gates_core();
+    longint expected;
+    idle(8);
+    reset_gate_first = cycle + 2;
+    reset_gate_last = cycle + 1 + RESET_EDGES;
+    reset_gates_armed = 1;
+    core_reset();
+    reset_gates_armed = 0;
+    expected = register_gate_instances * (POWER_UP_GATE_LAST - POWER_UP_GATE_FIRST + 1 + RESET_EDGES);
+    $display("reset_gates: %0d register gates sampled %0d times, for power-up reset edges %0d to %0d and core reset edges %0d to %0d; %0d SRAM gates apart",
+             register_gate_instances, reset_gate_samples, POWER_UP_GATE_FIRST, POWER_UP_GATE_LAST, reset_gate_first,
+             reset_gate_last, sram_gate_instances);
+    if (register_gate_instances == 0 || reset_gate_samples != expected)
+      fail($sformatf("reset_gates: %0d samples of %0d register gates, %0d expected", reset_gate_samples,
+                     register_gate_instances, expected));
+    if (sram_gate_instances != SRAM_GATES)
+      fail($sformatf("reset_gates: %0d SRAM gates found, %0d expected", sram_gate_instances, SRAM_GATES));
+    case_result("reset_gates", reset_gate_errors_before);
+  endtask
+
   task automatic core_reset();
     rst_n = 1'b0;
     idle(RESET_EDGES);
@@ -563,9 +610,16 @@ module hkc_lp_mutants_tb;
         names.push_back(test_name.substr(start, i - 1));
         start = i + 1;
       end
+    if (names.size() > 0 && names[0] == "reset_gates")
+      case_reset_gates_power_up();
     power_up();
+    if (names.size() > 0 && names[0] == "reset_gates") begin
+      case_reset_gates_core();
+      names.delete(0);
+    end
     foreach (names[i])
       case (names[i])
+        "reset_gates": fail("reset_gates: the case must run first, from power-up");
         "stale_flag": case_stale_flag();
         "install_alias": case_install_alias();
         default: fail($sformatf("unknown test '%s'", names[i]));
@@ -581,7 +635,7 @@ module hkc_lp_mutants_tb;
     int period_ps;
     int seed;
     if (!$value$plusargs("test=%s", test_name))
-      test_name = "stale_flag,install_alias";
+      test_name = "reset_gates,stale_flag,install_alias";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))

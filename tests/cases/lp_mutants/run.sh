@@ -10,7 +10,10 @@ mkdir -p "$OUT" && OUT=$(cd "$OUT" && pwd)
 status=0
 
 # BUILD AND RUN ONE COPY
-# run_copy NAME PATCHES: copies rtl/ and tb/, applies the patches in order, builds and runs both cases.
+# run_copy NAME PATCHES: copies rtl/ and tb/, applies the patches in order, then drops the reset term of the
+# gate enable at EDIT (FILE:LINE of rtl/) if one is named, builds, and runs the cases in TESTS.
+TESTS=reset_gates,stale_flag,install_alias
+EDIT=
 run_copy() {
   name=$1
   shift
@@ -21,12 +24,20 @@ run_copy() {
   for edit in "$@"; do
     patch -s -d "$root" -p1 < "$CASE/$edit" || { echo "ERROR $name: $edit does not apply"; return 2; }
   done
+  if [ -n "$EDIT" ]; then
+    sed -i -e "${EDIT#*:}s/ | ~reset_n)/)/" -e "${EDIT#*:}s/ || !reset_n)/)/" "$root/rtl/${EDIT%%:*}"
+    if cmp -s "$SOURCES/rtl/${EDIT%%:*}" "$root/rtl/${EDIT%%:*}"; then
+      echo "ERROR $name: no reset term to drop at $EDIT"
+      return 2
+    fi
+  fi
   files=$(python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join("rtl/" + os.path.basename(f) for f in d["files"]))' "$DESIGN") ||
     { echo "ERROR $name: cannot read $DESIGN"; return 2; }
   (cd "$root" && verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-ZERODLY -j 4 --Mdir obj \
-    --top-module hkc_lp_mutants_tb -o sim tb/hkc_ref.sv "$CASE/lp_mutants_tb.sv" $files tb/models/*.v \
+    --top-module hkc_lp_mutants_tb -o sim tb/hkc_ref.sv "$CASE/lp_mutants_tb.sv" "$CASE/reset_gate_check.sv" \
+    $files tb/models/*.v \
     > build.log 2>&1) || { echo "ERROR $name: the build failed, see $root/build.log"; return 2; }
-  (cd "$root" && timeout 120 obj/sim +test=stale_flag,install_alias +period_ns=0.941 > run.log 2>&1)
+  (cd "$root" && timeout 120 obj/sim +test=$TESTS +period_ns=0.941 > run.log 2>&1)
   rc=$?
   last=$(grep -E '^BENCH (PASS|FAIL)' "$root/run.log" | tail -1)
   if [ $rc -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
@@ -57,7 +68,7 @@ expect_caught() {
 run_copy clean
 result=$?
 if [ $result -eq 0 ]; then
-  echo "clean RTL: both cases pass"
+  echo "clean RTL: all three cases pass ($(grep '^reset_gates:' "$OUT/clean/run.log"))"
 elif [ $result -eq 1 ]; then
   echo "ERROR clean RTL: the run failed, see $OUT/clean/run.log"
   status=1
@@ -85,6 +96,24 @@ fi
 # Opening bank 10's gate at each install shows that the case reaches the faulty compare.
 expect_caught "mutant 20 with bank 10 clocked at every install" install_alias \
   install_alias_open_gate install_alias.patch install_alias_open_gate.patch
+
+# GATE MUTANTS
+# Each register gate's enable without its reset term, one gate at a time: the reset_gates case must find that
+# gate closed during reset in each copy. The gates in the SRAM wrappers have no reset term.
+TESTS=reset_gates
+gate_mutants=0
+for EDIT in $(cd "$SOURCES/rtl" && grep -n -E '\.enable *\(.*(\| ~reset_n|\|\| !reset_n)\)' *.v | cut -d: -f1,2); do
+  gate_mutants=$((gate_mutants + 1))
+  expect_caught "gate mutant $gate_mutants ($EDIT without its reset term)" reset_gates gate_$gate_mutants
+done
+EDIT=
+TESTS=reset_gates,stale_flag,install_alias
+if [ $gate_mutants -eq 0 ]; then
+  echo "ERROR gate mutants: no gate enable with a reset term found in $SOURCES/rtl"
+  status=1
+else
+  echo "gate mutants: $gate_mutants register gate enables without their reset term run"
+fi
 
 # GATE PROOF
 # With scan_en at 0, no install of the insertion engine falls two edges after a hashed request, the edge at

@@ -287,8 +287,10 @@ What is still open or weak:
   the stale-flag clear mask) is caught at the ports by a directed case of `make lp-mutant-tests`. Mutant 20 (a
   `commit_set` bit in one state bank's install decode) cannot reach a port with `scan_en` at 0: a property proof
   shows that the bank's clock gate is closed at every install that the wrong decode would take, and the case
-  catches it once the gate is forced open. Four own gate mutants (a dropped reset term in a gate enable) survive
-  because those registers have no reset and are read only after a load.
+  catches it once the gate is forced open. The 31 own mutants that drop the reset term from one register gate
+  enable each are caught by a check bound into every clock gate that each register gate is open at every edge of
+  its unit's reset (`make lp-mutant-tests`). The locked bench has not been run on these 31 copies; such a
+  mutant leaves unreset registers that are read only after a load, which the bench's ports may not show.
 - The Murphi models ran beside the first cache RTL rather than strictly before it. Their findings went into the
   interface contract before that RTL was integrated, and one RTL change followed from them.
 
@@ -328,7 +330,7 @@ anew by make.
 | `make lp`, `lp-views`, `lp-checks` | Release 1.4: the layout from synthesis to GDS in `build/hkc_lp`, its views and the own checks on it |
 | `make lp-cts-power`, `LP_VARIANT=base` or `registers` | Power after the clock tree on the workload, for release 1.4 or for the lever comparison's layouts |
 | `make lp-spare-reach-check`, `lp-sram-clock-check` | The spare reach check failing on a layout without one set or without any, and the SRAM clock assertion failing on an RTL copy that misses a commit write |
-| `make lp-mutant-tests` | A directed case that catches mutant 25 of release 1.4's sign-off run at the ports, and the proof that mutant 20 cannot reach a port with `scan_en` at 0, with both seen to fail on bad variants |
+| `make lp-mutant-tests` | A directed case that catches mutant 25 of release 1.4's sign-off run at the ports, the proof that mutant 20 cannot reach a port with `scan_en` at 0, with both seen to fail on bad variants, and the check that every register clock gate opens during reset, which must catch each of the 31 register gate enables with its reset term dropped |
 | `make update-lp-views`, `lp-picture` | Copies release 1.4's Liberty and SDC views into `views/release-1.4/`; draws `doc/layout-release-1.4.png` |
 
 Sign-off is the installed command `signoff`, which the project needs and does not contain. Its configuration is
