@@ -15,7 +15,7 @@ DIE_HEIGHT := 211
 
 .PHONY: all synth floorplan place cts route final gds views update-views reports picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE \
 	release-1.0-layout release-1.1-layout release-1.2-layout release-1.3-layout release-1.4-layout fast-reports \
-	signoff-runs signoff-checks signoff-checks-all \
+	signoff-runs signoff-checks signoff-checks-all ci-function ci-delete ci-fast ci-drop ci-lp \
 	eco-rtl eco-synth eco eco-register-check eco-equivalence eco-signoff eco-reports eco-views update-eco-views eco-bench eco-bench-four-state
 all: place
 
@@ -260,23 +260,33 @@ bench-four-state:
 # The function checks of sign-off (coverage from RTL freeze on), the bench of release 1.1 on its patched
 # RTL, of release 1.2 at its 800 ps period, and of releases 1.3 and 1.4 on their patched RTL, the flow
 # through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and
-# the early constraint check on the placed DEF.
+# the early constraint check on the placed DEF. The five sign-off runs go side by side, release 1.0's at 6
+# threads and the others at 2: most of releases 1.3's and 1.4's runs is one compiler job on the bench
+# model's largest file (about ten minutes), which ran one after another before.
 ci:
 	$(SIGNOFF) lock
 	python3 tb/run_bench.py
 	sh tools/run_four_state.sh
-	$(SIGNOFF) run signoff/hkc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
-	$(MAKE) eco-rtl
-	$(SIGNOFF) run signoff/hkc_delete.toml --only lock,design,bench --out build/signoff/ci-delete -j 8
-	$(SIGNOFF) run signoff/hkc_fast.toml --only lock,design,bench --out build/signoff/ci-fast -j 8
-	$(MAKE) drop-rtl
-	$(SIGNOFF) run signoff/hkc_fast_drop.toml --only lock,design,bench --out build/signoff/ci-drop -j 8
-	$(MAKE) lp-rtl
-	$(SIGNOFF) run signoff/hkc_lp.toml --only lock,design,bench --out build/signoff/ci-lp -j 8
+	$(MAKE) -j 5 --output-sync=target ci-function ci-delete ci-fast ci-drop ci-lp
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
 	@echo "ci: 11 passed, 0 failed"
+
+ci-function:
+	$(SIGNOFF) run signoff/hkc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 6
+
+ci-delete: $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/hkc_delete.toml --only lock,design,bench --out build/signoff/ci-delete -j 2
+
+ci-fast: $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/hkc_fast.toml --only lock,design,bench --out build/signoff/ci-fast -j 2
+
+ci-drop: $(DROP_SRC)/patched
+	$(SIGNOFF) run signoff/hkc_fast_drop.toml --only lock,design,bench --out build/signoff/ci-drop -j 2
+
+ci-lp: $(LP_SRC)/patched
+	$(SIGNOFF) run signoff/hkc_lp.toml --only lock,design,bench --out build/signoff/ci-lp -j 2
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -302,7 +302,7 @@ anew by make.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the bench in Verilator and in the four-state simulator, sign-off's lock, design and bench checks of releases 1.1, 1.2, 1.3 and 1.4, the flow through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and the early constraint check |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the bench in Verilator and in the four-state simulator, sign-off's lock, design and bench checks of releases 1.1, 1.2, 1.3 and 1.4 (the five sign-off runs side by side), the flow through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and the early constraint check |
 | `make bench` | Every testbench run in Verilator, as sign-off runs them |
 | `make model` | The Murphi models of the insertion protocol (needs the Debian package rumur; outside CI) |
 | `make place`, `cts`, `route`, `final`, `gds` | The flow, stage by stage, each redone when its inputs' content changes |
