@@ -160,8 +160,8 @@ picture: $(BUILD_DIR)/6_final.odb
 # built side by side, each at its own thread count, then 1.1 and 1.2, then 1.3. Two streams then run
 # side by side on the finished layouts, which neither changes: the sign-off runs, one at a time since
 # each takes up to 36 GB, at THREADS (8) threads; and the own checks, proofs and path reports of the five
-# releases in the same order, at SIGNOFF_CHECK_THREADS (6) threads and a few GB. Each stream writes its
-# log to build/signoff/ and prints it when it ends.
+# releases in the same order, one step at a time (make -j 1), at SIGNOFF_CHECK_THREADS (6) threads and a few
+# GB. Each stream writes its log to build/signoff/ and prints it when it ends.
 SIGNOFF_OUT := build/signoff/hkc
 ECO_SIGNOFF_OUT := build/signoff/hkc_delete
 FAST_SIGNOFF_OUT := build/signoff/hkc_fast
@@ -191,7 +191,7 @@ signoff-runs:
 signoff-checks:
 	mkdir -p build/signoff
 	status=0; { \
-	$(MAKE) THREADS=$(SIGNOFF_CHECK_THREADS) signoff-checks-all || status=1; \
+	$(MAKE) -j 1 THREADS=$(SIGNOFF_CHECK_THREADS) signoff-checks-all || status=1; \
 	} > build/signoff/checks.log 2>&1; cat build/signoff/checks.log; exit $$status
 
 signoff-checks-all:
