@@ -785,7 +785,8 @@ Release 1.4 is the product grade at 1.0625 GHz with release 1.3's function (Pito
 Release 1.4). It is meant to drop into release 1.1's place: the die, notch, pin shapes, layers and order, reserved
 tracks and power pins are release 1.1's, and its LEF abstract is release 1.1's file byte for byte. The figures
 below are from the passing sign-off run and the own checks on the layout of commit 185f68f (record Release 1.4
-sign-off runs), the timing views from ``views/release-1.4``.
+sign-off runs), whose final DEF the release commit b3d2ff5 builds byte for byte (record Release 1.4 sign-off), the
+timing views from ``views/release-1.4``.
 
 Software. ``ID`` reads 0x484B4331 and ``STATUS`` has release 1.3's bits, with ``REPORT_DROPPED`` at bit 2, so a
 driver of release 1.3 runs unchanged; against release 1.1 the driver sees DELETE handling as in release 1.1 and the

@@ -46,6 +46,7 @@ Run                               Stage         WNS (ps)  TNS (ps)  Hold   Overf
 ``2026-12-26-lp-signoff``         sign-off      +35.4     0.0       +9.7   1 track   0    24,467 (52.8%)
 ``2026-12-26-lp-signoff``         final         +33.6     0.0       +10.4  0         0    24,468 (52.8%)
 ``2026-12-26-lp-signoff``         sign-off      +38.9     0.0       +9.8   0         0    24,468 (52.8%)
+``2026-12-27-release-1.4``        sign-off      +38.9     0.0       +9.8   0         0    24,468 (52.8%)
 ================================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
@@ -62,7 +63,8 @@ run. Their overflow is what global routing left before detailed routing. The met
 rows are release 1.3's metal-only ECO on release 1.2's final database (its kept change, try 7, whose worst path is
 release 1.2's own) and its release run; the ECO routes only the touched nets, so it has no overflow figure. The
 lp rows are release 1.4: its first layout and the kept settings with the layout tool's final slacks, sign-off on
-that layout, then the layout with moved scan chain ends and the mended clock stub, and its passing sign-off run.
+that layout, then the layout with moved scan chain ends and the mended clock stub, its passing sign-off run, and
+the release run's ``--release`` run on the clean build of the release commit.
 
 Records:
 
@@ -100,7 +102,8 @@ Records:
 - ``2026-12-26-power-levers.rst``: release 1.4's power levers compared after the clock tree with release 1.1's
   function laid out by the same scripts
 - ``2026-12-26-lp-layouts.rst``: release 1.4's layouts, from a clock 45 ps late to the kept gate settings
-- ``2026-12-27-release-1.4.rst``: release 1.4's release run from a clean checkout, the five final DEFs and the
-  ``--release`` run
+- ``2026-12-27-release-1.4.rst``: release 1.4's release run from a clean checkout of its commit, the five final
+  DEFs, the five sign-off runs beside the own checks and the ``--release`` run, an earlier run that stopped in the
+  path reports, and CI with its sign-off runs side by side
 - ``2026-12-26-lp-signoff.rst``: release 1.4's sign-off runs, the scan_en slew, the scan chain ends moved for the
   port skew, a clock tree stub mended, and the passing run

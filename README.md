@@ -141,16 +141,19 @@ sign-off configuration is `signoff/hkc_lp.toml`, with the locked limits in `sign
 abstract is checked against release 1.1's file, and its Liberty and SDC views are in `views/release-1.4/`.
 `doc/layout-release-1.4.png` is its final layout, drawn by `make lp-picture`.
 
-Release 1.4 is commit 185f68f. `signoff run signoff/hkc_lp.toml --record` on the layout that `make lp` builds at
-that commit gave `SIGNOFF PASS hkc_lp: 30 passed` (antenna, levels, faults and record have nothing to judge), with
-every own check passing (`make lp-checks`: three rules, utilization 52.76%, SLVT 0%, spare reach 36.2 um, skew,
-port window with the scan chain ends, insertion, abstract, Liberty, scan shift with the `clk` chains within one
-flop, four-state). The runs and their fixes, a scan chain end outside sign-off's port window and one clock tree
-stub, are in the record Release 1.4 sign-off runs. In a clean checkout of that commit, `make signoff` rebuilt the
-five layouts to their released final DEFs byte for byte (release 1.4's to the `--record` run's), and
-`signoff run signoff/hkc_lp.toml --release` passed on that build (`SIGNOFF PASS hkc_lp: 31 passed`); the sign-off
-runs of that `make signoff` all passed and are recorded in `runs/2026-12-27-release-1.4.rst`; the run itself
-stopped afterwards in release 1.4's path reports (listed below).
+Release 1.4 is commit b3d2ff5. `signoff run signoff/hkc_lp.toml --record` on the layout that `make lp` builds
+(at commit 185f68f, whose final DEF the release commit builds byte for byte) gave `SIGNOFF PASS hkc_lp: 30 passed`
+(antenna, levels, faults and record have nothing to judge), with every own check passing (`make lp-checks`: three
+rules, utilization 52.76%, SLVT 0%, spare reach 36.2 um, skew, port window with the scan chain ends, insertion,
+abstract, Liberty, scan shift with the `clk` chains within one flop, four-state). The runs and their fixes, a scan
+chain end outside sign-off's port window and one clock tree stub, are in the record Release 1.4 sign-off runs. In
+a clean checkout of commit b3d2ff5 with an empty home directory, `make signoff` rebuilt the five layouts to their
+released final DEFs byte for byte (release 1.4's to the `--record` run's), gave SIGNOFF PASS on all five with every
+own check, proof and path report passing, and ended with status 0 in 219 minutes; `signoff run
+signoff/hkc_lp.toml --release` passed on that build (`SIGNOFF PASS hkc_lp: 31 passed`, record 18 of 18). Both are
+in the record Release 1.4 sign-off, with an earlier clean run at commit 185f68f that stopped in release 1.4's path
+reports after its five sign-offs. The commits after b3d2ff5 add the reset-gate mutant case, run CI's sign-off
+runs side by side and run `make signoff`'s check stream one step at a time; none changes a layout.
 
 | Figure | Release 1.1 | Release 1.4 |
 |---|---|---|
@@ -267,14 +270,6 @@ What is still open or weak:
   1.2's ports and held wires and the notch; they are release 1.2's shapes, and sign-off's decks pass them.
 - Hold at FF in release 1.2 is +6.9 ps, and release 1.2's hold buffers are RVT but for ten that setup repair later
   made LVT.
-- Release 1.4's release run (`make signoff` of the five releases from a clean checkout of commit 185f68f) rebuilt
-  all five final DEFs byte for byte, gave SIGNOFF PASS on all five with every own check passing, and release 1.4's
-  `--release` run passed on its build. It then stopped in release 1.4's path reports, whose risk report looks for
-  the value registers by release 1.0's names and has not been adapted to release 1.4's RTL, so `make signoff`
-  exited with status 2 and the spare reach, SRAM clock and mutant test targets after it did not run in that build
-  (record Release 1.4 sign-off).
-- CI (`.ci/run` in a fresh clone with an empty home) passes, but took 36 minutes beside a sign-off run, against
-  the 20 minutes or so aimed at; it runs the lock, design and bench checks of all five configurations.
 - Release 1.4's sign-off port skew of `clk` is 40.7 ps at SS of its 47.05 ps. Sign-off counts the first and last
   flop of each scan chain as port registers, so the clock tree stage moves any chain end that arrives more than
   20 ps from its clock's mean; five ends moved. The scan ports' Liberty arcs moved by up to 299 ps against release
@@ -298,7 +293,9 @@ Building and testing
 --------------------
 
 The repository builds from its own checkout with the installed tools. `build/` holds every result and is made
-anew by make.
+anew by make. `.ci/run` in a fresh clone of commit 4f4d2bd with an empty home directory passed in 16 minutes beside
+a sign-off run; `make signoff` from a clean checkout of release 1.4's commit took 219 minutes (record
+Release 1.4 sign-off).
 
 | Command | What it does |
 |---|---|
