@@ -184,8 +184,8 @@ Report
 
 ``rpt_valid`` and ``rpt_ready`` follow the usual valid/ready rule: a report is transferred at an edge where both
 are 1, and ``rpt_data`` holds still while ``rpt_valid`` is 1 and ``rpt_ready`` is 0. Reports leave in the order in
-which they were pushed. ``seq`` starts at 0 after reset and advances by one for every candidate, so a gap in ``seq``
-counts the dropped candidates.
+which they were pushed. The first candidate after reset carries ``seq`` 0, and each later candidate one more. A gap
+in ``seq`` therefore counts the dropped candidates.
 
 Hashes
 ------
@@ -263,20 +263,24 @@ ARM at ``c``
   ``armed`` is set, ``armed_put`` is cleared, and the armed signature is taken from the ``KEY`` registers. A PUT
   whose ``e2`` is ``c+1`` or later and whose signature equals the armed signature sets ``armed_put`` at its ``e2``
   edge, whether or not its key is cached, and replies with ``ARMED_MATCH``. A PUT with ``e2`` at or before ``c``
-  does not count. A write to any ``KEY`` register cancels the arm. ``armed_put`` is cleared only by ARM and by
-  reset, and only a PUT that finds the insertion armed sets it.
+  does not count. One with ``e2`` at ``c`` replies without ``ARMED_MATCH``, even when an earlier ARM had the same
+  signature, and one with ``e2`` before ``c`` is matched against the arm in force at its ``e2``. A write to
+  any ``KEY`` register cancels the arm. A PUT whose ``e2`` is the edge of a write that cancels the arm (a ``KEY``
+  write or ``FILTER_CLEAR``) still sets ``armed_put`` and replies with ``ARMED_MATCH``. ``armed_put`` is cleared
+  only by ARM and by reset, and only a PUT that finds the insertion armed sets it.
 
 COMMIT at ``c``
   If ``armed`` is 0 the commit is refused at once with result ``NOT_ARMED``. Otherwise the lookup slot ``s`` is the
   first edge from ``c+1`` on at which no request is at ``e2``. The key store reads the key's set at ``s`` and picks
-  the way at ``s+1``: the hit way, else an invalid way (way 0 first), else the victim. The write slot ``t`` is the
-  first edge from ``s+2`` on at which no request is at ``e2``. In the cycle before ``t`` the commit is refused with
-  ``ARMED_PUT`` if ``armed_put`` is set, else with ``FILTER`` if the armed signature is in the filter, else with
-  ``OVERFLOW`` if the overflow flag is set. Otherwise at ``t`` the key and length are written to the chosen way, its
-  valid bit is set and the victim bit points to the other way, and at ``t+1`` the value is written. The result is
-  recorded in ``INSERT_STATUS`` at ``t``, and the write response is returned after it. A commit clears ``armed``
-  at ``t`` whatever its result, so a PUT to the key that reads between ``c+1`` and ``t-1`` still sets
-  ``armed_put``.
+  the way at ``s+1``: the hit way, else an invalid way (way 0 first), else the victim. The way is chosen from the
+  valid, key and victim bits as they stand after edge ``s``, so a change at ``s`` is seen and one at ``s+1`` is not.
+  The write slot ``t`` is the first edge from ``s+2`` on at which no request is at ``e2``. In the cycle before ``t``
+  the commit is refused with ``ARMED_PUT`` if ``armed_put`` is set, else with ``FILTER`` if the armed signature is
+  in the filter, else with ``OVERFLOW`` if the overflow flag is set. Otherwise at ``t`` the key and length are
+  written to the chosen way, its valid bit is set and the victim bit points to the other way, and at ``t+1`` the
+  value is written. The result is recorded in ``INSERT_STATUS`` at ``t``, and the write response is returned after
+  it. A commit clears ``armed`` at ``t`` whatever its result, so a PUT to the key that reads between ``c+1`` and
+  ``t-1`` still sets ``armed_put``.
 
 Requests whose ``e2`` is at or before ``t-1`` see the old key, valid bit, length and value of that way. Requests
 whose ``e2`` is ``t+1`` or later see the new ones. A PUT to the committed key with ``e2`` at or before ``t-1`` and at
@@ -343,11 +347,12 @@ A GET, PUT or DELETE that did not hit is a report candidate when all of these ho
 - The table has a free entry, or the minimum of its four counters before the increment (after any clear) was below
   ``T``. The second case lets a key that crosses the threshold be reported with the table full, once per epoch.
 
-A candidate is pushed into the queue at ``e5`` if the queue holds fewer than eight reports before that edge,
-counting neither the report on ``rpt_data`` nor one that leaves at the same edge. A pushed candidate enters its
-signature in the table if the table has a free entry and no epoch advance happens at ``e5``. A candidate that finds
-the queue full is dropped, counted in ``REPORT_DROPS``, and does not enter the table. The table holds 32 signatures
-and is cleared at every epoch advance and by reset. A clear wins over an insertion at the same edge.
+A candidate is pushed into the queue at ``e5`` if the queue holds fewer than eight reports before that edge. The
+report on ``rpt_data`` is not counted, and a report that leaves the queue at that edge makes no room. A pushed
+candidate enters its signature in the table if the table has a free entry and no epoch advance happens at ``e5``. A
+candidate that finds the queue full is dropped, counted in ``REPORT_DROPS``, and does not enter the table. The table
+holds 32 signatures and is cleared at every epoch advance and by reset. A clear wins over an insertion at the same
+edge.
 
 The output register takes the oldest queued report at every edge where it is empty or its report is taken, so a
 report pushed at ``e5`` into an empty queue is on ``rpt_data`` from edge ``e6`` on. At most nine reports wait: eight
@@ -372,7 +377,8 @@ bit 2 until the next drop, which it sees from that drop's ``e6`` on.
 
 ``SPACING_ERROR`` works the other way round at the edge of a clearing write: a request dropped for spacing whose drop
 would set the flag at the edge of the clearing write is counted in ``DROPPED`` but leaves the flag clear (the clear
-wins). A read returns bit 0 as 1 from the same edge at which ``DROPPED`` counts the drop, as for bit 2.
+wins). A read returns bit 0 as 1 from edge ``n+1`` of a request dropped at ``n``, the edge at which ``DROPPED``
+counts it.
 
 ``rst_n`` clears both flags with every register of the map (section Resets); a read performed after the reset
 returns 0 for both bits until the next drop. A drop pulse that is under way when ``rst_n`` falls may be counted and
@@ -387,15 +393,18 @@ Register access timing
 The slave handles one access at a time. ``s_axi_awready`` and ``s_axi_wready`` are 1 together for one cycle, and
 only when both valid signals are 1, so the address and data of a write are taken at the same ``s_axi_aclk`` edge
 ``a``. A read is taken likewise with ``s_axi_arready``. When a write and a read wait together, the one that was not
-served last goes first, and a write goes first after reset.
+served last goes first. A write goes first after an AXI reset, and a core reset leaves the order as it was.
 
 The core performs an access taken at ``a`` at edge ``c = a + 1`` (one ``clk`` period later). A write takes effect at
-``c`` and a read samples the register at ``c``. The response follows on a later ``s_axi_aclk`` edge with ``OKAY``,
-or ``SLVERR`` for an address that is not in the register map (reads then return zero). A COMMIT is answered after its
-write slot ``t`` or its refusal.
+``c``. A read performed at ``c`` returns each register as it stood before edge ``c``, so a count or epoch advance at
+``c`` is not seen. ``STATUS`` bits 0 and 2 also show a drop from the edge at which it is counted. The response
+follows on a later ``s_axi_aclk`` edge with ``OKAY``, or ``SLVERR`` for an address that is not in the register map.
+``s_axi_rdata`` is zero with every ``SLVERR`` response. A COMMIT is answered after its write slot ``t`` or its
+refusal.
 
-The byte strobes apply to every writable register. A write with all strobes zero changes no register but counts as
-a write to ``KEY0`` to ``KEY3`` for the rule that cancels the arm.
+The byte strobes apply to every writable register. A write with all strobes zero changes no register and does not
+restart the epoch timer. At ``KEY0`` to ``KEY3`` it still cancels the arm, and at any other address it has no
+effect.
 
 Resets
 ------
@@ -438,7 +447,8 @@ Register map
 ------------
 
 Registers are 32 bits wide at word-aligned byte addresses. Address bits 1:0 are ignored. Any address not listed
-answers ``SLVERR``.
+answers ``SLVERR``. Bits outside the listed fields read 0 and ignore writes, and a write to a read-only register is
+answered ``OKAY`` and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -522,8 +532,9 @@ answers ``SLVERR``.
 Each counter has a low word at its address (bits 31:0) and a high word four bytes above it (bits 47:32 in bits
 15:0). Reading a low word also copies that counter's bits 47:32 into a snapshot register, and reading any high word
 returns the snapshot, so a low read followed by a high read gives one consistent 48-bit value. Writing a low or high
-word sets those bits of the counter, which lets a test start a counter near a carry. A write wins over a count at the
-same edge. Counters wrap at 2^48.
+word sets those bits of the counter, which lets a test start a counter near a carry. A write with any strobe set to
+either word of a counter discards a count of that counter at the same edge, and ``STAT_CLEAR`` wins over both.
+Counters wrap at 2^48.
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +576,10 @@ same edge. Counters wrap at 2^48.
      - ``REFUSALS``
      - commits refused, ``NOT_ARMED`` included
 
-A request is counted by the time its reply has left, and a commit by the time its response is given.
+A request sampled at ``n`` is counted at ``e5`` in ``REQUESTS``, ``GET_HITS``, ``GET_MISSES``, ``PUTS``,
+``PUT_HITS`` and ``OTHERS``, and at ``e6`` in ``REPORTS`` or ``REPORT_DROPS``. A request dropped for spacing at
+``n`` is counted in ``DROPPED`` at ``n+1``. A commit is counted in ``COMMITS`` or ``REFUSALS`` one edge after
+``INSERT_STATUS`` records its result.
 
 Scan shift
 ----------

@@ -223,7 +223,7 @@ hands over is performed at ``c`` (Piton-HKC interface, section Register access t
 because one mux from the AXI address over every register into ``core_rdata`` did not fit in a cycle at placement.
 At ``c`` each register group is sampled into its own register (value words, statistics counter words and the other
 registers), and at ``c + 1`` the group is picked and the answer is given. A read therefore returns the values held
-at ``c``. No access is performed at ``c + 1``.
+before edge ``c``. No access is performed at ``c + 1``.
 
 Clocks
 ------
