@@ -2,9 +2,11 @@
 # The product grade at 1.0625 GHz: release 1.3's function with clock gates on the register groups that
 # load seldom and on every SRAM clock pin, laid out anew on release 1.1's outline, pins and floorplan with
 # release 1.2's power grid and a spare lattice that reaches every part of the block. The RTL is release
-# 1.3's with one more patch, applied to a copy in the release's folder.
+# 1.3's with two more patches, the clock gates and the AXI slave's core reset term, applied to a copy in
+# the release's folder.
 LP_SRC := build/hkc_lp/src
 LP_PATCH := eco/low_power.patch
+LP_RESET_PATCH := eco/axi_core_reset.patch
 LP_DESIGN := lp/hkc_lp.json
 
 # LEVER COMPARISON
@@ -32,13 +34,14 @@ $(LP_DIR)/%: override THREADS := $(LP_THREADS)
 	lp-mutant-tests
 
 $(LP_SRC)/patch.stamp: FORCE $(DROP_SRC)/patched
-	$(call stamp,$(LP_PATCH) $(DROP_PATCH) $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v),)
+	$(call stamp,$(LP_PATCH) $(LP_RESET_PATCH) $(DROP_PATCH) $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v),)
 
 lp-rtl: $(LP_SRC)/patched
 $(LP_SRC)/patched: $(LP_SRC)/patch.stamp
 	rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb
 	cp -r $(DROP_SRC)/rtl $(DROP_SRC)/tb $(LP_SRC)/
 	patch -p1 -s -d $(LP_SRC) < $(LP_PATCH)
+	patch -p1 -s -d $(LP_SRC) < $(LP_RESET_PATCH)
 	touch $@
 
 lp-bench: $(LP_SRC)/patched
