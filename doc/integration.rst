@@ -193,10 +193,10 @@ AXI4-Lite at reset
 The slave has no ``prot`` signal and handles one access at a time. Its behaviour around both resets is given in
 Piton-HKC interface, section Resets. In short:
 
-- No transfer is taken while the AXI reset is low. A transfer can still be taken up to two ``clk`` edges into a
-  core reset, because the slave's ready signals are registered. It is answered ``SLVERR`` and never performed.
-  After the core reset no transfer is taken before the first ``s_axi_aclk`` edge that follows the first ``clk``
-  edge with ``rst_n`` high.
+- No transfer is taken while the AXI reset is low. The slave's ready signals are registered, so a core reset that
+  starts at the edge of a transfer or at the ``clk`` edge before it does not stop that transfer (two edges earlier
+  as well in releases 1.0 to 1.3). Such a transfer is answered ``SLVERR`` and never performed. After the core reset
+  no transfer is taken before the fourth ``clk`` edge with ``rst_n`` high.
 - An access cut by the core reset is answered with ``SLVERR``, and so is a COMMIT that waits for its slot when the
   core reset falls.
 - The AXI reset drops any response not yet given. A write taken before it is still performed by the core.

@@ -427,13 +427,18 @@ The SRAM contents are not cleared. The valid bits and the stale state make them 
 
 - While ``rst_n`` is low no request is taken, ``rsp_valid`` and ``rpt_valid`` are 0, requests in flight give no
   reply and queued reports are lost. The first request sampled with ``rst_n`` high is handled normally.
-- The slave raises no ready signal while ``s_axi_aresetn`` is low or while it sees the core in reset. It sees the
-  core's state one ``clk`` edge late, and its ready signals are registered on ``s_axi_aclk``, so a transfer can
-  still be taken at an ``s_axi_aclk`` edge up to two ``clk`` edges after the first edge at which ``rst_n`` is low.
-  Such a transfer is answered ``SLVERR`` and never performed. When ``rst_n`` was already low at the edge before
-  the transfer, the ``SLVERR`` response starts at the edge that took it. After ``rst_n`` rises the slave takes no transfer before
-  the first ``s_axi_aclk`` edge after the first ``clk`` edge at which ``rst_n`` is high. A master simply waits for
-  the ready signals.
+- The slave raises no ready signal while ``s_axi_aresetn`` is low or while it sees the core in reset. Its ready
+  signals are registered on ``s_axi_aclk`` and raised at the ``s_axi_aclk`` edge before the transfer, so a
+  transfer at edge ``a`` is taken only when ``rst_n`` was high at edges ``a - 3`` and ``a - 2``. A master simply
+  waits for the ready signals. After a core reset the first transfer is taken at the fourth ``clk`` edge with
+  ``rst_n`` high or later.
+- A core reset that starts at ``a - 1`` or at ``a`` itself does not stop a transfer at ``a``. A ready signal must
+  be settled at the port one ``clk`` period before the edge that it serves (the AXI output budget of 941 ps), so it
+  comes from a register loaded at ``a - 2``, which sees ``rst_n`` only up to that edge. This is the only case in
+  which a port takes a transfer while the logic behind it is in reset. The transfer is answered ``SLVERR`` and never performed, and when ``rst_n`` was
+  low at ``a - 1`` the response is given from edge ``a`` on.
+- Releases 1.0 to 1.3 raise their ready signals from the core's state alone, so a core reset that starts at
+  ``a - 2`` does not stop a transfer at ``a`` there either.
 - An access taken at ``a`` is performed at ``c`` when ``rst_n`` was high at edge ``a - 1`` and is high at ``c``.
   Otherwise it is answered ``SLVERR`` and never performed. The response of a performed access is ``OKAY`` (or
   ``SLVERR`` for an unmapped address) when the core finished it before the core reset, and ``SLVERR`` otherwise. A

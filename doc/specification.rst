@@ -283,8 +283,8 @@ Each clock gate opens during its domain's reset.
 
 ``rst_n`` is registered once in each unit, and the unit's registers take that copy, so the reset's fan-out of about
 13,000 flops gets a whole cycle instead of the cycle left after its input delay. Only the bits that face a port take
-``rst_n`` directly: the request accept, ``rsp_valid``, ``rpt_valid``, the core's ready flag and the acknowledge of
-the AXI handshake. Nothing is therefore seen at the ports before the reset acts, and every other register is
+``rst_n`` directly: the request accept, ``rsp_valid``, ``rpt_valid``, the core's ready flag, the acknowledge of
+the AXI handshake and, in release 1.4, the AXI slave's ready decision. Nothing is therefore seen at the ports before the reset acts, and every other register is
 cleared one edge later, well within the reset's minimum length.
 
 The access qualifier of the register file also takes the registered copy. An access performed at the first edge of
@@ -294,12 +294,15 @@ a core reset still writes, the registered reset clears that register at the next
 Lengths
 ~~~~~~~
 
-The core reset is longer than the pipeline needs because of the AXI slave. The slave samples the core's
-``core_ready`` flag only on ``s_axi_aclk`` edges, and the first of those inside the reset can still see the flag
-from before the reset. Two ``s_axi_aclk`` edges must therefore fall inside the reset, so that the slave sees the
-flag low at least once while the core is held and ends an access in flight with ``SLVERR``. The divider's phase
-against the start of the reset is free, and four ``clk`` edges are the shortest reset that always holds two
-``s_axi_aclk`` edges.
+The core reset is longer than the pipeline needs because of the AXI slave. The slave raises a ready signal only at
+an ``s_axi_aclk`` edge at which both ``rst_n`` and the core's ``core_ready`` flag, ``rst_n`` one ``clk`` edge
+later, are high (releases 1.0 to 1.3 look at ``core_ready`` alone). It ends an access in flight with ``SLVERR``
+when it sees ``core_ready`` low, and the first ``s_axi_aclk`` edge inside the reset can still see the flag from
+before the reset. Two ``s_axi_aclk`` edges must therefore fall inside the reset, so that the slave sees the flag low
+at least once while the core is held. The divider's phase against the start of the reset is free, and four ``clk``
+edges are the shortest reset that always holds two ``s_axi_aclk`` edges. Because the ready signals are registered,
+a reset that starts at the edge of a transfer or at the ``clk`` edge before it is seen only after the transfer
+(Piton-HKC interface, section Resets).
 
 The AXI reset clears the slave and drops ``axi_request`` at its first edge. The core sees the request low at the
 next ``clk`` edge and drops ``core_acknowledge``, so at the second ``s_axi_aclk`` edge of the reset the handshake is
@@ -1040,9 +1043,11 @@ Function
 ~~~~~~~~
 
 Every output port, in every cycle after reset and whether its valid is set or not, and every SRAM's contents are
-release 1.3's. The RTL is release 1.3's (``rtl/`` with ``eco/delete.patch`` and ``eco/report_dropped.patch``) with
-one more patch, ``eco/low_power.patch``, applied to a copy; ``rtl/``, the locked bench and both earlier patches stay
-as they are. The patch changes the RTL alone, and the bench of release 1.3 runs on it unchanged. The value reads
+release 1.3's, but for the AXI ready signals at the start of a core reset. The RTL is release 1.3's (``rtl/`` with
+``eco/delete.patch`` and ``eco/report_dropped.patch``) with two more patches applied to a copy: ``eco/low_power.patch``
+adds the clock gates, and ``eco/axi_core_reset.patch`` lets the slave raise a ready signal only at an
+``s_axi_aclk`` edge at which ``rst_n`` is high (section Lengths). ``rtl/``, the locked bench and both earlier
+patches stay as they are. The patches change the RTL alone, and the bench of release 1.3 runs on it unchanged. The value reads
 stay as in release 1.3, both ways on every GET: reading only the hit way would move the read to e4, onto the edge
 at which a commit writes its value stripes (review finding H1).
 

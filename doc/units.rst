@@ -188,7 +188,8 @@ paths are timed as ordinary synchronous paths and no synchronizer is used.
      - ``clk``
      - Reset to 0 by ``rst_n`` and set to 1 at every edge at which ``rst_n`` is high
 
-The slave starts an access only when ``axi_request`` and ``core_acknowledge`` are both 0 and ``core_ready`` is 1.
+The slave starts an access only when ``axi_request`` and ``core_acknowledge`` are both 0 and ``core_ready`` is 1,
+and in release 1.4 only when ``rst_n`` is 1 as well.
 It completes an access when it sees ``core_acknowledge`` at 1, or with ``SLVERR`` when it sees ``core_ready`` at 0.
 A stale acknowledge from before an AXI reset is never taken for a new access, because a new access waits for
 ``core_acknowledge`` to fall. A COMMIT keeps the core busy after ``axi_request`` may have been withdrawn by an AXI
