@@ -257,21 +257,21 @@ bench-four-state:
 	sh tools/run_four_state.sh
 
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off (coverage from RTL freeze on), the bench of release 1.1 on its patched
-# RTL, of release 1.2 at its 800 ps period, and of releases 1.3 and 1.4 on their patched RTL, the flow
-# through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and
-# the early constraint check on the placed DEF. The five sign-off runs go side by side, release 1.0's at 6
-# threads and the others at 2: most of releases 1.3's and 1.4's runs is one compiler job on the bench
-# model's largest file (about ten minutes), which ran one after another before.
+# Sign-off's lock, design and bench checks of every release, with coverage and mutants on releases 1.0 and
+# 1.4; the bench of release 1.4, the release that ships, in the four-state simulator; and release 1.4
+# through global placement with its floorplan and scan check, the equivalence proof of the placed netlist
+# against its patched RTL, and sign-off's early check on the placed DEF. The five sign-off runs go side by
+# side, releases 1.0's and 1.4's at 6 threads and the others at 2: most of releases 1.3's and 1.4's runs is
+# one compiler job on the bench model's largest file (about ten minutes).
 ci:
 	$(SIGNOFF) lock
-	python3 tb/run_bench.py
-	sh tools/run_four_state.sh
+	$(MAKE) lp-rtl
+	sh tools/run_four_state.sh $(LP_DESIGN) build/bench-lp-four-state hkc_lp
 	$(MAKE) -j 5 --output-sync=target ci-function ci-delete ci-fast ci-drop ci-lp
-	$(MAKE) ci-flow
-	$(MAKE) equivalence
-	$(MAKE) early
-	@echo "ci: 11 passed, 0 failed"
+	$(MAKE) lp-ci-flow
+	$(MAKE) lp-equivalence
+	$(MAKE) lp-early
+	@echo "ci: 10 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/hkc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 6
@@ -286,7 +286,7 @@ ci-drop: $(DROP_SRC)/patched
 	$(SIGNOFF) run signoff/hkc_fast_drop.toml --only lock,design,bench --out build/signoff/ci-drop -j 2
 
 ci-lp: $(LP_SRC)/patched
-	$(SIGNOFF) run signoff/hkc_lp.toml --only lock,design,bench --out build/signoff/ci-lp -j 2
+	$(SIGNOFF) run signoff/hkc_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp -j 6
 
 clean:
 	rm -rf $(BUILD_DIR)

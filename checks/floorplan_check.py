@@ -333,7 +333,22 @@ def check_scan(block):
             check(domains == {clock}, f"chain {index} runs on {sorted(map(str, domains))}, not {clock} alone")
             print(f"chain {index:2d}: {length} flops on {'/'.join(sorted(map(str, domains)))}")
     check(chains == 16, f"{chains} of 16 chains reach their scan_out")
-    check(len(visited) == len(flops), f"{len(flops) - len(visited)} of {len(flops)} scan flops are in no chain")
+
+    # A spare flop has its clock held by a tie cell and stands on no chain.
+    unchained = [flop for flop in flops if flop.getName() not in visited]
+    spares = [flop for flop in unchained if is_spare(flop)]
+    if spares:
+        print(f"spare flops with their clock tied low, on no chain: {len(spares)}")
+    check(len(unchained) == len(spares),
+          f"{len(unchained) - len(spares)} of {len(flops)} scan flops are in no chain")
+
+
+def is_spare(flop):
+    net = flop.findITerm("CLK").getNet()
+    if net is None:
+        return False
+    drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return len(drivers) == 1 and drivers[0].getMaster().getName().startswith("TIELO")
 
 
 def check_routing_layers(block):

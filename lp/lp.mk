@@ -31,7 +31,7 @@ $(LP_DIR)/%: override THREADS := $(LP_THREADS)
 
 .PHONY: lp-rtl lp-bench lp-bench-four-state lp-synth lp-floorplan lp-place lp-cts lp-route lp-timing-eco lp-final lp \
 	lp-views update-lp-views lp-checks lp-reports lp-picture lp-spare-reach-check lp-cts-power lp-sram-clock-check \
-	lp-mutant-tests
+	lp-mutant-tests lp-ci-flow lp-equivalence lp-early
 
 $(LP_SRC)/patch.stamp: FORCE $(DROP_SRC)/patched
 	$(call stamp,$(LP_PATCH) $(LP_RESET_PATCH) $(DROP_PATCH) $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v),)
@@ -192,3 +192,26 @@ lp-sram-clock-check: $(LP_SRC)/patched
 # enables with its reset term dropped, one copy of the RTL each.
 lp-mutant-tests: $(LP_SRC)/patched
 	sh tests/cases/lp_mutants/run.sh build/lp-mutants $(LP_SRC)
+
+# CI
+# CI takes the release that ships through global placement: the floorplan and scan check on the placed
+# layout, which must also fail on a copy with a turned macro, the proof of the placed netlist against the
+# patched RTL, and sign-off's early check on the placed DEF.
+LP_EQ_DIR := $(abspath $(LP_DIR))/equivalence
+
+lp-ci-flow: $(LP_DIR)/3_place.odb
+	mkdir -p $(LP_DIR)/reports
+	$(call run_floorplan_check,$(LP_DIR)/3_place.def,$(LP_DIR)/reports/floorplan_check.txt) \
+		|| { cat $(LP_DIR)/reports/floorplan_check.txt; exit 1; }
+	sed -n '/^outline/,$$p' $(LP_DIR)/reports/floorplan_check.txt
+	python3 tests/cases/floorplan_check/bad_macro.py $(LP_DIR)/3_place.def $(LP_DIR)/bad_macro.def
+	if $(call run_floorplan_check,$(LP_DIR)/bad_macro.def,$(LP_DIR)/reports/floorplan_check_bad.txt); then \
+		echo "the floorplan check passed a DEF with a turned macro" >&2; exit 1; fi
+	grep FAIL $(LP_DIR)/reports/floorplan_check_bad.txt
+
+lp-equivalence: EQ_DIR = $(LP_EQ_DIR)
+lp-equivalence: $(LP_DIR)/3_place.odb
+	$(call run_equivalence,$(LP_DIR)/3_place.v,$(LP_RTL_FILES),$(LP_DIR)/synth/stages)
+
+lp-early: $(LP_DIR)/3_place.odb
+	$(SIGNOFF) run signoff/hkc_lp.toml --early $(LP_DIR)/3_place.def
