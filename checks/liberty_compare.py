@@ -345,7 +345,7 @@ def point_of(corner, operating):
     return point
 
 
-def compare(reference_path, revised_path, operating=None):
+def compare(reference_path, revised_path, operating=None, new_pins=()):
     reference, reference_directions, reference_loads, reference_units, library = arcs(reference_path)
     revised, revised_directions, revised_loads, revised_units, _ = arcs(revised_path)
     point = point_of(corner_name(library), operating) if operating else None
@@ -360,8 +360,15 @@ def compare(reference_path, revised_path, operating=None):
                             f"{revised_directions.get(pin)} in the revised file")
     for key in sorted(set(reference) - set(revised)):
         problems.append(f"only in the reference: {describe(key)}")
+    added = []
     for key in sorted(set(revised) - set(reference)):
-        problems.append(f"only in the revised file: {describe(key)}")
+        if key[0][0] in new_pins:
+            added.append(describe(key))
+        else:
+            problems.append(f"only in the revised file: {describe(key)}")
+    for pin in new_pins:
+        if not any(key[0][0] == pin for key in set(revised) - set(reference)):
+            problems.append(f"pin {pin} was given as having new arcs, and has none")
 
     worst = {}
     counts = defaultdict(int)
@@ -387,7 +394,7 @@ def compare(reference_path, revised_path, operating=None):
             reindexed[(group, kind)][how] += 1
         if (group, kind) not in worst or abs(value) > abs(worst[(group, kind)][0]):
             worst[(group, kind)] = (value, key, old, new)
-    return corner_name(library), point, worst, counts, pins, reindexed, problems
+    return corner_name(library), point, worst, counts, pins, reindexed, problems, added
 
 
 def describe(key):
@@ -507,6 +514,8 @@ def main():
     parser.add_argument("--operating-point", action="store_true",
                         help="compare every table at one load and one clock and data transition instead of at "
                              "every entry")
+    parser.add_argument("--new-arcs", action="append", default=[], metavar="PIN",
+                        help="a pin whose arcs may be only in the revised file; each corner must have one")
     parser.add_argument("--load-ff", type=float, help="load on every output pin, in fF (default 10)")
     parser.add_argument("--clock-transition-ps",
                         help=f"transition at the clock pins, one figure or CORNER=PS,... (default {CLOCK_TRANSITIONS})")
@@ -523,6 +532,7 @@ def main():
 
     results = []
     failures = []
+    new_arcs = 0
     try:
         operating = None
         if options.operating_point:
@@ -530,8 +540,12 @@ def main():
                          per_corner(options.clock_transition_ps or CLOCK_TRANSITIONS, "--clock-transition-ps"),
                          per_corner(options.data_transition_ps or DATA_TRANSITIONS, "--data-transition-ps"))
         for reference_path, revised_path in zip(options.files[0::2], options.files[1::2]):
-            corner, point, worst, counts, pins, reindexed, problems = compare(reference_path, revised_path, operating)
+            corner, point, worst, counts, pins, reindexed, problems, added = compare(
+                reference_path, revised_path, operating, options.new_arcs)
             print("\n".join(text_table(corner, reference_path, revised_path, point, worst, counts, reindexed)))
+            for arc in added:
+                print(f"NEW {corner}: {arc}")
+            new_arcs += len(added)
             for problem in problems:
                 print(f"UNPAIRED {corner}: {problem}")
             failures += [f"{corner}: {problem}" for problem in problems]
@@ -551,7 +565,8 @@ def main():
               f"{arcs_compared} paired at {corners}")
         return 1
     where = "the operating point of " if operating else ""
-    print(f"CHECK {NAME} PASS every arc paired, {arcs_compared} tables and figures compared at {where}{corners}")
+    added = f", {new_arcs} new arcs of {', '.join(options.new_arcs)}" if new_arcs else ""
+    print(f"CHECK {NAME} PASS every arc paired{added}, {arcs_compared} tables and figures compared at {where}{corners}")
     return 0
 
 

@@ -122,15 +122,17 @@ fast-checks: $(FAST_DIR)/6_final.odb
 
 # LIBERTY ARCS BETWEEN RELEASES
 # The worst change of each port group's arcs, from release 1.0 to 1.1, from 1.1 to 1.2, from 1.2 to 1.3
-# and from 1.1 to 1.4, over the committed views, for the integration notes: over every table entry, and at the operating point of the
-# constraints (10 fF on each output, the transitions of their driving cell).
+# and from 1.1 to 1.4, over the committed views, for the integration notes: over every table entry, and at
+# the operating point of the constraints (10 fF on each output, the transitions of their driving cell).
+# Release 1.4's rst_n has setup and hold arcs to s_axi_aclk, which release 1.1's lacks, since the AXI
+# slave's ready takes it.
 LIBERTY_COMPARE_DIR := build/liberty-compare
 define compare_views
 	python3 checks/liberty_compare.py $(foreach corner,$(VIEW_CORNERS),$(1)/hkc_$(corner).lib $(2)/hkc_$(corner).lib) \
-		--rst $(LIBERTY_COMPARE_DIR)/$(3).rst > $(LIBERTY_COMPARE_DIR)/$(3).txt
+		$(4) --rst $(LIBERTY_COMPARE_DIR)/$(3).rst > $(LIBERTY_COMPARE_DIR)/$(3).txt
 	tail -1 $(LIBERTY_COMPARE_DIR)/$(3).txt
 	python3 checks/liberty_compare.py $(foreach corner,$(VIEW_CORNERS),$(1)/hkc_$(corner).lib $(2)/hkc_$(corner).lib) \
-		--operating-point --rst $(LIBERTY_COMPARE_DIR)/$(3)-operating-point.rst > $(LIBERTY_COMPARE_DIR)/$(3)-operating-point.txt
+		$(4) --operating-point --rst $(LIBERTY_COMPARE_DIR)/$(3)-operating-point.rst > $(LIBERTY_COMPARE_DIR)/$(3)-operating-point.txt
 	tail -1 $(LIBERTY_COMPARE_DIR)/$(3)-operating-point.txt
 endef
 
@@ -139,7 +141,7 @@ liberty-compare:
 	$(call compare_views,views,views/release-1.1,release-1.0-to-1.1)
 	$(call compare_views,views/release-1.1,$(FAST_COMMITTED_VIEW_DIR),release-1.1-to-1.2)
 	$(call compare_views,$(FAST_COMMITTED_VIEW_DIR),views/release-1.3,release-1.2-to-1.3)
-	$(call compare_views,views/release-1.1,$(LP_COMMITTED_VIEW_DIR),release-1.1-to-1.4)
+	$(call compare_views,views/release-1.1,$(LP_COMMITTED_VIEW_DIR),release-1.1-to-1.4,--new-arcs rst_n)
 
 # PICTURE
 # The grade's final layout, at the scale of the README's picture of release 1.0.
