@@ -156,12 +156,13 @@ picture: $(BUILD_DIR)/6_final.odb
 # if any fails. Release 1.1 is the ECO on release 1.0's routed database, with its equivalence proofs and
 # the ECO's own register check; release 1.2 is the 1.25 GHz grade, laid out anew; release 1.3 is the
 # metal-only ECO on release 1.2's final database, with its proofs, the stage's stop on a new cell and the
-# masks that change; release 1.4 is the low-power product grade, laid out anew. Releases 1.0 and 1.4 are
-# built side by side, each at its own thread count, then 1.1 and 1.2, then 1.3. Two streams then run
-# side by side on the finished layouts, which neither changes: the sign-off runs, one at a time since
-# each takes up to 36 GB, at THREADS (8) threads; and the own checks, proofs and path reports of the five
-# releases in the same order, one step at a time (make -j 1), at SIGNOFF_CHECK_THREADS (6) threads and a few
-# GB. Each stream writes its log to build/signoff/ and prints it when it ends.
+# masks that change; release 1.4 is the low-power product grade, laid out anew, with its core reset term
+# made in metal on its final database, with the timing of the touched nets and the masks that change.
+# Releases 1.0 and 1.4 are built side by side, each at its own thread count, then 1.1 and 1.2, then 1.3.
+# Two streams then run side by side on the finished layouts, which neither changes: the sign-off runs,
+# one at a time since each takes up to 36 GB, at THREADS (8) threads; and the own checks, proofs and path
+# reports of the five releases in the same order, one step at a time (make -j 1), at SIGNOFF_CHECK_THREADS
+# (6) threads and a few GB. Each stream writes its log to build/signoff/ and prints it when it ends.
 SIGNOFF_OUT := build/signoff/hkc
 ECO_SIGNOFF_OUT := build/signoff/hkc_delete
 FAST_SIGNOFF_OUT := build/signoff/hkc_fast
@@ -170,7 +171,7 @@ LP_SIGNOFF_OUT := build/signoff/hkc_lp
 SIGNOFF_CHECK_THREADS := 6
 ECO_CHECK_SETTINGS := DESIGN=$(ECO_DESIGN) WORK=build/checks-delete PLACED_DEF=$(ECO_DIR)/5_2_route.def
 signoff:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(FAST_DIR) $(DROP_DIR) $(LP_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(FAST_DIR) $(DROP_DIR) $(LP_DIR) $(LP_RESET_DIR)
 	$(MAKE) -j 2 release-1.0-layout release-1.4-layout
 	$(MAKE) -j 2 release-1.1-layout release-1.2-layout
 	$(MAKE) release-1.3-layout
@@ -207,7 +208,8 @@ signoff-checks-all:
 		metal-eco-stop-check gds-xor gds-xor-check drop-points || status=1; \
 	$(call run_own_checks,$(DROP_DIR),$(DROP_CHECK_SETTINGS)) || status=1; \
 	$(MAKE) drop-reports || status=1; \
-	$(call run_own_checks,$(LP_DIR),$(LP_CHECK_SETTINGS)) || status=1; \
+	$(MAKE) lp-reset-gds-xor lp-reset-points || status=1; \
+	$(call run_own_checks,$(LP_RESET_DIR),$(LP_CHECK_SETTINGS)) || status=1; \
 	$(MAKE) lp-reports lp-spare-reach-check lp-sram-clock-check lp-mutant-tests || status=1; \
 	exit $$status
 
@@ -285,7 +287,7 @@ ci-fast: $(ECO_SRC)/patched
 ci-drop: $(DROP_SRC)/patched
 	$(SIGNOFF) run signoff/hkc_fast_drop.toml --only lock,design,bench --out build/signoff/ci-drop -j 2
 
-ci-lp: $(LP_SRC)/patched
+ci-lp: $(LP_RESET_SRC)/patched
 	$(SIGNOFF) run signoff/hkc_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp -j 6
 
 clean:

@@ -1,13 +1,15 @@
 # RELEASE 1.4
 # The product grade at 1.0625 GHz: release 1.3's function with clock gates on the register groups that
 # load seldom and on every SRAM clock pin, laid out anew on release 1.1's outline, pins and floorplan with
-# release 1.2's power grid and a spare lattice that reaches every part of the block. The RTL is release
-# 1.3's with two more patches, the clock gates and the AXI slave's core reset term, applied to a copy in
-# the release's folder.
+# release 1.2's power grid and a spare lattice that reaches every part of the block. The layout's RTL is
+# release 1.3's with one more patch, the clock gates, applied to a copy in the layout's folder. The AXI
+# slave's core reset term is a second patch, made in metal on that layout's final database (section
+# CORE RESET TERM IN METAL).
 LP_SRC := build/hkc_lp/src
 LP_PATCH := eco/low_power.patch
-LP_RESET_PATCH := eco/axi_core_reset.patch
 LP_DESIGN := lp/hkc_lp.json
+LP_RESET_DIR := build/hkc_lp_reset
+LP_RESET_SRC := $(LP_RESET_DIR)/src
 
 # LEVER COMPARISON
 # Each power lever is judged after the clock tree against release 1.1's function taken through the same
@@ -16,7 +18,7 @@ LP_DESIGN := lp/hkc_lp.json
 LP_VARIANT ?=
 LP_DIR := build/hkc_lp$(if $(LP_VARIANT),-$(LP_VARIANT))
 LP_RTL_DIR := $(if $(filter base,$(LP_VARIANT)),$(ECO_SRC),$(if $(filter registers,$(LP_VARIANT)),$(LP_DIR)/src,$(LP_SRC)))
-LP_RTL_FILES = $(patsubst $(LP_SRC)/%,$(LP_RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))'))
+LP_RTL_FILES = $(patsubst $(LP_RESET_SRC)/%,$(LP_RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))'))
 
 build/hkc_lp-registers/src/patched: $(LP_SRC)/patched lp/open_sram_gates.py
 	rm -rf $(dir $@)rtl && mkdir -p $(dir $@)
@@ -34,21 +36,32 @@ $(LP_DIR)/%: override THREADS := $(LP_THREADS)
 	lp-mutant-tests lp-ci-flow lp-equivalence lp-early
 
 $(LP_SRC)/patch.stamp: FORCE $(DROP_SRC)/patched
-	$(call stamp,$(LP_PATCH) $(LP_RESET_PATCH) $(DROP_PATCH) $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v),)
+	$(call stamp,$(LP_PATCH) $(DROP_PATCH) $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v),)
 
-lp-rtl: $(LP_SRC)/patched
 $(LP_SRC)/patched: $(LP_SRC)/patch.stamp
 	rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb
 	cp -r $(DROP_SRC)/rtl $(DROP_SRC)/tb $(LP_SRC)/
 	patch -p1 -s -d $(LP_SRC) < $(LP_PATCH)
-	patch -p1 -s -d $(LP_SRC) < $(LP_RESET_PATCH)
 	touch $@
 
-lp-bench: $(LP_SRC)/patched
+# The release's RTL: the layout's with the core reset term, in the metal change's folder.
+LP_RESET_PATCH := eco/axi_core_reset.patch
+
+$(LP_RESET_SRC)/patch.stamp: FORCE $(LP_SRC)/patched
+	$(call stamp,$(LP_RESET_PATCH) $(LP_PATCH) $(DROP_PATCH) $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v),)
+
+lp-rtl: $(LP_RESET_SRC)/patched
+$(LP_RESET_SRC)/patched: $(LP_RESET_SRC)/patch.stamp
+	rm -rf $(LP_RESET_SRC)/rtl $(LP_RESET_SRC)/tb
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_RESET_SRC)/
+	patch -p1 -s -d $(LP_RESET_SRC) < $(LP_RESET_PATCH)
+	touch $@
+
+lp-bench: $(LP_RESET_SRC)/patched
 	python3 tb/run_bench.py $(LP_DESIGN) build/bench-lp
 
-lp-bench-four-state: $(LP_SRC)/patched
-	sh tools/run_four_state.sh $(LP_DESIGN) build/bench-lp-four-state
+lp-bench-four-state: $(LP_RESET_SRC)/patched
+	sh tools/run_four_state.sh $(LP_DESIGN) build/bench-lp-four-state hkc_lp
 
 # Layout settings by stage: rail feeds in the grid (floorplan), spare sets within 40 um of every part of
 # the standard-cell area (placement), each SRAM clock gate in its buffer's place, register gates in LVT
@@ -131,19 +144,82 @@ $(LP_DIR)/6_final.odb: $(LP_DIR)/final.stamp
 $(LP_DIR)/6_final.gds: $(LP_DIR)/6_final.odb flow/gds_merge.py
 	$(call run_gds_merge,$(LP_DIR)/6_final.def,$@,$(LP_DIR)/6_final_gds.log)
 
-lp: $(LP_DIR)/6_final.gds
+# CORE RESET TERM IN METAL
+# flow/metal_eco.tcl reconnects two spare gates on the layout's final database as eco/axi_core_reset.change
+# says, as for release 1.3, and stops on any change to a cell. The release's RTL is synthesized on its own as
+# the reference of sign-off's size and equivalence checks. Views, own checks, reports and sign-off read the
+# changed layout in this folder.
+LP_RESET_CHANGE := eco/axi_core_reset.change
+LP_RESET_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
+LP_RESET_LAYOUT := BUILD_DIR=$(LP_RESET_DIR) METAL_ECO_START=$(LP_DIR)/6_final.odb METAL_ECO_CHANGE=$(LP_RESET_CHANGE)
+$(LP_RESET_DIR)/%: override THREADS := $(LP_THREADS)
+
+.PHONY: lp-reset-synth lp-reset-edit lp-reset-route lp-reset-final lp-reset-points lp-reset-gds-xor
+
+$(LP_RESET_DIR)/synth.stamp: FORCE $(LP_RESET_SRC)/patched
+	$(call stamp,$(LP_RESET_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT),$(DONT_USE_CELLS) $(SYNTH_LIBS))
+
+lp-reset-synth: $(LP_RESET_DIR)/synth.v
+$(LP_RESET_DIR)/synth.v: $(LP_RESET_DIR)/synth.stamp
+	$(call run_synthesis,$@,$(LP_RESET_FILES),$(SDC_FUNC),$(LP_RESET_DIR)/synth)
+
+$(LP_RESET_DIR)/edit.stamp: FORCE $(LP_DIR)/6_final.odb
+	$(call stamp,$(LP_DIR)/6_final.def $(LP_RESET_CHANGE) $(FLOW_COMMON) flow/metal_eco.tcl,$(LP_RESET_LAYOUT))
+
+lp-reset-edit: $(LP_RESET_DIR)/metal_eco_held.def
+$(LP_RESET_DIR)/metal_eco_held.def: $(LP_RESET_DIR)/edit.stamp flow/metal_eco_routes.py
+	rm -f $(LP_RESET_DIR)/metal_eco_edit.def $@
+	$(call run_layout,metal_eco.tcl,$(LP_RESET_DIR)/6_1_edit.log,$(LP_RESET_LAYOUT) METAL_ECO_PHASE=edit)
+	python3 flow/metal_eco_routes.py hold $(LP_RESET_DIR)/metal_eco_edit.def $(LP_RESET_DIR)/metal_eco_nets.txt \
+		--tech-lef $(DROP_TECH_LEF) -o $@
+
+lp-reset-route: $(LP_RESET_DIR)/metal_eco_routed.def
+$(LP_RESET_DIR)/metal_eco_routed.def: $(LP_RESET_DIR)/metal_eco_held.def
+	rm -f $@
+	$(call run_layout,metal_eco.tcl,$(LP_RESET_DIR)/6_2_route.log,$(LP_RESET_LAYOUT) METAL_ECO_PHASE=route)
+	grep 'metal eco: router violations' $(LP_RESET_DIR)/6_2_route.log
+
+lp-reset-final: $(LP_RESET_DIR)/6_final.odb
+$(LP_RESET_DIR)/6_final.odb: $(LP_RESET_DIR)/metal_eco_routed.def
+	python3 flow/metal_eco_routes.py splice $(LP_RESET_DIR)/metal_eco_edit.def $< $(LP_RESET_DIR)/metal_eco_nets.txt \
+		-o $(LP_RESET_DIR)/metal_eco_spliced.def
+	$(call run_layout,metal_eco.tcl,$(LP_RESET_DIR)/6_3_final.log,$(LP_RESET_LAYOUT) METAL_ECO_PHASE=final)
+	$(call check_layout_log,$(LP_RESET_DIR)/6_3_final.log)
+	$(call save_picture,$(LP_RESET_DIR)/6_final.def,$(LP_RESET_DIR)/final.png)
+
+$(LP_RESET_DIR)/6_final.gds: $(LP_RESET_DIR)/6_final.odb flow/gds_merge.py
+	$(call run_gds_merge,$(LP_RESET_DIR)/6_final.def,$@,$(LP_RESET_DIR)/6_final_gds.log)
+
+lp: $(LP_RESET_DIR)/6_final.gds $(LP_RESET_DIR)/synth.v
+
+# The touched nets and the register pins on them, timed on the final database in each mode.
+lp-reset-points: $(LP_RESET_DIR)/6_final.odb
+	$(call run_layout,metal_eco.tcl,$(LP_RESET_DIR)/reports/metal_eco_func.txt,$(LP_RESET_LAYOUT) METAL_ECO_PHASE=report \
+		METAL_ECO_MODE=func)
+	$(call run_layout,metal_eco.tcl,$(LP_RESET_DIR)/reports/metal_eco_shift.txt,$(LP_RESET_LAYOUT) METAL_ECO_PHASE=report \
+		METAL_ECO_MODE=shift SDC_FILE=$(SDC_SHIFT))
+	grep -h 'worst setup' $(LP_RESET_DIR)/reports/metal_eco_func.txt $(LP_RESET_DIR)/reports/metal_eco_shift.txt
+
+# Only metal and via layers may change against the layout's GDS.
+lp-reset-gds-xor: $(LP_DIR)/6_final.gds $(LP_RESET_DIR)/6_final.gds
+	mkdir -p $(LP_RESET_DIR)/gds_xor
+	status=0; \
+	$(GDS_XOR) $(LP_DIR)/6_final.gds $(LP_RESET_DIR)/6_final.gds --report $(LP_RESET_DIR)/gds_xor/report.txt \
+		> $(LP_RESET_DIR)/gds_xor/report.log 2>&1 || status=$$?; \
+	grep -v ' same$$' $(LP_RESET_DIR)/gds_xor/report.log; \
+	exit $$status
 
 # VIEWS
 # The LEF abstract is release 1.1's file; the Liberty and SDC views are the release's own.
-LP_VIEW_DIR := $(LP_DIR)/views
+LP_VIEW_DIR := $(LP_RESET_DIR)/views
 LP_COMMITTED_VIEW_DIR := views/release-1.4
 LP_VIEWS := $(filter-out hkc.lef,$(COMMITTED_VIEWS))
 
-$(LP_VIEW_DIR)/views.inputs: FORCE $(LP_DIR)/6_final.odb $(LP_DIR)/6_final.gds
-	$(call view_inputs,$(LP_DIR))
+$(LP_VIEW_DIR)/views.inputs: FORCE $(LP_RESET_DIR)/6_final.odb $(LP_RESET_DIR)/6_final.gds
+	$(call view_inputs,$(LP_RESET_DIR))
 
 $(LP_VIEW_DIR)/views.stamp: $(LP_VIEW_DIR)/views.inputs
-	$(call build_views,$(LP_DIR),$(LP_VIEW_DIR))
+	$(call build_views,$(LP_RESET_DIR),$(LP_VIEW_DIR))
 
 lp-views: $(LP_VIEW_DIR)/views.stamp
 
@@ -153,24 +229,25 @@ update-lp-views: lp-views
 
 # OWN CHECKS
 # Release 1.1's insertion delays are kept within 10 ps, and every part of the standard-cell area has a
-# spare set within 40 um.
+# spare set within 40 um. The metal change moves no cell, so the placed-padding rule reads the layout's
+# placement.
 LP_CHECK_SETTINGS := DESIGN=$(LP_DESIGN) WORK=build/checks-lp SPARE_REACH_UM=40 SCAN_OPTIONS="--balance 1" \
-	SKEW_OPTIONS="--scan-ends $(foreach clock,$(FAST_INSERTION),--insertion $(clock))"
+	PLACED_DEF=$(LP_DIR)/3_place.def SKEW_OPTIONS="--scan-ends $(foreach clock,$(FAST_INSERTION),--insertion $(clock))"
 
-lp-checks: $(LP_DIR)/6_final.odb
-	$(call run_own_checks,$(LP_DIR),$(LP_CHECK_SETTINGS))
+lp-checks: $(LP_RESET_DIR)/6_final.odb lp-views
+	$(call run_own_checks,$(LP_RESET_DIR),$(LP_CHECK_SETTINGS))
 
-lp-reports: $(LP_DIR)/6_final.odb
-	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) flow/report_paths.sh $(LP_DIR) $(LP_DIR)/reports
+lp-reports: $(LP_RESET_DIR)/6_final.odb
+	OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR) flow/report_paths.sh $(LP_RESET_DIR) $(LP_RESET_DIR)/reports
 
 # PICTURE
-lp-picture: $(LP_DIR)/6_final.odb
-	$(call save_picture,$(LP_DIR)/6_final.def,$(LP_DIR)/layout.png,0.37)
-	cp $(LP_DIR)/layout.png doc/layout-release-1.4.png
+lp-picture: $(LP_RESET_DIR)/6_final.odb
+	$(call save_picture,$(LP_RESET_DIR)/6_final.def,$(LP_RESET_DIR)/layout.png,0.37)
+	cp $(LP_RESET_DIR)/layout.png doc/layout-release-1.4.png
 
 # The spare reach check must fail on the final layout with one set taken out, and with none.
-lp-spare-reach-check: $(LP_DIR)/6_final.odb
-	SPARE_DEF=$(LP_DIR)/6_final.def WORK=build/checks-lp OPENROAD=$(OPENROAD) sh tests/cases/spare_reach/run
+lp-spare-reach-check: $(LP_RESET_DIR)/6_final.odb
+	SPARE_DEF=$(LP_RESET_DIR)/6_final.def WORK=build/checks-lp OPENROAD=$(OPENROAD) sh tests/cases/spare_reach/run
 
 # POWER AFTER THE CLOCK TREE
 # Each lever is judged at the clock-tree stage, on the workload's activity from a simulation of that
@@ -183,20 +260,21 @@ lp-cts-power: $(LP_DIR)/4_cts.odb
 	grep -q '^STAGE_POWER PASS' $(LP_DIR)/reports/4_cts_power.txt
 
 # The SRAM clock assertion must fire on a copy whose way-0 value gates lose the commit's write term.
-lp-sram-clock-check: $(LP_SRC)/patched
-	sh tests/cases/sram_clock_enable/run.sh $(LP_SRC) build/sram-clock-enable
+lp-sram-clock-check: $(LP_RESET_SRC)/patched
+	sh tests/cases/sram_clock_enable/run.sh $(LP_RESET_SRC) build/sram-clock-enable
 
 # Two mutants that the locked bench leaves alive: one is caught by a directed case at the ports, the other
 # is shown unobservable with scan_en at 0 by a proof, which must fail on two bad variants. A check bound into
 # every clock gate must find each register gate open during reset, and must catch each of the register gate
 # enables with its reset term dropped, one copy of the RTL each.
-lp-mutant-tests: $(LP_SRC)/patched
-	sh tests/cases/lp_mutants/run.sh build/lp-mutants $(LP_SRC)
+lp-mutant-tests: $(LP_RESET_SRC)/patched
+	sh tests/cases/lp_mutants/run.sh build/lp-mutants $(LP_RESET_SRC)
 
 # CI
 # CI takes the release that ships through global placement: the floorplan and scan check on the placed
 # layout, which must also fail on a copy with a turned macro, the proof of the placed netlist against the
-# patched RTL, and sign-off's early check on the placed DEF.
+# layout's RTL, and sign-off's early check on the placed DEF. The core reset term is made after routing,
+# so CI does not reach it.
 LP_EQ_DIR := $(abspath $(LP_DIR))/equivalence
 
 lp-ci-flow: $(LP_DIR)/3_place.odb

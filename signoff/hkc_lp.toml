@@ -7,9 +7,10 @@ patience = 3
 related_clocks = [["clk", "s_axi_aclk"]]
 
 # Release 1.4: release 1.3's function at 1.0625 GHz with clock gates on seldom-loaded registers and on
-# every SRAM clock pin, laid out anew on release 1.1's die and pins.
+# every SRAM clock pin, laid out anew on release 1.1's die and pins, with the AXI slave's core reset term
+# made in metal on that layout.
 [vars]
-layout = "build/hkc_lp"
+layout = "build/hkc_lp_reset"
 release = "build/hkc_delete"
 
 [files]
