@@ -783,10 +783,11 @@ Release 1.4
 
 Release 1.4 is the product grade at 1.0625 GHz with release 1.3's function (Piton-HKC specification, section
 Release 1.4). It is meant to drop into release 1.1's place: the die, notch, pin shapes, layers and order, reserved
-tracks and power pins are release 1.1's, and its LEF abstract is release 1.1's file byte for byte. The figures
-below are from the passing sign-off run and the own checks on the layout of commit 185f68f (record Release 1.4
-sign-off runs), whose final DEF the release commit b3d2ff5 builds byte for byte (record Release 1.4 sign-off), the
-timing views from ``views/release-1.4``.
+tracks and power pins are release 1.1's, and its LEF abstract is release 1.1's file byte for byte. The AXI slave's
+core reset term is made in metal on the final database of release 1.4 as released at commit b3d2ff5, so every cell,
+the clock tree and the scan chains are those of that release (section Core reset term below). The figures below
+are from the sign-off run and the own checks on the changed layout (record AXI ready at a core reset), the timing
+views from ``views/release-1.4``.
 
 Software. ``ID`` reads 0x484B4331 and ``STATUS`` has release 1.3's bits, with ``REPORT_DROPPED`` at bit 2, so a
 driver of release 1.3 runs unchanged; against release 1.1 the driver sees DELETE handling as in release 1.1 and the
@@ -860,9 +861,9 @@ timing:
      - +30.6, +12.0; +89.5 ps
    * - AXI4-Lite in
      - setup, hold
-     - +130.1, -115.9 ps
-     - +84.8, -75.8 ps
-     - +65.0, -59.2 ps
+     - +130.1, -124.7 ps
+     - +84.7, -87.2 ps
+     - +65.0, -60.4 ps
    * - AXI4-Lite out
      - clock to output
      - +35.2 ps
@@ -875,11 +876,13 @@ timing:
      - +149.5, -136.4; +78.5 ps
    * - Clocks and resets
      - setup, hold; ``clk`` latest insertion
-     - +79.2, -51.3; +42.2 ps
-     - +52.4, -31.2; +27.4 ps
-     - +37.1, -19.1; +19.7 ps
+     - +79.2, -64.5; +42.2 ps
+     - +52.4, -45.6; +27.4 ps
+     - +37.1, -34.7; +19.7 ps
 
-The scan ports move most because the clock tree stage moves a chain's end flop where the stitch's choice arrives
+``rst_n`` also has setup and hold arcs to ``s_axi_aclk``, which release 1.1's views lack, because the slave's ready
+flops take it (``make liberty-compare`` lists them as new arcs). The scan ports move most because the clock tree
+stage moves a chain's end flop where the stitch's choice arrives
 far from the clock's mean (flow note, section Release 1.4), and the moved flop's link to its port is a longer
 wire. Shift runs at 100 MHz, where these arcs leave nanoseconds of margin.
 
@@ -920,10 +923,23 @@ stitched anew, so the chip's patterns are regenerated for release 1.4; the spare
 flops of chains 6, 8 and 13 and the last flops of chains 4 and 5 were chosen by the clock tree stage so that every
 chain end arrives within the port window of its clock.
 
+Core reset term. The slave raises a ready signal only at an ``s_axi_aclk`` edge at which ``rst_n`` is high
+(interface note, section Resets). The change reconnects the ``AND2x2`` and ``AO21x1`` of spare set 8 in metal and
+via layers from M2 to M6 alone (``make lp-reset-gds-xor``: 10 layers change, no front-end layer), so a respin of
+release 1.4 changes those masks only. Against release 1.4 at commit b3d2ff5 its views change as follows:
+
+- ``rst_n`` gains setup and hold arcs to ``s_axi_aclk``. The path from ``rst_n`` to ``u_axi.read_ready`` has
+  +38.7 ps of setup slack at SS in sign-off under the port's 376 ps budget, and is the block's worst setup path.
+- The hold arcs of the AXI valid inputs and of ``s_axi_aresetn`` fall by up to 83.8 ps, since their paths to the
+  ready flops now pass the new gates.
+- A reply output's clock-to-output arc rises by up to 11.6 ps (``rsp_data[53]`` at SS), by coupling to the new
+  wires. Every other arc moves by 2.6 ps or less.
+
 Spare cells. 20 sets of release 1.2's kinds (``INVx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
 ``XOR2x1``, ``AO21x1``, ``AOI22x1``, ``OAI22x1`` and ``SDFHx1``, all RVT, with ``spare_N_tie`` driving every input
 through ``spare_N_low``), placed so that every point of the rows, the channels between SRAMs included, has a set
-within 40 um. They count in utilization.
+within 40 um. They count in utilization. The core reset term uses two gates of set 8; its other gates and flop
+and the 19 other sets are free.
 
 Release 1.4 hands over these files:
 
@@ -936,4 +952,4 @@ Release 1.4 hands over these files:
        constraints ``hkc_func.sdc``, ``hkc_shift.sdc``
      - ``views/release-1.1/hkc.lef`` and ``views/release-1.4/``, and built by ``make lp-views``
    * - GDS ``hkc.gds``, DEF ``hkc.def``, netlist ``hkc.v``, parasitics ``hkc_<corner>.spef``
-     - built by ``make lp-views`` into ``build/hkc_lp/views/``
+     - built by ``make lp-views`` into ``build/hkc_lp_reset/views/``

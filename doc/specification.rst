@@ -1045,9 +1045,10 @@ Function
 Every output port, in every cycle after reset and whether its valid is set or not, and every SRAM's contents are
 release 1.3's, but for the AXI ready signals at the start of a core reset. The RTL is release 1.3's (``rtl/`` with
 ``eco/delete.patch`` and ``eco/report_dropped.patch``) with two more patches applied to a copy: ``eco/low_power.patch``
-adds the clock gates, and ``eco/axi_core_reset.patch`` lets the slave raise a ready signal only at an
-``s_axi_aclk`` edge at which ``rst_n`` is high (section Lengths). ``rtl/``, the locked bench and both earlier
-patches stay as they are. The patches change the RTL alone, and the bench of release 1.3 runs on it unchanged. The value reads
+adds the clock gates and is the RTL of the layout, and ``eco/axi_core_reset.patch`` lets the slave raise a ready
+signal only at an ``s_axi_aclk`` edge at which ``rst_n`` is high (section Lengths), made in metal on the layout's
+final database (section Implementation). ``rtl/``, the locked bench and both earlier patches stay as they are. The
+patches change the RTL alone, and the bench of release 1.3 runs on it unchanged. The value reads
 stay as in release 1.3, both ways on every GET: reading only the hit way would move the read to e4, onto the edge
 at which a commit writes its value stripes (review finding H1).
 
@@ -1151,6 +1152,11 @@ runs at six threads, so that the layout repeats exactly.
 - Scan. 16 chains, the 15 ``clk`` chains within one flop of each other, and the ``s_axi_aclk`` chain (review
   finding H5).
 - Timing ECO. The scripted stage of release 1.2, on the routed database before fill.
+- Core reset term. Release 1.3's metal-only stage reconnects two gates of spare set 8, 20 um from the slave's
+  ready flops, on the final database: its ``AND2x2`` and its ``AO21x1`` with ``B`` on the set's tie net each put
+  ``rst_n``, as buffered for ``u_regs.core_ready``, on the next state of one ready flop
+  (``eco/axi_core_reset.change``). No cell is added, moved or resized, so the clock tree, the scan chains and
+  every figure of the layout stay as they were, and only metal and via layers from M2 to M6 change.
 
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~

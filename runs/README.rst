@@ -47,6 +47,9 @@ Run                               Stage         WNS (ps)  TNS (ps)  Hold   Overf
 ``2026-12-26-lp-signoff``         final         +33.6     0.0       +10.4  0         0    24,468 (52.8%)
 ``2026-12-26-lp-signoff``         sign-off      +38.9     0.0       +9.8   0         0    24,468 (52.8%)
 ``2026-12-27-release-1.4``        sign-off      +38.9     0.0       +9.8   0         0    24,468 (52.8%)
+``2026-12-27-core-reset-ready``   final         +42.1     0.0       +10.5  0         0    24,347 (52.5%)
+``2026-12-27-core-reset-ready``   ECO final     +27.0     0.0       +10.4  n/a       0    24,468 (52.8%)
+``2026-12-27-core-reset-ready``   sign-off      +38.7     0.0       +9.8   0         0    24,468 (52.8%)
 ================================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
@@ -102,6 +105,9 @@ Records:
 - ``2026-12-26-power-levers.rst``: release 1.4's power levers compared after the clock tree with release 1.1's
   function laid out by the same scripts
 - ``2026-12-26-lp-layouts.rst``: release 1.4's layouts, from a clock 45 ps late to the kept gate settings
+- ``2026-12-27-core-reset-ready.rst``: the restored reset check of the testbench, release 1.4's slave mended where
+  the port budgets allow, a new layout not kept for its clock insertion, the term made in metal, and sign-off open
+  on the resets run
 - ``2026-12-27-release-1.4.rst``: release 1.4's release run from a clean checkout of its commit, the five final
   DEFs, the five sign-off runs beside the own checks and the ``--release`` run, an earlier run that stopped in the
   path reports, and CI with its sign-off runs side by side

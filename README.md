@@ -135,39 +135,39 @@ Release 1.4
 Release 1.4 is the product grade for the chip that carries four caches at 1.0625 GHz: release 1.3's function cycle
 for cycle (DELETE, `REPORT_DROPPED`, `ID` 0x484B4331) on release 1.1's die, pins and LEF abstract, with clock gates
 on the register groups that load seldom and on every SRAM clock pin, and a spare lattice that reaches every part of
-the block. The RTL change is one patch, `eco/low_power.patch`, applied after the DELETE and `REPORT_DROPPED` patches;
-the layout is new from synthesis on (`lp/lp.mk`, every stage at six threads), with release 1.2's power grid. Its
-sign-off configuration is `signoff/hkc_lp.toml`, with the locked limits in `signoff/hkc_lp.limits.toml`; its LEF
-abstract is checked against release 1.1's file, and its Liberty and SDC views are in `views/release-1.4/`.
+the block. The layout's RTL is one patch, `eco/low_power.patch`, applied after the DELETE and `REPORT_DROPPED`
+patches; the layout is new from synthesis on (`lp/lp.mk`, every stage at six threads), with release 1.2's power
+grid. Its sign-off configuration is `signoff/hkc_lp.toml`, with the locked limits in `signoff/hkc_lp.limits.toml`;
+its LEF abstract is checked against release 1.1's file, and its Liberty and SDC views are in `views/release-1.4/`.
 `doc/layout-release-1.4.png` is its final layout, drawn by `make lp-picture`.
 
-Release 1.4 is commit b3d2ff5. `signoff run signoff/hkc_lp.toml --record` on the layout that `make lp` builds
-(at commit 185f68f, whose final DEF the release commit builds byte for byte) gave `SIGNOFF PASS hkc_lp: 30 passed`
-(antenna, levels, faults and record have nothing to judge), with every own check passing (`make lp-checks`: three
-rules, utilization 52.76%, SLVT 0%, spare reach 36.2 um, skew, port window with the scan chain ends, insertion,
-abstract, Liberty, scan shift with the `clk` chains within one flop, four-state). The runs and their fixes, a scan
-chain end outside sign-off's port window and one clock tree stub, are in the record Release 1.4 sign-off runs. In
-a clean checkout of commit b3d2ff5 with an empty home directory, `make signoff` rebuilt the five layouts to their
-released final DEFs byte for byte (release 1.4's to the `--record` run's), gave SIGNOFF PASS on all five with every
-own check, proof and path report passing, and ended with status 0 in 219 minutes; `signoff run
-signoff/hkc_lp.toml --release` passed on that build (`SIGNOFF PASS hkc_lp: 31 passed`, record 18 of 18). Both are
-in the record Release 1.4 sign-off, with an earlier clean run at commit 185f68f that stopped in release 1.4's path
-reports after its five sign-offs. The commits after b3d2ff5 add the reset-gate mutant case, run CI's sign-off
-runs side by side and run `make signoff`'s check stream one step at a time; none changes a layout.
+Release 1.4 was released at commit b3d2ff5: a clean `make signoff` of that commit gave SIGNOFF PASS on all five
+releases with every own check passing, in 219 minutes, and `signoff run signoff/hkc_lp.toml --release` passed on
+that build (record Release 1.4 sign-off).
 
-| Figure | Release 1.1 | Release 1.4 |
-|---|---|---|
-| Standard-cell power on the workload at TT (goal at most 20.6 mW) | 22.83 mW | 12.17 mW |
-| SRAM Liberty power, model estimate | 53.63 mW | 17.41 mW |
-| Setup at SS, hold at FF (sign-off) | +56.5, +7.1 ps | +38.9, +9.8 ps |
-| IR drop VDD / VSS (estimates) | 1.22 / 1.32% | 0.66 / 0.48% (aim 1.32% on VDD) |
-| Mean insertion of `clk` at SS / FF | 294.1 / 172.3 ps | +7.3 / +6.7 ps against release 1.1 |
-| Skew at SS / FF, port window (own script) | 41.0 / 37.8 ps, 14.4 / 9.5 ps | 77.6 / 54.4 ps, 17.6 / 12.7 ps (chain ends included) |
-| Sign-off's port skew of `clk` at SS | 24.3 ps of 47.05 | 40.7 ps of 47.05 |
-| Scan chains | 15 on `clk` (844 or 845), 1 on `s_axi_aclk` (89) | 15 on `clk` (845 or 846), 1 on `s_axi_aclk` (89) |
-| Spare sets | none | 20, every row within 40 um of one |
-| Clock gates | 102 | 200 in the RTL (18 on SRAM pins), 475 in the final netlist with the clock tree stage's copies |
-| LEF abstract | | release 1.1's file |
+As released, its AXI slave takes a transfer up to two `clk` edges after `rst_n` is first sampled low, as in
+releases 1.0 to 1.3. Release 1.4 as it stands raises a ready signal only at an `s_axi_aclk` edge at which `rst_n`
+is high: a second patch, `eco/axi_core_reset.patch`, made in metal alone on the released final database with two
+gates of spare set 8 (`eco/axi_core_reset.change`, in `build/hkc_lp_reset`), so that every cell, the clock tree,
+the scan chains and the pins stay as released. On that layout sign-off gives `SIGNOFF OPEN hkc_lp: 27 passed`,
+with the bench, coverage, mutant and netlist-simulation checks open on the resets run and every own check passing
+(record AXI ready at a core reset). Release 1.4 is not signed off at this commit (section Status).
+
+| Figure | Release 1.1 | Release 1.4 at b3d2ff5 | Release 1.4 with the core reset term |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS hkc_delete, 31 passed (release run) | SIGNOFF PASS hkc_lp, 31 passed (release run) | SIGNOFF OPEN hkc_lp, 27 passed; bench, coverage, mutants and gatesim open on the resets run |
+| Locked resets run | 11 errors (listed miss) | 11 errors with the restored check | 8 errors (listed miss) |
+| Standard-cell power on the workload at TT (goal at most 20.6 mW) | 22.83 mW | 12.17 mW | 12.17 mW |
+| SRAM Liberty power, model estimate | 53.63 mW | 17.41 mW | 17.41 mW |
+| Setup at SS, hold at FF (sign-off) | +56.5, +7.1 ps | +38.9, +9.8 ps | +38.7 ps (`rst_n` to `u_axi.read_ready`), +9.8 ps |
+| IR drop VDD / VSS (estimates) | 1.22 / 1.32% | 0.66 / 0.48% (aim 1.32% on VDD) | 0.66 / 0.48% |
+| Mean insertion of `clk` at SS / FF | 294.1 / 172.3 ps | +7.3 / +6.7 ps against release 1.1 | the same |
+| Skew at SS / FF, port window (own script) | 41.0 / 37.8 ps, 14.4 / 9.5 ps | 77.6 / 54.4 ps, 17.6 / 12.7 ps (chain ends included) | the same |
+| Sign-off's port skew of `clk` at SS | 24.3 ps of 47.05 | 40.7 ps of 47.05 | the same |
+| Scan chains | 15 on `clk` (844 or 845), 1 on `s_axi_aclk` (89) | 15 on `clk` (845 or 846), 1 on `s_axi_aclk` (89) | the same |
+| Spare sets | none | 20, every row within 40 um of one | the same; set 8's AND2x2 and AO21x1 are used |
+| Clock gates | 102 | 200 in the RTL (18 on SRAM pins), 475 in the final netlist with the clock tree stage's copies | the same |
+| LEF abstract | | release 1.1's file | release 1.1's file |
 
 Targets and results
 -------------------
@@ -207,13 +207,29 @@ The outline is fixed at RTL freeze from the first synthesis: the die's bounding 
 Status
 ------
 
-The four releases are signed off and released: each release run gave SIGNOFF PASS at both corners in both modes
-and passed sign-off's release bars with nothing pending, the three rule checks report no violation on any of the
-four routed databases, and the workload shows one request every two cycles at the fixed latency, at 1.0625 GHz
-in releases 1.0 and 1.1 and at 1.25 GHz in releases 1.2 and 1.3. Release 1.3 met every goal of its metal-only
-change: no cell added, removed, moved or resized, 37 nets routed again of the 74 allowed, and release 1.2's slacks.
-Release 1.4 is signed off on the working build with its power goal met (12.17 mW of standard cells against 20.6);
-its release run from a clean checkout is listed below as open until it is recorded.
+The testbench's reset check now holds every release to the requirement that no port accepts a transfer while
+the logic behind it is in reset: a transfer taken at an edge at which `rst_n` is low, or at the first edge with
+`rst_n` high again, fails the run. No release meets it, so none is signed off at this commit:
+
+- Releases 1.0 to 1.3 break the requirement. Their AXI slave raises ready one `s_axi_aclk` edge ahead from
+  `core_ready`, `rst_n` one `clk` edge late, and so takes a transfer up to two `clk` edges after `rst_n` is first
+  sampled low (11 errors in the resets run). They are released and not changed. Each is listed in
+  `signoff/pending` with its resets run, the same run on the netlists, and coverage and mutants, which sign-off
+  measures only when every run passes. Their layouts, timing, power and rule checks are those of their release
+  runs, and their final DEFs rebuild byte for byte.
+- Release 1.4 takes no transfer when the reset was sampled two edges before it, and still takes one when the
+  reset starts at the transfer's own `s_axi_aclk` edge or at the `clk` edge before it (8 errors), which it
+  answers `SLVERR` and never performs. The ready outputs must be settled one `clk` period before their edge under
+  the specification's AXI output budget of 941 ps, so they come from registers loaded at the `s_axi_aclk` edge
+  before, which see `rst_n` only up to that edge. A slave that meets the port budgets cannot pass this check,
+  so it stays a listed miss with the same four sign-off checks open; everything else of sign-off passes, with
+  every own check.
+
+Each release run gave SIGNOFF PASS at both corners in both modes with the testbench of its day, the three rule
+checks report no violation on any of the routed databases, and the workload shows one request every two cycles
+at the fixed latency, at 1.0625 GHz in releases 1.0, 1.1 and 1.4 and at 1.25 GHz in releases 1.2 and 1.3.
+Release 1.3 met every goal of its metal-only change, and release 1.4 its power goal (12.17 mW of standard cells
+against 20.6).
 
 RTL freeze was declared at commit f077ea6, which set `FILTER_ENTRIES` to 32 so that the placed design comes
 nearest 50,000 instances (46,538 synthesized cells at 48 entries, 45,064 at 32). From then on an RTL change needs a
@@ -227,6 +243,9 @@ What is still open or weak:
   with 10 ps of margin on our script only. Sign-off's own limit (47 ps) is met with 22.8 ps to spare. In release
   1.2 sign-off's own port skew of `clk` is 14.1 ps at SS of its 40 ps, and ours 11.2 ps.
 - Hold at FF in releases 1.0 and 1.1 is +7.1 ps, on a scan path inside the key store.
+- The resets run of every release fails the locked testbench's reset check (section Status), so sign-off
+  measured no coverage and drew no mutants at this commit; the figures below and in the tables above are those of
+  the release runs.
 - One mutant survives (`rtl/hkc_regs.v` line 109, `commit_waiting` stuck at 0 in the access qualifier). It repeats
   a waiting COMMIT to the busy insertion engine, which ignores it, so no port shows it. The RTL's own command check
   catches it, and the bench's `commit_guard` assertion fails any run in which an access meets a waiting COMMIT.
@@ -286,6 +305,19 @@ What is still open or weak:
   enable each are caught by a check bound into every clock gate that each register gate is open at every edge of
   its unit's reset (`make lp-mutant-tests`). The locked bench has not been run on these 31 copies; such a
   mutant leaves unreset registers that are read only after a load, which the bench's ports may not show.
+- Release 1.4's core reset term has no proof of its own. A proof of the changed final netlist against the
+  release's RTL with free registers ran out of its budget undecided after 23 minutes, and a proof against the
+  synthesized netlist with registers paired by name cannot pair the clock tree stage's gate copies. Sign-off's
+  equiv and rtl checks prove the chain from the RTL to the final netlist. The scan-mode comparison script cannot
+  read release 1.4's netlist, whose scan outputs are driven by assign statements, and was not run on it.
+- Release 1.4's worst setup path is now `rst_n` to `u_axi.read_ready` through the metal change, +38.7 ps at SS in
+  sign-off and +27.0 ps in the layout tool's timing. The change's new wires move a reply output's clock-to-output
+  arc by up to 11.6 ps and `s_axi_aresetn`'s hold arc by up to -58.2 ps against release 1.4 at b3d2ff5, and
+  `rst_n` gains setup and hold arcs to `s_axi_aclk` (integration notes, section Release 1.4).
+- CI places and proves release 1.4's layout before the core reset term, which is made only after routing.
+- The reference model expects no `ARMED_MATCH` for a PUT whose `e2` is the edge of a write that cancels the arm
+  (a `KEY` write or `FILTER_CLEAR`), where the RTL and the interface note give `ARMED_MATCH`. No testbench case
+  reaches that edge, so no run fails on it.
 - The Murphi models ran beside the first cache RTL rather than strictly before it. Their findings went into the
   interface contract before that RTL was integrated, and one RTL change followed from them.
 
@@ -299,7 +331,7 @@ Release 1.4 sign-off).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the bench in Verilator and in the four-state simulator, sign-off's lock, design and bench checks of releases 1.1, 1.2, 1.3 and 1.4 (the five sign-off runs side by side), the flow through placement with its floorplan and scan check, the equivalence proof of the placed netlist, and the early constraint check |
+| `make ci` | The test command: sign-off's lock, design and bench checks of the five releases side by side, with coverage and mutants on releases 1.0 and 1.4; release 1.4's bench in the four-state simulator; and release 1.4's layout through global placement with its floorplan and scan check, the equivalence proof of the placed netlist against its RTL, and sign-off's early check on the placed DEF |
 | `make bench` | Every testbench run in Verilator, as sign-off runs them |
 | `make model` | The Murphi models of the insertion protocol (needs the Debian package rumur; outside CI) |
 | `make place`, `cts`, `route`, `final`, `gds` | The flow, stage by stage, each redone when its inputs' content changes |
@@ -323,11 +355,13 @@ Release 1.4 sign-off).
 | `make metal-eco-stop-check` | Shows the metal-only ECO stopping on a change that needs a cell that release 1.2 lacks |
 | `make gds-xor`, `gds-xor-check` | The layers that change between release 1.2's and 1.3's GDS, and the check failing on a GDS with a moved cell |
 | `make update-drop-views` | Copies release 1.3's Liberty and SDC views into `views/release-1.3/` and compares its LEF with release 1.2's |
-| `make lp-rtl`, `lp-bench` | Release 1.4's patch applied after the other two to a copy of the sources in `build/hkc_lp/src`, and its bench |
-| `make lp`, `lp-views`, `lp-checks` | Release 1.4: the layout from synthesis to GDS in `build/hkc_lp`, its views and the own checks on it |
+| `make lp-rtl`, `lp-bench` | Release 1.4's patches applied after the other two to copies of the sources, the layout's in `build/hkc_lp/src` and the release's with the core reset term in `build/hkc_lp_reset/src`, and the release's bench |
+| `make lp`, `lp-views`, `lp-checks` | Release 1.4: the layout from synthesis to GDS in `build/hkc_lp`, the core reset term in metal on it, the views and the own checks on the changed layout |
 | `make lp-cts-power`, `LP_VARIANT=base` or `registers` | Power after the clock tree on the workload, for release 1.4 or for the lever comparison's layouts |
 | `make lp-spare-reach-check`, `lp-sram-clock-check` | The spare reach check failing on a layout without one set or without any, and the SRAM clock assertion failing on an RTL copy that misses a commit write |
 | `make lp-mutant-tests` | A directed case that catches mutant 25 of release 1.4's sign-off run at the ports, the proof that mutant 20 cannot reach a port with `scan_en` at 0, with both seen to fail on bad variants, and the check that every register clock gate opens during reset, which must catch each of the 31 register gate enables with its reset term dropped |
+| `make lp-reset-final`, `lp-reset-points`, `lp-reset-gds-xor` | Release 1.4's core reset term made in metal on its final database in `build/hkc_lp_reset`, the timing of the touched nets in both modes, and the layers that change against the layout's GDS |
+| `make lp-ci-flow`, `lp-equivalence`, `lp-early` | CI's steps on release 1.4's placed layout |
 | `make update-lp-views`, `lp-picture` | Copies release 1.4's Liberty and SDC views into `views/release-1.4/`; draws `doc/layout-release-1.4.png` |
 
 Sign-off is the installed command `signoff`, which the project needs and does not contain. Its configuration is
