@@ -243,8 +243,8 @@ The benches and the layout found these while the RTL was written and after it. E
    * - The slave took a transfer at an ``s_axi_aclk`` edge up to two ``clk`` edges after the first edge with
        ``rst_n`` low, because it raised ready one ``s_axi_aclk`` edge ahead from ``core_ready``, ``rst_n`` one
        ``clk`` edge late.
-     - Release 1.4's slave also takes ``rst_n`` from its port when it raises ready (commit 5cd523b). Releases 1.0
-       to 1.3 are not changed.
+     - Release 1.4's slave also takes ``rst_n`` from its port when it raises ready (commit 5cd523b), made in metal
+       on release 1.4's layout (commit 3776c82). Releases 1.0 to 1.3 are not changed.
      - resets run, ``resets: reset swept over an access`` and ``resets: reset over a commit``
      - Open. Release 1.4 still takes a transfer when the reset starts at the transfer's edge or the ``clk`` edge
        before it, which the AXI output budget leaves no time to see (8 errors, 11 before). Listed as a miss for

@@ -34,6 +34,10 @@ text, net_count = nets.subn("", text)
 if cell_count == 0 or net_count != len(removed):
     sys.exit(f"found {cell_count} cells and {net_count} tie nets of sets {names}")
 
+# Pins of the removed cells on other nets, where a change has put spare gates to use.
+pins = re.compile(rf" \( spare_(?:{names})_\w+ \w+ \)")
+text = pins.sub("", text)
+
 
 def recount(section, change, text):
     found = re.search(rf"^{section} (\d+) ;", text, re.M)
