@@ -118,3 +118,16 @@ checks (``--only lock,design,bench,coverage,mutants,gatesim`` at six threads) gi
 errors, coverage and mutants not measured, gatesim failing the resets run on both netlists, and every other item
 passing. These ran before the pending rows were written, so they ended ``SIGNOFF FAIL``. Their other checks were not
 run again; their layouts are those of their release runs.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit b9b7441, with an empty home directory and an empty environment but for
+``PATH``, gave ``ci: 10 passed, 0 failed`` in 16 minutes 43 seconds (18:42 to 18:59 UTC), while release 1.4's own
+mutant cases ran beside it. Release 1.4's bench in the four-state simulator gave ``11 passed, 0 failed, 1 listed
+misses``. The five sign-off runs ended ``SIGNOFF PARTIAL`` with only their listed rows open: the resets run of every
+release, and coverage and mutants of releases 1.0 and 1.4, which end without a measurement once the resets run
+has failed (release 1.4's mutants after 14 minutes, most of it the bench's build). Release 1.4's layout reached global placement with the same placed DEF as the working build
+(``060baa04...``), passed the floorplan and scan check (51.4% over the L at placement, 16 chains, 20 spare flops on
+no chain) and failed it on the turned macro, its placed netlist was proved equal to the layout's RTL, and sign-off's
+early check passed five groups.

@@ -325,9 +325,10 @@ Building and testing
 --------------------
 
 The repository builds from its own checkout with the installed tools. `build/` holds every result and is made
-anew by make. `.ci/run` in a fresh clone of commit 4f4d2bd with an empty home directory passed in 16 minutes beside
-a sign-off run; `make signoff` from a clean checkout of release 1.4's commit took 219 minutes (record
-Release 1.4 sign-off).
+anew by make. `.ci/run` in a fresh clone of commit b9b7441, with an empty home directory and an empty environment
+but for `PATH`, gave `ci: 10 passed, 0 failed` in 17 minutes beside release 1.4's own mutant cases, with every
+listed miss reported open (record AXI ready at a core reset); `make signoff` from a clean checkout of release 1.4's
+commit b3d2ff5 took 219 minutes (record Release 1.4 sign-off).
 
 | Command | What it does |
 |---|---|
