@@ -296,7 +296,14 @@ layout that passes (``SPARE_DEF``), and the check must fail on two copies of it:
 (88, 204), in that channel, and one without any set. On a placement of release 1.2's floorplan with
 ``SPARE_REACH_UM=40`` (20 sets) the good layout passed at 36.2 um, the first copy failed at 58.7 um at
 (84.7, 209.7) and the second failed with no spare cells. On release 1.4's final layout it passes at 36.2 um, at
-(272.8, 96.0) to set 8.
+(272.8, 96.0) to set 8. The copies also drop the removed cells' pins from nets that a metal change has put them on,
+as release 1.4's core reset term does with two gates of set 8, so that the copy without any set can be read.
+
+Liberty arcs between releases (``liberty_compare.py``)
+    ``--new-arcs PIN`` lets arcs of PIN exist in the revised views alone, lists them as new, and fails when PIN
+    has none. ``make liberty-compare`` gives ``rst_n`` for release 1.1 against release 1.4, whose AXI slave takes
+    ``rst_n`` on ``s_axi_aclk`` (12 new arcs at three corners). Without the option that comparison fails on those
+    arcs, and with it on views that lack them it fails too.
 
 Scan chain ends in the port window (``skew.py --scan-ends``)
     Counts the first and last flop of each scan chain among the port-path registers, as sign-off does, since
