@@ -131,3 +131,25 @@ has failed (release 1.4's mutants after 14 minutes, most of it the bench's build
 (``060baa04...``), passed the floorplan and scan check (51.4% over the L at placement, 16 chains, 20 spare flops on
 no chain) and failed it on the turned macro, its placed netlist was proved equal to the layout's RTL, and sign-off's
 early check passed five groups.
+
+Clean run
+---------
+
+``make signoff`` in a fresh clone of commit 69c9b67, with an empty home directory and an empty environment but for
+``PATH``, ended with status 0 after 127 minutes (19:00 to 21:07 UTC). The layouts took 26 minutes and rebuilt every
+final DEF byte for byte: release 1.0 ``f97742f6``, 1.1 ``a2b3e68f``, 1.2 ``a850e26f``, 1.3 ``650e537b``, release
+1.4's layout ``cdb26a6f`` and its metal change ``9bfbd04c``. The sign-off runs, one at a time at eight threads::
+
+    SIGNOFF OPEN hkc (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN hkc_delete (not signed off): 27 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN hkc_fast (not signed off): 27 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN hkc_fast_drop (not signed off): 27 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN hkc_lp (not signed off): 27 passed; open: bench, coverage, mutants, gatesim
+
+took 15, 16, 16, 33 and 35 minutes, and in each only the listed rows were open; release 1.4's figures are those of
+the working build (setup +38.7 ps, hold +9.8 ps, 79.58 mW, 12.17 mW of standard cells). The check stream ended at
+20:06 with every own check, proof, path report and case of the five releases passing, and each bad input failing
+as it must: the moved scan links of releases 1.1 and 1.3, release 1.3's wrong select, the moved cell in the mask
+comparison, both spare reach copies, the SRAM clock copy and the 31 gate mutants. Release 1.4's metal change
+changed M2 to M6 and V1 to V5 only, with the touched nets at +27.0 ps setup and +10.4 ps hold in the layout tool.
+The commits after 69c9b67 change only documents and records.

@@ -150,8 +150,10 @@ releases 1.0 to 1.3. Release 1.4 as it stands raises a ready signal only at an `
 is high: a second patch, `eco/axi_core_reset.patch`, made in metal alone on the released final database with two
 gates of spare set 8 (`eco/axi_core_reset.change`, in `build/hkc_lp_reset`), so that every cell, the clock tree,
 the scan chains and the pins stay as released. On that layout sign-off gives `SIGNOFF OPEN hkc_lp: 27 passed`,
-with the bench, coverage, mutant and netlist-simulation checks open on the resets run and every own check passing
-(record AXI ready at a core reset). Release 1.4 is not signed off at this commit (section Status).
+with the bench, coverage, mutant and netlist-simulation checks open on the resets run and every own check passing.
+A clean `make signoff` of commit 69c9b67 rebuilt every final DEF byte for byte, gave the same verdicts and ended
+with status 0 in 127 minutes (record AXI ready at a core reset). Release 1.4 is not signed off at this commit
+(section Status).
 
 | Figure | Release 1.1 | Release 1.4 at b3d2ff5 | Release 1.4 with the core reset term |
 |---|---|---|---|
@@ -215,8 +217,8 @@ the logic behind it is in reset: a transfer taken at an edge at which `rst_n` is
   `core_ready`, `rst_n` one `clk` edge late, and so takes a transfer up to two `clk` edges after `rst_n` is first
   sampled low (11 errors in the resets run). They are released and not changed. Each is listed in
   `signoff/pending` with its resets run, the same run on the netlists, and coverage and mutants, which sign-off
-  measures only when every run passes. Their layouts, timing, power and rule checks are those of their release
-  runs, and their final DEFs rebuild byte for byte.
+  measures only when every run passes. Their final DEFs rebuild byte for byte, and every other check of sign-off
+  and every own check passes on them in the clean run of commit 69c9b67.
 - Release 1.4 takes no transfer when the reset was sampled two edges before it, and still takes one when the
   reset starts at the transfer's own `s_axi_aclk` edge or at the `clk` edge before it (8 errors), which it
   answers `SLVERR` and never performs. The ready outputs must be settled one `clk` period before their edge under
@@ -327,8 +329,8 @@ Building and testing
 The repository builds from its own checkout with the installed tools. `build/` holds every result and is made
 anew by make. `.ci/run` in a fresh clone of commit b9b7441, with an empty home directory and an empty environment
 but for `PATH`, gave `ci: 10 passed, 0 failed` in 17 minutes beside release 1.4's own mutant cases, with every
-listed miss reported open (record AXI ready at a core reset); `make signoff` from a clean checkout of release 1.4's
-commit b3d2ff5 took 219 minutes (record Release 1.4 sign-off).
+listed miss reported open; `make signoff` from a clean checkout of commit 69c9b67 ended with status 0 in 127 minutes,
+with all five releases `SIGNOFF OPEN` on their listed rows alone (record AXI ready at a core reset).
 
 | Command | What it does |
 |---|---|
