@@ -434,9 +434,9 @@ The SRAM contents are not cleared. The valid bits and the stale state make them 
   ``rst_n`` high or later.
 - A core reset that starts at ``a - 1`` or at ``a`` itself does not stop a transfer at ``a``. A ready signal must
   be settled at the port one ``clk`` period before the edge that it serves (the AXI output budget of 941 ps), so it
-  comes from a register loaded at ``a - 2``, which sees ``rst_n`` only up to that edge. This is the only case in
-  which a port takes a transfer while the logic behind it is in reset. The transfer is answered ``SLVERR`` and never performed, and when ``rst_n`` was
-  low at ``a - 1`` the response is given from edge ``a`` on.
+  comes from a register loaded at ``a - 2``, which sees ``rst_n`` only up to that edge. The handshake was offered
+  before the reset could be seen, so the reset ends it. The transfer is answered ``SLVERR`` and never performed,
+  and when ``rst_n`` was low at ``a - 1`` the response is given from edge ``a`` on.
 - Releases 1.0 to 1.3 raise their ready signals from the core's state alone, so a core reset that starts at
   ``a - 2`` does not stop a transfer at ``a`` there either.
 - An access taken at ``a`` is performed at ``c`` when ``rst_n`` was high at edge ``a - 1`` and is high at ``c``.
