@@ -104,6 +104,7 @@ module hkc_tb;
 
   // MONITOR STATE
   longint last_rst_low = 0;
+  longint reset_start = 0;     // first edge of the latest rst_n low run
   logic model_rst_n = 1'b0;
   int axi_resets = 0;
   hkc_access write_access;
@@ -640,6 +641,8 @@ module hkc_tb;
   task automatic capture(longint x);
     bit write_taken;
     bit read_taken;
+    if (!rst_n && model_rst_n)
+      reset_start = x;
     if (!rst_n)
       last_rst_low = x;
     if (verbose && rst_n !== model_rst_n)
@@ -747,9 +750,10 @@ module hkc_tb;
     write_taken = s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
     read_taken = s_axi_arvalid && s_axi_arready === 1'b1;
     if (write_taken || read_taken) begin
-      // No port accepts a transfer while the logic behind it is in reset: none at an edge with rst_n low, nor at
-      // the first edge with rst_n high again.
-      if (x < last_rst_low + 2)
+      // No port accepts a transfer while the logic behind it is in reset. Ready at x is registered at x - 2 under
+      // the AXI output budget, so a reset first sampled at x - 1 or x cannot stop the transfer, and the model
+      // answers it SLVERR. From x - 2 on none is taken, up to the first edge with rst_n high again.
+      if (x < last_rst_low + 2 && x >= reset_start + 2)
         fail($sformatf("AXI %s of 0x%03h taken at %0d, but rst_n was low at %0d", write_taken ? "write" : "read ",
                        write_taken ? m_awaddr : m_araddr, x, last_rst_low));
       if (write_taken && read_taken)
