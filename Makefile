@@ -15,7 +15,7 @@ DIE_HEIGHT := 211
 
 .PHONY: all synth floorplan place cts route final gds views update-views reports picture signoff model bench bench-four-state ci ci-flow early equivalence clean FORCE \
 	release-1.0-layout release-1.1-layout release-1.2-layout release-1.3-layout release-1.4-layout fast-reports \
-	signoff-runs signoff-checks signoff-checks-all ci-function ci-delete ci-fast ci-drop ci-lp \
+	signoff-runs signoff-checks signoff-checks-all ci-function ci-delete ci-fast ci-drop ci-lp ci-lp-reset \
 	eco-rtl eco-synth eco eco-register-check eco-equivalence eco-signoff eco-reports eco-views update-eco-views eco-bench eco-bench-four-state
 all: place
 
@@ -168,6 +168,7 @@ ECO_SIGNOFF_OUT := build/signoff/hkc_delete
 FAST_SIGNOFF_OUT := build/signoff/hkc_fast
 DROP_SIGNOFF_OUT := build/signoff/hkc_fast_drop
 LP_SIGNOFF_OUT := build/signoff/hkc_lp
+LP_RESET_SIGNOFF_OUT := build/signoff/hkc_lp_reset
 SIGNOFF_CHECK_THREADS := 6
 ECO_CHECK_SETTINGS := DESIGN=$(ECO_DESIGN) WORK=build/checks-delete PLACED_DEF=$(ECO_DIR)/5_2_route.def
 signoff:
@@ -177,7 +178,7 @@ signoff:
 	$(MAKE) release-1.3-layout
 	$(MAKE) -j 2 -k signoff-runs signoff-checks
 
-# The sign-off command on the five releases, one after another.
+# The sign-off command on the five releases and release 1.4's metal change, one after another.
 signoff-runs:
 	mkdir -p build/signoff
 	status=0; { \
@@ -186,6 +187,7 @@ signoff-runs:
 	$(call run_signoff,$(FAST_SIGNOFF_OUT),signoff/hkc_fast.toml) || status=1; \
 	$(call run_signoff,$(DROP_SIGNOFF_OUT),signoff/hkc_fast_drop.toml) || status=1; \
 	$(call run_signoff,$(LP_SIGNOFF_OUT),signoff/hkc_lp.toml) || status=1; \
+	$(call run_signoff,$(LP_RESET_SIGNOFF_OUT),signoff/hkc_lp_reset.toml) || status=1; \
 	} > build/signoff/runs.log 2>&1; cat build/signoff/runs.log; exit $$status
 
 # The own checks, proofs and path reports of the five releases, one after another.
@@ -217,7 +219,7 @@ release-1.0-layout: gds views
 release-1.1-layout: eco eco-views
 release-1.2-layout: fast fast-views
 release-1.3-layout: drop drop-views
-release-1.4-layout: lp lp-views
+release-1.4-layout: lp lp-views lp-layout-views
 
 # Sign-off and own checks of release 1.1 alone, on the layouts already built.
 eco-signoff: eco eco-views eco-equivalence
@@ -259,21 +261,22 @@ bench-four-state:
 	sh tools/run_four_state.sh
 
 # CONTINUOUS INTEGRATION
-# Sign-off's lock, design and bench checks of every release, with coverage and mutants on releases 1.0 and
-# 1.4; the bench of release 1.4, the release that ships, in the four-state simulator; and release 1.4
-# through global placement with its floorplan and scan check, the equivalence proof of the placed netlist
-# against its patched RTL, and sign-off's early check on the placed DEF. The five sign-off runs go side by
-# side, releases 1.0's and 1.4's at 6 threads and the others at 2: most of releases 1.3's and 1.4's runs is
-# one compiler job on the bench model's largest file (about ten minutes).
+# Sign-off's lock, design and bench checks of every release and of release 1.4's metal change, with
+# coverage and mutants on release 1.0 and on the part that ships (release 1.4 with its core reset term);
+# that part's bench in the four-state simulator; and release 1.4's layout through global placement with its
+# floorplan and scan check, the equivalence proof of the placed netlist against the layout's RTL, and
+# sign-off's early check on the placed DEF. The six sign-off runs go side by side, release 1.0's and the
+# shipping part's at 6 threads and the others at 2: most of the runs of releases 1.3 and 1.4 is one
+# compiler job on the bench model's largest file (about ten minutes).
 ci:
 	$(SIGNOFF) lock
 	$(MAKE) lp-rtl
-	sh tools/run_four_state.sh $(LP_DESIGN) build/bench-lp-four-state hkc_lp
-	$(MAKE) -j 5 --output-sync=target ci-function ci-delete ci-fast ci-drop ci-lp
+	sh tools/run_four_state.sh $(LP_RESET_DESIGN) build/bench-lp-four-state hkc_lp_reset
+	$(MAKE) -j 6 --output-sync=target ci-function ci-delete ci-fast ci-drop ci-lp ci-lp-reset
 	$(MAKE) lp-ci-flow
 	$(MAKE) lp-equivalence
 	$(MAKE) lp-early
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/hkc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 6
@@ -287,8 +290,11 @@ ci-fast: $(ECO_SRC)/patched
 ci-drop: $(DROP_SRC)/patched
 	$(SIGNOFF) run signoff/hkc_fast_drop.toml --only lock,design,bench --out build/signoff/ci-drop -j 2
 
-ci-lp: $(LP_RESET_SRC)/patched
-	$(SIGNOFF) run signoff/hkc_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp -j 6
+ci-lp: $(LP_SRC)/patched
+	$(SIGNOFF) run signoff/hkc_lp.toml --only lock,design,bench --out build/signoff/ci-lp -j 2
+
+ci-lp-reset: $(LP_RESET_SRC)/patched
+	$(SIGNOFF) run signoff/hkc_lp_reset.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp-reset -j 6
 
 clean:
 	rm -rf $(BUILD_DIR)

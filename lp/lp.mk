@@ -2,14 +2,16 @@
 # The product grade at 1.0625 GHz: release 1.3's function with clock gates on the register groups that
 # load seldom and on every SRAM clock pin, laid out anew on release 1.1's outline, pins and floorplan with
 # release 1.2's power grid and a spare lattice that reaches every part of the block. The layout's RTL is
-# release 1.3's with one more patch, the clock gates, applied to a copy in the layout's folder. The AXI
-# slave's core reset term is a second patch, made in metal on that layout's final database (section
-# CORE RESET TERM IN METAL).
+# release 1.3's with one more patch, the clock gates, applied to a copy in the layout's folder
+# (lp/hkc_lp.json, signed off by signoff/hkc_lp.toml). The part that ships adds the AXI slave's core reset
+# term as a second patch, made in metal on that layout's final database (section CORE RESET TERM IN METAL;
+# lp/hkc_lp_reset.json, signed off by signoff/hkc_lp_reset.toml).
 LP_SRC := build/hkc_lp/src
 LP_PATCH := eco/low_power.patch
 LP_DESIGN := lp/hkc_lp.json
 LP_RESET_DIR := build/hkc_lp_reset
 LP_RESET_SRC := $(LP_RESET_DIR)/src
+LP_RESET_DESIGN := lp/hkc_lp_reset.json
 
 # LEVER COMPARISON
 # Each power lever is judged after the clock tree against release 1.1's function taken through the same
@@ -18,7 +20,7 @@ LP_RESET_SRC := $(LP_RESET_DIR)/src
 LP_VARIANT ?=
 LP_DIR := build/hkc_lp$(if $(LP_VARIANT),-$(LP_VARIANT))
 LP_RTL_DIR := $(if $(filter base,$(LP_VARIANT)),$(ECO_SRC),$(if $(filter registers,$(LP_VARIANT)),$(LP_DIR)/src,$(LP_SRC)))
-LP_RTL_FILES = $(patsubst $(LP_RESET_SRC)/%,$(LP_RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))'))
+LP_RTL_FILES = $(patsubst $(LP_SRC)/%,$(LP_RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))'))
 
 build/hkc_lp-registers/src/patched: $(LP_SRC)/patched lp/open_sram_gates.py
 	rm -rf $(dir $@)rtl && mkdir -p $(dir $@)
@@ -31,8 +33,8 @@ build/hkc_lp-registers/src/patched: $(LP_SRC)/patched lp/open_sram_gates.py
 LP_THREADS := 6
 $(LP_DIR)/%: override THREADS := $(LP_THREADS)
 
-.PHONY: lp-rtl lp-bench lp-bench-four-state lp-synth lp-floorplan lp-place lp-cts lp-route lp-timing-eco lp-final lp \
-	lp-views update-lp-views lp-checks lp-reports lp-picture lp-spare-reach-check lp-cts-power lp-sram-clock-check \
+.PHONY: lp-rtl lp-bench lp-layout-bench lp-bench-four-state lp-synth lp-floorplan lp-place lp-cts lp-route lp-timing-eco lp-final lp \
+	lp-views lp-layout-views update-lp-views lp-checks lp-reports lp-picture lp-spare-reach-check lp-cts-power lp-sram-clock-check \
 	lp-mutant-tests lp-ci-flow lp-equivalence lp-early
 
 $(LP_SRC)/patch.stamp: FORCE $(DROP_SRC)/patched
@@ -44,13 +46,13 @@ $(LP_SRC)/patched: $(LP_SRC)/patch.stamp
 	patch -p1 -s -d $(LP_SRC) < $(LP_PATCH)
 	touch $@
 
-# The release's RTL: the layout's with the core reset term, in the metal change's folder.
+# The RTL that ships: the layout's with the core reset term, in the metal change's folder.
 LP_RESET_PATCH := eco/axi_core_reset.patch
 
 $(LP_RESET_SRC)/patch.stamp: FORCE $(LP_SRC)/patched
 	$(call stamp,$(LP_RESET_PATCH) $(LP_PATCH) $(DROP_PATCH) $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v),)
 
-lp-rtl: $(LP_RESET_SRC)/patched
+lp-rtl: $(LP_SRC)/patched $(LP_RESET_SRC)/patched
 $(LP_RESET_SRC)/patched: $(LP_RESET_SRC)/patch.stamp
 	rm -rf $(LP_RESET_SRC)/rtl $(LP_RESET_SRC)/tb
 	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_RESET_SRC)/
@@ -58,10 +60,13 @@ $(LP_RESET_SRC)/patched: $(LP_RESET_SRC)/patch.stamp
 	touch $@
 
 lp-bench: $(LP_RESET_SRC)/patched
-	python3 tb/run_bench.py $(LP_DESIGN) build/bench-lp
+	python3 tb/run_bench.py $(LP_RESET_DESIGN) build/bench-lp
+
+lp-layout-bench: $(LP_SRC)/patched
+	python3 tb/run_bench.py $(LP_DESIGN) build/bench-lp-layout
 
 lp-bench-four-state: $(LP_RESET_SRC)/patched
-	sh tools/run_four_state.sh $(LP_DESIGN) build/bench-lp-four-state hkc_lp
+	sh tools/run_four_state.sh $(LP_RESET_DESIGN) build/bench-lp-four-state hkc_lp_reset
 
 # Layout settings by stage: rail feeds in the grid (floorplan), spare sets within 40 um of every part of
 # the standard-cell area (placement), each SRAM clock gate in its buffer's place, register gates in LVT
@@ -147,10 +152,10 @@ $(LP_DIR)/6_final.gds: $(LP_DIR)/6_final.odb flow/gds_merge.py
 # CORE RESET TERM IN METAL
 # flow/metal_eco.tcl reconnects two spare gates on the layout's final database as eco/axi_core_reset.change
 # says, as for release 1.3, and stops on any change to a cell. The release's RTL is synthesized on its own as
-# the reference of sign-off's size and equivalence checks. Views, own checks, reports and sign-off read the
-# changed layout in this folder.
+# the reference of sign-off's size and equivalence checks. The views, own checks and reports of the part that
+# ships, and its sign-off configuration, read the changed layout in this folder.
 LP_RESET_CHANGE := eco/axi_core_reset.change
-LP_RESET_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
+LP_RESET_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_RESET_DESIGN)"))["files"]))')
 LP_RESET_LAYOUT := BUILD_DIR=$(LP_RESET_DIR) METAL_ECO_START=$(LP_DIR)/6_final.odb METAL_ECO_CHANGE=$(LP_RESET_CHANGE)
 $(LP_RESET_DIR)/%: override THREADS := $(LP_THREADS)
 
@@ -190,7 +195,7 @@ $(LP_RESET_DIR)/6_final.odb: $(LP_RESET_DIR)/metal_eco_routed.def
 $(LP_RESET_DIR)/6_final.gds: $(LP_RESET_DIR)/6_final.odb flow/gds_merge.py
 	$(call run_gds_merge,$(LP_RESET_DIR)/6_final.def,$@,$(LP_RESET_DIR)/6_final_gds.log)
 
-lp: $(LP_RESET_DIR)/6_final.gds $(LP_RESET_DIR)/synth.v
+lp: $(LP_DIR)/6_final.gds $(LP_RESET_DIR)/6_final.gds $(LP_RESET_DIR)/synth.v
 
 # The touched nets and the register pins on them, timed on the final database in each mode.
 lp-reset-points: $(LP_RESET_DIR)/6_final.odb
@@ -210,9 +215,13 @@ lp-reset-gds-xor: $(LP_DIR)/6_final.gds $(LP_RESET_DIR)/6_final.gds
 	exit $$status
 
 # VIEWS
-# The LEF abstract is release 1.1's file; the Liberty and SDC views are the release's own.
+# The LEF abstract is release 1.1's file; the Liberty and SDC views are the release's own. The part that
+# ships hands off views/release-1.4, and the layout without the core reset term keeps its own in
+# views/release-1.4-layout.
 LP_VIEW_DIR := $(LP_RESET_DIR)/views
 LP_COMMITTED_VIEW_DIR := views/release-1.4
+LP_LAYOUT_VIEW_DIR := $(LP_DIR)/views
+LP_LAYOUT_COMMITTED_VIEW_DIR := views/release-1.4-layout
 LP_VIEWS := $(filter-out hkc.lef,$(COMMITTED_VIEWS))
 
 $(LP_VIEW_DIR)/views.inputs: FORCE $(LP_RESET_DIR)/6_final.odb $(LP_RESET_DIR)/6_final.gds
@@ -221,17 +230,25 @@ $(LP_VIEW_DIR)/views.inputs: FORCE $(LP_RESET_DIR)/6_final.odb $(LP_RESET_DIR)/6
 $(LP_VIEW_DIR)/views.stamp: $(LP_VIEW_DIR)/views.inputs
 	$(call build_views,$(LP_RESET_DIR),$(LP_VIEW_DIR))
 
-lp-views: $(LP_VIEW_DIR)/views.stamp
+$(LP_LAYOUT_VIEW_DIR)/views.inputs: FORCE $(LP_DIR)/6_final.odb $(LP_DIR)/6_final.gds
+	$(call view_inputs,$(LP_DIR))
 
-update-lp-views: lp-views
-	mkdir -p $(LP_COMMITTED_VIEW_DIR)
+$(LP_LAYOUT_VIEW_DIR)/views.stamp: $(LP_LAYOUT_VIEW_DIR)/views.inputs
+	$(call build_views,$(LP_DIR),$(LP_LAYOUT_VIEW_DIR))
+
+lp-views: $(LP_VIEW_DIR)/views.stamp
+lp-layout-views: $(LP_LAYOUT_VIEW_DIR)/views.stamp
+
+update-lp-views: lp-views lp-layout-views
+	mkdir -p $(LP_COMMITTED_VIEW_DIR) $(LP_LAYOUT_COMMITTED_VIEW_DIR)
 	cd $(LP_VIEW_DIR) && cp $(LP_VIEWS) $(CURDIR)/$(LP_COMMITTED_VIEW_DIR)/
+	cd $(LP_LAYOUT_VIEW_DIR) && cp $(LP_VIEWS) $(CURDIR)/$(LP_LAYOUT_COMMITTED_VIEW_DIR)/
 
 # OWN CHECKS
 # Release 1.1's insertion delays are kept within 10 ps, and every part of the standard-cell area has a
 # spare set within 40 um. The metal change moves no cell, so the placed-padding rule reads the layout's
 # placement.
-LP_CHECK_SETTINGS := DESIGN=$(LP_DESIGN) WORK=build/checks-lp SPARE_REACH_UM=40 SCAN_OPTIONS="--balance 1" \
+LP_CHECK_SETTINGS := DESIGN=$(LP_RESET_DESIGN) WORK=build/checks-lp SPARE_REACH_UM=40 SCAN_OPTIONS="--balance 1" \
 	PLACED_DEF=$(LP_DIR)/3_place.def SKEW_OPTIONS="--scan-ends $(foreach clock,$(FAST_INSERTION),--insertion $(clock))"
 
 lp-checks: $(LP_RESET_DIR)/6_final.odb lp-views

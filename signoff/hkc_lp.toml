@@ -7,10 +7,10 @@ patience = 3
 related_clocks = [["clk", "s_axi_aclk"]]
 
 # Release 1.4: release 1.3's function at 1.0625 GHz with clock gates on seldom-loaded registers and on
-# every SRAM clock pin, laid out anew on release 1.1's die and pins, with the AXI slave's core reset term
-# made in metal on that layout.
+# every SRAM clock pin, laid out anew on release 1.1's die and pins. The AXI slave's core reset term is made
+# in metal on this layout's final database and signed off by signoff/hkc_lp_reset.toml.
 [vars]
-layout = "build/hkc_lp_reset"
+layout = "build/hkc_lp"
 release = "build/hkc_delete"
 
 [files]
@@ -77,27 +77,27 @@ mode = "func"
 
 # HAND-OFF VIEWS
 # The abstract is release 1.1's file, so that the part takes release 1.1's place unchanged; the timing
-# views are the release's own.
+# views are the layout's own.
 [[rebuilt]]
 committed = "views/release-1.1/hkc.lef"
 built = "$layout/views/hkc.lef"
 
 [[rebuilt]]
-committed = "views/release-1.4/hkc_slow.lib"
+committed = "views/release-1.4-layout/hkc_slow.lib"
 built = "$layout/views/hkc_slow.lib"
 
 [[rebuilt]]
-committed = "views/release-1.4/hkc_typical.lib"
+committed = "views/release-1.4-layout/hkc_typical.lib"
 built = "$layout/views/hkc_typical.lib"
 
 [[rebuilt]]
-committed = "views/release-1.4/hkc_fast.lib"
+committed = "views/release-1.4-layout/hkc_fast.lib"
 built = "$layout/views/hkc_fast.lib"
 
 [[rebuilt]]
-committed = "views/release-1.4/hkc_func.sdc"
+committed = "views/release-1.4-layout/hkc_func.sdc"
 built = "$layout/views/hkc_func.sdc"
 
 [[rebuilt]]
-committed = "views/release-1.4/hkc_shift.sdc"
+committed = "views/release-1.4-layout/hkc_shift.sdc"
 built = "$layout/views/hkc_shift.sdc"

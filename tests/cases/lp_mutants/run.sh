@@ -4,7 +4,7 @@ set -u
 OUT=${1:-build/lp-mutants}
 SOURCES=${2:-build/hkc_lp/src}
 CASE=$(cd "$(dirname "$0")" && pwd)
-DESIGN=$(pwd)/lp/hkc_lp.json
+DESIGN=$(pwd)/lp/hkc_lp_reset.json
 SOURCES=$(cd "$SOURCES" && pwd) || { echo "ERROR no RTL folder $SOURCES"; exit 1; }
 mkdir -p "$OUT" && OUT=$(cd "$OUT" && pwd)
 status=0

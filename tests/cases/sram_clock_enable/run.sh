@@ -18,7 +18,7 @@ patch -s -d $ROOT -p1 < $CASE/commit_write_unclocked.patch || { echo "ERROR the 
 
 # BUILD
 # Sources in the order of the release's design file, taken from the edited copy.
-files=$(python3 -c 'import json,os; d=json.load(open("lp/hkc_lp.json")); print(" ".join(["tb/"+os.path.basename(f) for f in d["bench"]["files"]]+["rtl/"+os.path.basename(f) for f in d["files"]]))')
+files=$(python3 -c 'import json,os; d=json.load(open("lp/hkc_lp_reset.json")); print(" ".join(["tb/"+os.path.basename(f) for f in d["bench"]["files"]]+["rtl/"+os.path.basename(f) for f in d["files"]]))')
 cd $ROOT
 verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-ZERODLY -j 4 --Mdir obj --top-module hkc_tb -o sim \
   $files $(ls tb/models/*.v) > build.log 2>&1 || { echo "ERROR the build failed, see $ROOT/build.log"; exit 1; }
