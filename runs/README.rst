@@ -7,50 +7,51 @@ from placement estimates, global routes or the flow's own extraction as the stag
 them is a sign-off figure. Figures that rest on the SRAMs' typical-only view are estimates. Area counts
 standard cells, taps and macros, without fillers; utilization is over the L-shaped core (46,375 um2).
 
-================================  ============  ========  ========  =====  ========  ===  ==============
-Run                               Stage         WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)
-================================  ============  ========  ========  =====  ========  ===  ==============
-``2026-12-25-place-head``         placement     -333.9    -40,838   n/a    n/a       n/a  24,042 (51.8%)
-``2026-12-25-open-channels``      placement     -11.5     -31.3     n/a    n/a       n/a  23,916 (51.6%)
-``2026-12-25-first-route``        clock tree    -64.3     -23,993   +10.0  n/a       n/a  24,387 (52.6%)
-``2026-12-25-first-route``        global route  -22.3     -431.3    +7.8   3 tracks  n/a  n/a
-``2026-12-25-first-route``        final         +3.8      0.0       -3.4   n/a       957  24,584 (53.0%)
-``2026-12-25-head-route``         global route  +26.4     0.0       +5.0   0         957  n/a
-``2026-12-25-head-route``         final         +31.3     0.0       -0.7   0         0    24,518 (52.9%)
-``2026-12-25-clock-estimates``    final         +29.8     0.0       +8.5   0         0    24,303 (52.4%)
-``2026-12-25-clock-estimates``    final         +41.8     0.0       +10.9  0         0    24,405 (52.6%)
-``2026-12-25-notch-keepouts``     final         +41.3     0.0       +10.2  0         0    24,080 (51.9%)
-``2026-12-25-signoff-1``          sign-off      +45.3     0.0       +8.5   0         0    24,080 (51.9%)
-``2026-12-25-regfile-stacks``     final         +42.4     0.0       +9.8   0         0    24,128 (52.0%)
-``2026-12-25-signoff-2``          sign-off      +53.7     0.0       +8.9   0         0    24,128 (52.0%)
-``2026-12-25-port-trees``         final         +48.5     0.0       +10.0  0         0    24,152 (52.1%)
-``2026-12-25-port-trees``         final         +51.3     0.0       +10.7  0         0    24,146 (52.1%)
-``2026-12-25-release-1.0``        sign-off      +56.5     0.0       +7.1   0         0    24,146 (52.1%)
-``2026-12-26-eco-delete``         ECO final     +21.0     0.0       +10.7  n/a       0    24,146 (52.1%)
-``2026-12-26-eco-delete``         ECO final     +51.3     0.0       +10.7  n/a       0    24,146 (52.1%)
-``2026-12-26-eco-delete``         ECO final     -93.1     -2,556.6  +10.7  n/a       0    n/a
-``2026-12-26-eco-delete``         ECO final     +51.3     0.0       +10.7  n/a       0    24,148 (52.1%)
-``2026-12-26-release-1.1``        sign-off      +56.5     0.0       +7.1   n/a       0    24,148 (52.1%)
-``2026-12-26-fast-first-place``   placement     +6.7      0.0       n/a    n/a       n/a  23,892 (51.5%)
-``2026-12-26-fast-layouts``       final         -10.7     -11.0     +10.0  0         0    24,149 (52.1%)
-``2026-12-26-fast-timing-eco``    ECO final     +5.9      0.0       +10.0  n/a       0    n/a
-``2026-12-26-fast-layouts``       final         +5.4      0.0       +9.8   0         0    24,407 (52.6%)
-``2026-12-26-fast-layouts``       sign-off      +17.2     0.0       +9.5   0         0    24,407 (52.6%)
-``2026-12-26-fast-layouts``       final         +20.8     0.0       +8.2   7 edges   0    24,279 (52.4%)
-``2026-12-26-fast-layouts``       sign-off      +29.8     0.0       +6.9   7 edges   0    24,279 (52.4%)
-``2026-12-26-release-1.2``        sign-off      +29.8     0.0       +6.9   7 edges   0    24,279 (52.4%)
-``2026-12-26-metal-eco-dropped``  ECO final     +20.8     0.0       +8.2   n/a       0    24,279 (52.4%)
-``2026-12-26-release-1.3``        sign-off      +29.8     0.0       +6.9   n/a       0    24,279 (52.4%)
-``2026-12-26-lp-layouts``         final         +19.1     0.0       +10.3  15        0    24,424 (52.7%)
-``2026-12-26-lp-layouts``         final         +20.3     0.0       +10.3  1 track   0    24,467 (52.8%)
-``2026-12-26-lp-signoff``         sign-off      +35.4     0.0       +9.7   1 track   0    24,467 (52.8%)
-``2026-12-26-lp-signoff``         final         +33.6     0.0       +10.4  0         0    24,468 (52.8%)
-``2026-12-26-lp-signoff``         sign-off      +38.9     0.0       +9.8   0         0    24,468 (52.8%)
-``2026-12-27-release-1.4``        sign-off      +38.9     0.0       +9.8   0         0    24,468 (52.8%)
-``2026-12-27-core-reset-ready``   final         +42.1     0.0       +10.5  0         0    24,347 (52.5%)
-``2026-12-27-core-reset-ready``   ECO final     +27.0     0.0       +10.4  n/a       0    24,468 (52.8%)
-``2026-12-27-core-reset-ready``   sign-off      +38.7     0.0       +9.8   0         0    24,468 (52.8%)
-================================  ============  ========  ========  =====  ========  ===  ==============
+==================================  ============  ========  ========  =====  ========  ===  ==============
+Run                                 Stage         WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)
+==================================  ============  ========  ========  =====  ========  ===  ==============
+``2026-12-25-place-head``           placement     -333.9    -40,838   n/a    n/a       n/a  24,042 (51.8%)
+``2026-12-25-open-channels``        placement     -11.5     -31.3     n/a    n/a       n/a  23,916 (51.6%)
+``2026-12-25-first-route``          clock tree    -64.3     -23,993   +10.0  n/a       n/a  24,387 (52.6%)
+``2026-12-25-first-route``          global route  -22.3     -431.3    +7.8   3 tracks  n/a  n/a
+``2026-12-25-first-route``          final         +3.8      0.0       -3.4   n/a       957  24,584 (53.0%)
+``2026-12-25-head-route``           global route  +26.4     0.0       +5.0   0         957  n/a
+``2026-12-25-head-route``           final         +31.3     0.0       -0.7   0         0    24,518 (52.9%)
+``2026-12-25-clock-estimates``      final         +29.8     0.0       +8.5   0         0    24,303 (52.4%)
+``2026-12-25-clock-estimates``      final         +41.8     0.0       +10.9  0         0    24,405 (52.6%)
+``2026-12-25-notch-keepouts``       final         +41.3     0.0       +10.2  0         0    24,080 (51.9%)
+``2026-12-25-signoff-1``            sign-off      +45.3     0.0       +8.5   0         0    24,080 (51.9%)
+``2026-12-25-regfile-stacks``       final         +42.4     0.0       +9.8   0         0    24,128 (52.0%)
+``2026-12-25-signoff-2``            sign-off      +53.7     0.0       +8.9   0         0    24,128 (52.0%)
+``2026-12-25-port-trees``           final         +48.5     0.0       +10.0  0         0    24,152 (52.1%)
+``2026-12-25-port-trees``           final         +51.3     0.0       +10.7  0         0    24,146 (52.1%)
+``2026-12-25-release-1.0``          sign-off      +56.5     0.0       +7.1   0         0    24,146 (52.1%)
+``2026-12-26-eco-delete``           ECO final     +21.0     0.0       +10.7  n/a       0    24,146 (52.1%)
+``2026-12-26-eco-delete``           ECO final     +51.3     0.0       +10.7  n/a       0    24,146 (52.1%)
+``2026-12-26-eco-delete``           ECO final     -93.1     -2,556.6  +10.7  n/a       0    n/a
+``2026-12-26-eco-delete``           ECO final     +51.3     0.0       +10.7  n/a       0    24,148 (52.1%)
+``2026-12-26-release-1.1``          sign-off      +56.5     0.0       +7.1   n/a       0    24,148 (52.1%)
+``2026-12-26-fast-first-place``     placement     +6.7      0.0       n/a    n/a       n/a  23,892 (51.5%)
+``2026-12-26-fast-layouts``         final         -10.7     -11.0     +10.0  0         0    24,149 (52.1%)
+``2026-12-26-fast-timing-eco``      ECO final     +5.9      0.0       +10.0  n/a       0    n/a
+``2026-12-26-fast-layouts``         final         +5.4      0.0       +9.8   0         0    24,407 (52.6%)
+``2026-12-26-fast-layouts``         sign-off      +17.2     0.0       +9.5   0         0    24,407 (52.6%)
+``2026-12-26-fast-layouts``         final         +20.8     0.0       +8.2   7 edges   0    24,279 (52.4%)
+``2026-12-26-fast-layouts``         sign-off      +29.8     0.0       +6.9   7 edges   0    24,279 (52.4%)
+``2026-12-26-release-1.2``          sign-off      +29.8     0.0       +6.9   7 edges   0    24,279 (52.4%)
+``2026-12-26-metal-eco-dropped``    ECO final     +20.8     0.0       +8.2   n/a       0    24,279 (52.4%)
+``2026-12-26-release-1.3``          sign-off      +29.8     0.0       +6.9   n/a       0    24,279 (52.4%)
+``2026-12-26-lp-layouts``           final         +19.1     0.0       +10.3  15        0    24,424 (52.7%)
+``2026-12-26-lp-layouts``           final         +20.3     0.0       +10.3  1 track   0    24,467 (52.8%)
+``2026-12-26-lp-signoff``           sign-off      +35.4     0.0       +9.7   1 track   0    24,467 (52.8%)
+``2026-12-26-lp-signoff``           final         +33.6     0.0       +10.4  0         0    24,468 (52.8%)
+``2026-12-26-lp-signoff``           sign-off      +38.9     0.0       +9.8   0         0    24,468 (52.8%)
+``2026-12-27-release-1.4``          sign-off      +38.9     0.0       +9.8   0         0    24,468 (52.8%)
+``2026-12-27-core-reset-ready``     final         +42.1     0.0       +10.5  0         0    24,347 (52.5%)
+``2026-12-27-core-reset-ready``     ECO final     +27.0     0.0       +10.4  n/a       0    24,468 (52.8%)
+``2026-12-27-core-reset-ready``     sign-off      +38.7     0.0       +9.8   0         0    24,468 (52.8%)
+``2026-12-27-core-reset-signoff``  sign-off      +38.7     0.0       +9.8   n/a       0    24,468 (52.8%)
+==================================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
 rows before give the last count that it printed before its last extra pass), and DRC is the router's
@@ -108,6 +109,8 @@ Records:
 - ``2026-12-27-core-reset-ready.rst``: the restored reset check of the testbench, release 1.4's slave mended where
   the port budgets allow, a new layout not kept for its clock insertion, the term made in metal, and sign-off open
   on the resets run
+- ``2026-12-27-core-reset-signoff.rst``: the corrected reset check on every release, the metal change's own
+  sign-off configuration and its passing run, and CI on it
 - ``2026-12-27-release-1.4.rst``: release 1.4's release run from a clean checkout of its commit, the five final
   DEFs, the five sign-off runs beside the own checks and the ``--release`` run, an earlier run that stopped in the
   path reports, and CI with its sign-off runs side by side

@@ -73,3 +73,19 @@ hkc_lp,synth_cells,45494
 hkc_lp,throughput_mrps,531.35
 hkc_lp,timed_endpoints,57310
 hkc_lp,wire_length_um,608752
+hkc_lp_reset,bench_reply_interval_cycles,2
+hkc_lp_reset,bench_reply_latency_cycles,6
+hkc_lp_reset,cell_area_um2,9077.99
+hkc_lp_reset,cell_power_mw,12.1698
+hkc_lp_reset,core_area_um2,56768.7
+hkc_lp_reset,die_area_um2,57811.7
+hkc_lp_reset,excepted_endpoints,0
+hkc_lp_reset,exceptions,2
+hkc_lp_reset,hold_slack_ns,0.009833
+hkc_lp_reset,period_ns,0.941
+hkc_lp_reset,power_mw,79.581
+hkc_lp_reset,setup_slack_ns,0.038702
+hkc_lp_reset,synth_cells,45504
+hkc_lp_reset,throughput_mrps,531.35
+hkc_lp_reset,timed_endpoints,57310
+hkc_lp_reset,wire_length_um,608845
