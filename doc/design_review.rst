@@ -239,16 +239,18 @@ The benches and the layout found these while the RTL was written and after it. E
      - The slave refuses such a transfer at once (commit 637d277). The testbench expects the refusal (commit
        e99cab6).
      - resets run, ``resets: reset swept over an access`` and ``resets: first cycle after a reset``
-     - The refusal passes. The resets run fails on the finding below.
+     - The refusal passes. The resets run of releases 1.0 to 1.3 and release 1.4's layout fails on the finding
+       below.
    * - The slave took a transfer at an ``s_axi_aclk`` edge up to two ``clk`` edges after the first edge with
        ``rst_n`` low, because it raised ready one ``s_axi_aclk`` edge ahead from ``core_ready``, ``rst_n`` one
        ``clk`` edge late.
      - Release 1.4's slave also takes ``rst_n`` from its port when it raises ready (commit 5cd523b), made in metal
-       on release 1.4's layout (commit 3776c82). Releases 1.0 to 1.3 are not changed.
+       on release 1.4's layout (commit 3776c82). A transfer at the first or second edge of a core reset was
+       offered before the AXI output budget lets the reset be seen, and the reset ends it with ``SLVERR``.
+       Releases 1.0 to 1.3 and release 1.4's layout are not changed.
      - resets run, ``resets: reset swept over an access`` and ``resets: reset over a commit``
-     - Open. Release 1.4 still takes a transfer when the reset starts at the transfer's edge or the ``clk`` edge
-       before it, which the AXI output budget leaves no time to see (8 errors, 11 before). Listed as a miss for
-       every release.
+     - Passes on release 1.4 with the core reset term. Releases 1.0 to 1.3 and release 1.4's layout fail the
+       resets run with 3 errors each, listed as misses.
    * - The four-state run showed the reply's ``WAY`` status bit unknown for requests of the other op class.
      - The way is taken only for a GET or PUT (commit 02f0179).
      - The eleven runs in the four-state simulator

@@ -786,8 +786,8 @@ Release 1.4). It is meant to drop into release 1.1's place: the die, notch, pin 
 tracks and power pins are release 1.1's, and its LEF abstract is release 1.1's file byte for byte. The AXI slave's
 core reset term is made in metal on the final database of release 1.4 as released at commit b3d2ff5, so every cell,
 the clock tree and the scan chains are those of that release (section Core reset term below). The figures below
-are from the sign-off run and the own checks on the changed layout (record AXI ready at a core reset), the timing
-views from ``views/release-1.4``.
+are from the sign-off run of ``signoff/hkc_lp_reset.toml`` and the own checks on the changed layout (records AXI
+ready at a core reset and Core reset term signed off), the timing views from ``views/release-1.4``.
 
 Software. ``ID`` reads 0x484B4331 and ``STATUS`` has release 1.3's bits, with ``REPORT_DROPPED`` at bit 2, so a
 driver of release 1.3 runs unchanged; against release 1.1 the driver sees DELETE handling as in release 1.1 and the

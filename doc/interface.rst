@@ -437,8 +437,8 @@ The SRAM contents are not cleared. The valid bits and the stale state make them 
   comes from a register loaded at ``a - 2``, which sees ``rst_n`` only up to that edge. The handshake was offered
   before the reset could be seen, so the reset ends it. The transfer is answered ``SLVERR`` and never performed,
   and when ``rst_n`` was low at ``a - 1`` the response is given from edge ``a`` on.
-- Releases 1.0 to 1.3 raise their ready signals from the core's state alone, so a core reset that starts at
-  ``a - 2`` does not stop a transfer at ``a`` there either.
+- Releases 1.0 to 1.3, and release 1.4's layout before its core reset term, raise their ready signals from the
+  core's state alone, so a core reset that starts at ``a - 2`` does not stop a transfer at ``a`` there either.
 - An access taken at ``a`` is performed at ``c`` when ``rst_n`` was high at edge ``a - 1`` and is high at ``c``.
   Otherwise it is answered ``SLVERR`` and never performed. The response of a performed access is ``OKAY`` (or
   ``SLVERR`` for an unmapped address) when the core finished it before the core reset, and ``SLVERR`` otherwise. A

@@ -1161,9 +1161,17 @@ runs at six threads, so that the layout repeats exactly.
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/hkc_lp.toml`` includes the release's locked limits (``signoff/hkc_lp.limits.toml``): release 1.1's limits
-at 941 and 1882 ps, port budgets, 2% IR drop, M7 and M9, the die area, and the goals reply interval, latency,
-throughput (at least 531 M requests/s) and ``cell_power_mw`` at most 20.6 mW. It runs release 1.3's bench on the
-patched RTL, and its ``[frozen]`` table holds the ports, pins, pin order and outline to release 1.1's final DEF.
-The LEF abstract is checked against release 1.1's file, ``views/release-1.1/hkc.lef``; the Liberty and SDC views of
-the release are in ``views/release-1.4``.
+``signoff/hkc_lp.toml`` judges the layout as released, without the core reset term. It includes the release's
+locked limits (``signoff/hkc_lp.limits.toml``): release 1.1's limits at 941 and 1882 ps, port budgets, 2% IR drop,
+M7 and M9, the die area, and the goals reply interval, latency, throughput (at least 531 M requests/s) and
+``cell_power_mw`` at most 20.6 mW. It runs release 1.3's bench on the layout's RTL, and its ``[frozen]`` table
+holds the ports, pins, pin order and outline to release 1.1's final DEF. The LEF abstract is checked against
+release 1.1's file, ``views/release-1.1/hkc.lef``, and the layout's Liberty and SDC views are in
+``views/release-1.4-layout``.
+
+``signoff/hkc_lp_reset.toml`` judges the part that ships, the layout with the core reset term. It includes the same
+locked limits and runs the same bench on the RTL with both patches. Its ``[frozen]`` table holds the base layers,
+ports, pins, pin order and outline to the layout's final DEF, with ``V7``, ``M8``, ``V8`` and ``M9`` unchanged, and
+its goals for the change are no cell added, removed, moved or resized, at most 12 nets routed again (twice the 6
+that the change touches), setup at SS at least +28.9 ps and hold at FF at least +7.8 ps (the layout's +38.9 and
++9.8 ps less 10 and 2 ps, as for release 1.3). The release's Liberty and SDC views are in ``views/release-1.4``.

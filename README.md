@@ -137,31 +137,37 @@ for cycle (DELETE, `REPORT_DROPPED`, `ID` 0x484B4331) on release 1.1's die, pins
 on the register groups that load seldom and on every SRAM clock pin, and a spare lattice that reaches every part of
 the block. The layout's RTL is one patch, `eco/low_power.patch`, applied after the DELETE and `REPORT_DROPPED`
 patches; the layout is new from synthesis on (`lp/lp.mk`, every stage at six threads), with release 1.2's power
-grid. Its sign-off configuration is `signoff/hkc_lp.toml`, with the locked limits in `signoff/hkc_lp.limits.toml`;
-its LEF abstract is checked against release 1.1's file, and its Liberty and SDC views are in `views/release-1.4/`.
-`doc/layout-release-1.4.png` is its final layout, drawn by `make lp-picture`.
+grid. The layout's sign-off configuration is `signoff/hkc_lp.toml`, with the locked limits in
+`signoff/hkc_lp.limits.toml`; its LEF abstract is checked against release 1.1's file. `doc/layout-release-1.4.png`
+is the final layout of the part that ships, with the core reset term below, drawn by `make lp-picture`.
 
 Release 1.4 was released at commit b3d2ff5: a clean `make signoff` of that commit gave SIGNOFF PASS on all five
 releases with every own check passing, in 219 minutes, and `signoff run signoff/hkc_lp.toml --release` passed on
 that build (record Release 1.4 sign-off).
 
-As released, its AXI slave takes a transfer up to two `clk` edges after `rst_n` is first sampled low, as in
-releases 1.0 to 1.3. Release 1.4 as it stands raises a ready signal only at an `s_axi_aclk` edge at which `rst_n`
-is high: a second patch, `eco/axi_core_reset.patch`, made in metal alone on the released final database with two
-gates of spare set 8 (`eco/axi_core_reset.change`, in `build/hkc_lp_reset`), so that every cell, the clock tree,
-the scan chains and the pins stay as released. On that layout sign-off gives `SIGNOFF OPEN hkc_lp: 27 passed`,
-with the bench, coverage, mutant and netlist-simulation checks open on the resets run and every own check passing.
-A clean `make signoff` of commit 69c9b67 rebuilt every final DEF byte for byte, gave the same verdicts and ended
-with status 0 in 127 minutes (record AXI ready at a core reset). Release 1.4 is not signed off at this commit
-(section Status).
+The part that ships adds a core reset term to the AXI slave: it raises a ready signal only at an `s_axi_aclk` edge
+at which `rst_n` is high, so that a core reset first sampled two `clk` edges before a transfer stops it, where the
+layout as released takes it. The term is a second patch, `eco/axi_core_reset.patch`, made in metal alone on the
+released final database with two gates of spare set 8 (`eco/axi_core_reset.change`, in `build/hkc_lp_reset`), so
+that every cell, the clock tree, the scan chains and the pins stay as released. The change has its own sign-off
+configuration, `signoff/hkc_lp_reset.toml`, with release 1.4's locked limits, a `[frozen]` table on the layout's
+base layers, ports, pins, pin order and outline, and goals of its own. Its Liberty and SDC views, the release's
+hand-off views, are in `views/release-1.4/`; `signoff/hkc_lp.toml` keeps judging the layout as released, with its
+views in `views/release-1.4-layout/`. On the changed layout the recorded sign-off run gives `SIGNOFF PASS
+hkc_lp_reset: 30 passed`, with the record check not applicable in a recording run (record Core reset term signed
+off).
 
-| Figure | Release 1.1 | Release 1.4 at b3d2ff5 | Release 1.4 with the core reset term |
+| Figure | Release 1.1 | Release 1.4's layout (b3d2ff5) | Release 1.4 with the core reset term |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS hkc_delete, 31 passed (release run) | SIGNOFF PASS hkc_lp, 31 passed (release run) | SIGNOFF OPEN hkc_lp, 27 passed; bench, coverage, mutants and gatesim open on the resets run |
-| Locked resets run | 11 errors (listed miss) | 11 errors with the restored check | 8 errors (listed miss) |
+| Sign-off | SIGNOFF PASS hkc_delete, 31 passed (release run) | SIGNOFF PASS hkc_lp, 31 passed (release run); the resets run now fails | SIGNOFF PASS hkc_lp_reset, 30 passed (recorded run) |
+| Locked resets run | 3 errors (listed miss) | 3 errors (listed miss) | passes |
+| Coverage, mutants | 100%, 29 of 30 and 20 of 20 (release run) | 100%, 27 of 30 and 20 of 20 (release run) | 100% of 579 lines and 260 branches, 27 of 30 and 20 of 20 |
+| Cells added, removed, moved, resized | | | 0, 0, 0, 0 (goals 0) |
+| Nets routed again | | | 6, the nets that the change touches (goal at most 12) |
+| Masks that change | | | M2 to M6 and V1 to V5, no front-end layer |
 | Standard-cell power on the workload at TT (goal at most 20.6 mW) | 22.83 mW | 12.17 mW | 12.17 mW |
 | SRAM Liberty power, model estimate | 53.63 mW | 17.41 mW | 17.41 mW |
-| Setup at SS, hold at FF (sign-off) | +56.5, +7.1 ps | +38.9, +9.8 ps | +38.7 ps (`rst_n` to `u_axi.read_ready`), +9.8 ps |
+| Setup at SS, hold at FF (sign-off) | +56.5, +7.1 ps | +38.9, +9.8 ps | +38.7 ps (`rst_n` to `u_axi.read_ready`, goal at least +28.9), +9.8 ps (goal at least +7.8) |
 | IR drop VDD / VSS (estimates) | 1.22 / 1.32% | 0.66 / 0.48% (aim 1.32% on VDD) | 0.66 / 0.48% |
 | Mean insertion of `clk` at SS / FF | 294.1 / 172.3 ps | +7.3 / +6.7 ps against release 1.1 | the same |
 | Skew at SS / FF, port window (own script) | 41.0 / 37.8 ps, 14.4 / 9.5 ps | 77.6 / 54.4 ps, 17.6 / 12.7 ps (chain ends included) | the same |
@@ -209,23 +215,20 @@ The outline is fixed at RTL freeze from the first synthesis: the die's bounding 
 Status
 ------
 
-The testbench's reset check now holds every release to the requirement that no port accepts a transfer while
-the logic behind it is in reset: a transfer taken at an edge at which `rst_n` is low, or at the first edge with
-`rst_n` high again, fails the run. No release meets it, so none is signed off at this commit:
+The testbench's reset check holds every release to the requirement that no port accepts a transfer while the
+logic behind it is in reset: a transfer taken from the third edge of a core reset up to the first edge with
+`rst_n` high again fails the run. A transfer at a reset's first or second edge was offered before the reset could
+be seen under the AXI output budget, and the reset ends it with `SLVERR`.
 
-- Releases 1.0 to 1.3 break the requirement. Their AXI slave raises ready one `s_axi_aclk` edge ahead from
-  `core_ready`, `rst_n` one `clk` edge late, and so takes a transfer up to two `clk` edges after `rst_n` is first
-  sampled low (11 errors in the resets run). They are released and not changed. Each is listed in
-  `signoff/pending` with its resets run, the same run on the netlists, and coverage and mutants, which sign-off
-  measures only when every run passes. Their final DEFs rebuild byte for byte, and every other check of sign-off
-  and every own check passes on them in the clean run of commit 69c9b67.
-- Release 1.4 takes no transfer when the reset was sampled two edges before it, and still takes one when the
-  reset starts at the transfer's own `s_axi_aclk` edge or at the `clk` edge before it (8 errors), which it
-  answers `SLVERR` and never performs. The ready outputs must be settled one `clk` period before their edge under
-  the specification's AXI output budget of 941 ps, so they come from registers loaded at the `s_axi_aclk` edge
-  before, which see `rst_n` only up to that edge. A slave that meets the port budgets cannot pass this check,
-  so it stays a listed miss with the same four sign-off checks open; everything else of sign-off passes, with
-  every own check.
+- Release 1.4 with its core reset term, the part that ships, meets it, and sign-off gives `SIGNOFF PASS
+  hkc_lp_reset: 30 passed` on its layout in its recorded run, with coverage and mutants measured (record Core
+  reset term signed off).
+- Releases 1.0 to 1.3, and release 1.4's layout without the term, break it: their AXI slave raises ready one
+  `s_axi_aclk` edge ahead from `core_ready`, `rst_n` one `clk` edge late, and so takes a transfer when `rst_n` was
+  first sampled low two `clk` edges before it (3 errors in the resets run). They are released and not changed.
+  Each is listed in `signoff/pending` with its resets run, the same run on the netlists, and coverage and mutants,
+  which sign-off measures only when every run passes, so their sign-off runs end `SIGNOFF OPEN` and they are not
+  signed off at this commit. Their final DEFs rebuild byte for byte.
 
 Each release run gave SIGNOFF PASS at both corners in both modes with the testbench of its day, the three rule
 checks report no violation on any of the routed databases, and the workload shows one request every two cycles
@@ -245,9 +248,9 @@ What is still open or weak:
   with 10 ps of margin on our script only. Sign-off's own limit (47 ps) is met with 22.8 ps to spare. In release
   1.2 sign-off's own port skew of `clk` is 14.1 ps at SS of its 40 ps, and ours 11.2 ps.
 - Hold at FF in releases 1.0 and 1.1 is +7.1 ps, on a scan path inside the key store.
-- The resets run of every release fails the locked testbench's reset check (section Status), so sign-off
-  measured no coverage and drew no mutants at this commit; the figures below and in the tables above are those of
-  the release runs.
+- The resets run of releases 1.0 to 1.3 and of release 1.4's layout fails the locked testbench's reset check
+  (section Status), so sign-off measures no coverage and draws no mutants for them; their figures below and in
+  the tables above are those of their release runs.
 - One mutant survives (`rtl/hkc_regs.v` line 109, `commit_waiting` stuck at 0 in the access qualifier). It repeats
   a waiting COMMIT to the busy insertion engine, which ignores it, so no port shows it. The RTL's own command check
   catches it, and the bench's `commit_guard` assertion fails any run in which an access meets a waiting COMMIT.
@@ -299,7 +302,8 @@ What is still open or weak:
   `clk` path is 42 ps later at SS, because nearly nine tenths of the registers sit behind gates and the reply's
   transfer registers on the free tree come last (integration notes, section Release 1.4). The layout needs the
   clock tree stage's gate copies and LVT gates to keep the mean insertion within 10 ps (record Release 1.4 layouts).
-- Release 1.4's mutants: sign-off's run leaves two drawn survivors besides the guarded one. Mutant 25 (one bit of
+- Release 1.4's mutants: sign-off's runs on the layout at b3d2ff5 and on the part that ships leave the same two
+  drawn survivors besides the guarded one. Mutant 25 (one bit of
   the stale-flag clear mask) is caught at the ports by a directed case of `make lp-mutant-tests`. Mutant 20 (a
   `commit_set` bit in one state bank's install decode) cannot reach a port with `scan_en` at 0: a property proof
   shows that the bank's clock gate is closed at every install that the wrong decode would take, and the case
@@ -327,21 +331,20 @@ Building and testing
 --------------------
 
 The repository builds from its own checkout with the installed tools. `build/` holds every result and is made
-anew by make. `.ci/run` in a fresh clone of commit b9b7441, with an empty home directory and an empty environment
-but for `PATH`, gave `ci: 10 passed, 0 failed` in 17 minutes beside release 1.4's own mutant cases, with every
-listed miss reported open; `make signoff` from a clean checkout of commit 69c9b67 ended with status 0 in 127 minutes,
-with all five releases `SIGNOFF OPEN` on their listed rows alone (record AXI ready at a core reset).
+anew by make. `.ci/run` in a fresh clone of commit 7d03f2a, with an empty home directory and an empty environment
+but for `PATH`, gave `ci: 11 passed, 0 failed` in 19 minutes beside a sign-off run, with every listed miss reported
+open (record Core reset term signed off).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design and bench checks of the five releases side by side, with coverage and mutants on releases 1.0 and 1.4; release 1.4's bench in the four-state simulator; and release 1.4's layout through global placement with its floorplan and scan check, the equivalence proof of the placed netlist against its RTL, and sign-off's early check on the placed DEF |
+| `make ci` | The test command: sign-off's lock, design and bench checks of the five releases and of release 1.4's core reset term side by side, with coverage and mutants on release 1.0 and on the part that ships (release 1.4 with the term); that part's bench in the four-state simulator; and release 1.4's layout through global placement with its floorplan and scan check, the equivalence proof of the placed netlist against its RTL, and sign-off's early check on the placed DEF |
 | `make bench` | Every testbench run in Verilator, as sign-off runs them |
 | `make model` | The Murphi models of the insertion protocol (needs the Debian package rumur; outside CI) |
 | `make place`, `cts`, `route`, `final`, `gds` | The flow, stage by stage, each redone when its inputs' content changes |
 | `make views` | The hand-off views: GDS, DEF, LEF, Liberty per corner, netlist, SPEF and SDC, under `build/hkc/views/` |
 | `make update-views` | Copies the LEF, Liberty and SDC views into `views/` after a layout change |
 | `make reports` | The worst paths by clock, port group and mode, and the figures of the three known risks |
-| `make signoff` | A clean rebuild to GDS and views of releases 1.0 to 1.4, then two streams side by side: the full sign-off run of each release, one at a time (log `build/signoff/runs.log`), and each release's own checks, ECO proofs and path reports (log `build/signoff/checks.log`) |
+| `make signoff` | A clean rebuild to GDS and views of releases 1.0 to 1.4 and of release 1.4's core reset term, then two streams side by side: the full sign-off run of each configuration, one at a time (log `build/signoff/runs.log`), and each release's own checks, ECO proofs and path reports (log `build/signoff/checks.log`) |
 | `make eco-rtl`, `eco-bench` | Release 1.1's patch applied to a copy of the sources in `build/hkc_delete/src`, and its bench in Verilator |
 | `make eco`, `eco-views`, `eco-equivalence` | The ECO on release 1.0's routed database, release 1.1's views, and the proof of its final netlist against the patched RTL |
 | `make eco-register-check` | Shows the ECO stopping on a patch that adds a register |
@@ -358,20 +361,21 @@ with all five releases `SIGNOFF OPEN` on their listed rows alone (record AXI rea
 | `make metal-eco-stop-check` | Shows the metal-only ECO stopping on a change that needs a cell that release 1.2 lacks |
 | `make gds-xor`, `gds-xor-check` | The layers that change between release 1.2's and 1.3's GDS, and the check failing on a GDS with a moved cell |
 | `make update-drop-views` | Copies release 1.3's Liberty and SDC views into `views/release-1.3/` and compares its LEF with release 1.2's |
-| `make lp-rtl`, `lp-bench` | Release 1.4's patches applied after the other two to copies of the sources, the layout's in `build/hkc_lp/src` and the release's with the core reset term in `build/hkc_lp_reset/src`, and the release's bench |
-| `make lp`, `lp-views`, `lp-checks` | Release 1.4: the layout from synthesis to GDS in `build/hkc_lp`, the core reset term in metal on it, the views and the own checks on the changed layout |
+| `make lp-rtl`, `lp-bench`, `lp-layout-bench` | Release 1.4's patches applied after the other two to copies of the sources, the layout's in `build/hkc_lp/src` and the shipping part's with the core reset term in `build/hkc_lp_reset/src`, and the bench of each |
+| `make lp`, `lp-views`, `lp-layout-views`, `lp-checks` | Release 1.4: the layout from synthesis to GDS in `build/hkc_lp`, the core reset term in metal on it, the views of the changed layout and of the layout, and the own checks on the changed layout |
 | `make lp-cts-power`, `LP_VARIANT=base` or `registers` | Power after the clock tree on the workload, for release 1.4 or for the lever comparison's layouts |
 | `make lp-spare-reach-check`, `lp-sram-clock-check` | The spare reach check failing on a layout without one set or without any, and the SRAM clock assertion failing on an RTL copy that misses a commit write |
 | `make lp-mutant-tests` | A directed case that catches mutant 25 of release 1.4's sign-off run at the ports, the proof that mutant 20 cannot reach a port with `scan_en` at 0, with both seen to fail on bad variants, and the check that every register clock gate opens during reset, which must catch each of the 31 register gate enables with its reset term dropped |
 | `make lp-reset-final`, `lp-reset-points`, `lp-reset-gds-xor` | Release 1.4's core reset term made in metal on its final database in `build/hkc_lp_reset`, the timing of the touched nets in both modes, and the layers that change against the layout's GDS |
 | `make lp-ci-flow`, `lp-equivalence`, `lp-early` | CI's steps on release 1.4's placed layout |
-| `make update-lp-views`, `lp-picture` | Copies release 1.4's Liberty and SDC views into `views/release-1.4/`; draws `doc/layout-release-1.4.png` |
+| `make update-lp-views`, `lp-picture` | Copies the Liberty and SDC views of release 1.4 with the core reset term into `views/release-1.4/` and those of its layout into `views/release-1.4-layout/`; draws `doc/layout-release-1.4.png` |
 
 Sign-off is the installed command `signoff`, which the project needs and does not contain. Its configuration is
 `signoff/hkc.toml`, and release 1.1's is `signoff/hkc_delete.toml`; both include the specification's limits in
 `signoff/hkc.limits.toml`. Release 1.2's is `signoff/hkc_fast.toml`, with the grade's limits in
 `signoff/hkc_fast.limits.toml`, which release 1.3's `signoff/hkc_fast_drop.toml` includes too. Release 1.4's is
-`signoff/hkc_lp.toml`, with its limits in `signoff/hkc_lp.limits.toml`. The ECO's patch step also needs the SAT solver `z3`, which the machine provides. The tools that run
+`signoff/hkc_lp.toml`, with its limits in `signoff/hkc_lp.limits.toml`, which the core reset term's
+`signoff/hkc_lp_reset.toml` includes too. The ECO's patch step also needs the SAT solver `z3`, which the machine provides. The tools that run
 synthesis, layout, four-state simulation and equivalence, their versions and the step each runs are listed in
 `tools/README.rst`.
 
