@@ -96,6 +96,29 @@ The run was repeated with ``--record`` (37 minutes at 8 threads, beside CI) to w
 into ``runs/signoff.csv``. It gave the same figures and ``SIGNOFF PASS hkc_lp_reset: 30 passed; not applicable:
 antenna, levels, faults, record``.
 
+Clean run
+---------
+
+``make signoff`` in a fresh clone of commit e54e34d, with an empty home directory and an empty environment but for
+``PATH``, ended with status 0 in 171 minutes. Every final DEF came out byte for byte: release 1.0 f97742f6, 1.1
+a2b3e68f, 1.2 a850e26f, 1.3 650e537b, release 1.4's layout cdb26a6f and the core reset term 9bfbd04c. The layout's
+rebuilt views equal ``views/release-1.4-layout``, and the changed layout's equal ``views/release-1.4``::
+
+    SIGNOFF OPEN hkc (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+    SIGNOFF OPEN hkc_delete (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+    SIGNOFF OPEN hkc_fast (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+    SIGNOFF OPEN hkc_fast_drop (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+    SIGNOFF OPEN hkc_lp (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+    SIGNOFF PASS hkc_lp_reset: 31 passed; not applicable: antenna, levels, faults
+
+The five open runs are open on their listed resets rows alone: the resets run fails with 3 errors on the RTL and on
+both netlists from every start, and coverage and mutants are not measured. ``hkc_lp_reset`` gave the recorded
+figures again (record 18 of 18) and the same three mutant survivors. Every own check passed on every layout,
+among them on the changed layout the three rule checks, skew 77.6 / 54.4 ps with ``clk`` insertion +7.3 / +6.7 ps
+against release 1.1, utilization 52.76%, spare reach 36.2 um, the scan shift of all 16 chains and the four-state
+run; the mask comparison gave M2 to M6 and V1 to V5 and no front-end layer; the ECO proofs of releases 1.1 and 1.3,
+the stop check and every bad input failed as they must, and ``make lp-mutant-tests`` passed.
+
 Not run
 -------
 

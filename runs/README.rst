@@ -50,7 +50,8 @@ Run                                 Stage         WNS (ps)  TNS (ps)  Hold   Ove
 ``2026-12-27-core-reset-ready``     final         +42.1     0.0       +10.5  0         0    24,347 (52.5%)
 ``2026-12-27-core-reset-ready``     ECO final     +27.0     0.0       +10.4  n/a       0    24,468 (52.8%)
 ``2026-12-27-core-reset-ready``     sign-off      +38.7     0.0       +9.8   0         0    24,468 (52.8%)
-``2026-12-27-core-reset-signoff``  sign-off      +38.7     0.0       +9.8   n/a       0    24,468 (52.8%)
+``2026-12-27-core-reset-signoff``   sign-off      +38.7     0.0       +9.8   n/a       0    24,468 (52.8%)
+``2026-12-27-core-reset-signoff``   sign-off      +38.7     0.0       +9.8   n/a       0    24,468 (52.8%)
 ==================================  ============  ========  ========  =====  ========  ===  ==============
 
 From the head route on, overflow is the total of the global router's final congestion report (the
@@ -110,7 +111,7 @@ Records:
   the port budgets allow, a new layout not kept for its clock insertion, the term made in metal, and sign-off open
   on the resets run
 - ``2026-12-27-core-reset-signoff.rst``: the corrected reset check on every release, the metal change's own
-  sign-off configuration and its passing run, and CI on it
+  sign-off configuration and its passing runs, CI on it and the clean run of e54e34d
 - ``2026-12-27-release-1.4.rst``: release 1.4's release run from a clean checkout of its commit, the five final
   DEFs, the five sign-off runs beside the own checks and the ``--release`` run, an earlier run that stopped in the
   path reports, and CI with its sign-off runs side by side

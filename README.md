@@ -153,13 +153,13 @@ that every cell, the clock tree, the scan chains and the pins stay as released. 
 configuration, `signoff/hkc_lp_reset.toml`, with release 1.4's locked limits, a `[frozen]` table on the layout's
 base layers, ports, pins, pin order and outline, and goals of its own. Its Liberty and SDC views, the release's
 hand-off views, are in `views/release-1.4/`; `signoff/hkc_lp.toml` keeps judging the layout as released, with its
-views in `views/release-1.4-layout/`. On the changed layout the recorded sign-off run gives `SIGNOFF PASS
-hkc_lp_reset: 30 passed`, with the record check not applicable in a recording run (record Core reset term signed
-off).
+views in `views/release-1.4-layout/`. A clean `make signoff` of commit e54e34d rebuilt both final DEFs byte for
+byte and gave `SIGNOFF PASS hkc_lp_reset: 31 passed`, with every own check passing on the changed layout (record
+Core reset term signed off).
 
 | Figure | Release 1.1 | Release 1.4's layout (b3d2ff5) | Release 1.4 with the core reset term |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS hkc_delete, 31 passed (release run) | SIGNOFF PASS hkc_lp, 31 passed (release run); the resets run now fails | SIGNOFF PASS hkc_lp_reset, 30 passed (recorded run) |
+| Sign-off | SIGNOFF PASS hkc_delete, 31 passed (release run); SIGNOFF OPEN, 27 passed, at e54e34d | SIGNOFF PASS hkc_lp, 31 passed (release run); SIGNOFF OPEN, 27 passed, at e54e34d | SIGNOFF PASS hkc_lp_reset, 31 passed, at e54e34d |
 | Locked resets run | 3 errors (listed miss) | 3 errors (listed miss) | passes |
 | Coverage, mutants | 100%, 29 of 30 and 20 of 20 (release run) | 100%, 27 of 30 and 20 of 20 (release run) | 100% of 579 lines and 260 branches, 27 of 30 and 20 of 20 |
 | Cells added, removed, moved, resized | | | 0, 0, 0, 0 (goals 0) |
@@ -220,15 +220,16 @@ logic behind it is in reset: a transfer taken from the third edge of a core rese
 `rst_n` high again fails the run. A transfer at a reset's first or second edge was offered before the reset could
 be seen under the AXI output budget, and the reset ends it with `SLVERR`.
 
-- Release 1.4 with its core reset term, the part that ships, meets it, and sign-off gives `SIGNOFF PASS
-  hkc_lp_reset: 30 passed` on its layout in its recorded run, with coverage and mutants measured (record Core
-  reset term signed off).
+- Release 1.4 with its core reset term, the part that ships, meets it. A clean `make signoff` of commit e54e34d
+  gave `SIGNOFF PASS hkc_lp_reset: 31 passed`, with coverage and mutants measured and every own check, proof and
+  path report passing, so it is signed off (record Core reset term signed off).
 - Releases 1.0 to 1.3, and release 1.4's layout without the term, break it: their AXI slave raises ready one
   `s_axi_aclk` edge ahead from `core_ready`, `rst_n` one `clk` edge late, and so takes a transfer when `rst_n` was
   first sampled low two `clk` edges before it (3 errors in the resets run). They are released and not changed.
   Each is listed in `signoff/pending` with its resets run, the same run on the netlists, and coverage and mutants,
-  which sign-off measures only when every run passes, so their sign-off runs end `SIGNOFF OPEN` and they are not
-  signed off at this commit. Their final DEFs rebuild byte for byte.
+  which sign-off measures only when every run passes, so their sign-off runs end `SIGNOFF OPEN` (26 passed for
+  release 1.0, 27 for the others, in the same clean run) and they are not signed off at this commit. Their final
+  DEFs rebuild byte for byte, and every other check of sign-off and every own check passes on them.
 
 Each release run gave SIGNOFF PASS at both corners in both modes with the testbench of its day, the three rule
 checks report no violation on any of the routed databases, and the workload shows one request every two cycles
@@ -333,7 +334,9 @@ Building and testing
 The repository builds from its own checkout with the installed tools. `build/` holds every result and is made
 anew by make. `.ci/run` in a fresh clone of commit 7d03f2a, with an empty home directory and an empty environment
 but for `PATH`, gave `ci: 11 passed, 0 failed` in 19 minutes beside a sign-off run, with every listed miss reported
-open (record Core reset term signed off).
+open; `make signoff` from a clean checkout of commit e54e34d ended with status 0 in 171 minutes, with
+`SIGNOFF PASS` on release 1.4 with the core reset term and the five releases `SIGNOFF OPEN` on their listed rows
+alone (record Core reset term signed off).
 
 | Command | What it does |
 |---|---|
