@@ -119,6 +119,13 @@ against release 1.1, utilization 52.76%, spare reach 36.2 um, the scan shift of 
 run; the mask comparison gave M2 to M6 and V1 to V5 and no front-end layer; the ECO proofs of releases 1.1 and 1.3,
 the stop check and every bad input failed as they must, and ``make lp-mutant-tests`` passed.
 
+Release bars
+------------
+
+``signoff run signoff/hkc_lp_reset.toml --release`` on the layout of the clean run's commit (final DEF 9bfbd04c, in
+the working tree's build) took 38 minutes at 8 threads and gave ``SIGNOFF PASS hkc_lp_reset: 31 passed; not
+applicable: antenna, levels, faults``.
+
 Not run
 -------
 

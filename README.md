@@ -154,8 +154,8 @@ configuration, `signoff/hkc_lp_reset.toml`, with release 1.4's locked limits, a 
 base layers, ports, pins, pin order and outline, and goals of its own. Its Liberty and SDC views, the release's
 hand-off views, are in `views/release-1.4/`; `signoff/hkc_lp.toml` keeps judging the layout as released, with its
 views in `views/release-1.4-layout/`. A clean `make signoff` of commit e54e34d rebuilt both final DEFs byte for
-byte and gave `SIGNOFF PASS hkc_lp_reset: 31 passed`, with every own check passing on the changed layout (record
-Core reset term signed off).
+byte and gave `SIGNOFF PASS hkc_lp_reset: 31 passed`, with every own check passing on the changed layout, and
+`signoff run signoff/hkc_lp_reset.toml --release` passed on the same layout (record Core reset term signed off).
 
 | Figure | Release 1.1 | Release 1.4's layout (b3d2ff5) | Release 1.4 with the core reset term |
 |---|---|---|---|
